@@ -60,11 +60,13 @@ Recommended settings
      - flags every wrong order near the first or last frame for sigma up to 12
    * - ``REFINE_BITS``
      - 14 at four frames per fringe
-     - 16 and 18 give the same heights, see Height resolution
+     - its phase step equals the height's 12 fractional bits, and 16 and 18
+       give no visible gain, see Height resolution
 
-``LAG`` belongs to the filter setting. If you change a or m, take the value
-from the following table. The reset value of ``LAG`` is 0, which leaves every
-height about one fringe high at a = 2, so software must always write it.
+The reset values of ``FILTER``, ``LAG`` and ``EDGE_FRAMES`` are the values
+above. ``LAG`` belongs to the filter setting. If you change a or m, take the
+value from the following table, because without the lag every height comes out
+about one fringe high at a = 2.
 
 Centroid and fringe order
 -------------------------
@@ -142,9 +144,18 @@ Height resolution
 
 The height leaves the engine with 12 fractional bits (0.00024 frames). At
 four frames per fringe, a phase of ``REFINE_BITS`` = 14 bits already has the
-same step. The table shows 200 surfaces of sigma 6 at a = 2, m = 3. The
-CORDIC error is measured against the exact arctangent of the same stored I
-and Q at the peak.
+same step. The vectoring CORDIC shifts I and Q left by ``REFINE_BITS`` - 12
+guard bits before it iterates, so its rounding error is about
+1 / (2 pi r 2\ :sup:`P-12`) of a turn, where r is the magnitude of I and Q
+(about 3,600 at full and 600 at low modulation). This is below one step of the
+angle wherever r exceeds about 650, and the precision therefore sets the
+CORDIC's resolution.
+
+The table shows 200 surfaces of sigma 6 at a = 2, m = 3. The CORDIC error is
+measured against the exact arctangent of the same stored I and Q at the peak.
+The refinement error compares the height with the one that exact arithmetic
+gives for the same stored word and fringe order, so it is the part of the
+height error that ``REFINE_BITS`` controls.
 
 .. list-table::
    :header-rows: 1
@@ -153,34 +164,41 @@ and Q at the peak.
      - Phase step (frames)
      - CORDIC error rms / worst, full (frames)
      - CORDIC error rms / worst, low (frames)
+     - Refinement error rms, full / low (frames)
      - Height error rms (frames)
      - Height spread over noise (frames rms)
    * - 14
      - 0.00024
-     - 0.00031 / 0.00098
-     - 0.0011 / 0.0030
-     - 0.068
-     - 0.00063
-   * - 16
-     - 0.00006
-     - 0.00019 / 0.00053
-     - 0.0011 / 0.0033
+     - 0.00027 / 0.00068
+     - 0.00032 / 0.00084
+     - 0.00027 / 0.00032
      - 0.068
      - 0.00065
+   * - 16
+     - 0.00006
+     - 0.00007 / 0.00019
+     - 0.00009 / 0.00023
+     - 0.00011 / 0.00012
+     - 0.068
+     - 0.00068
    * - 18
      - 0.00002
-     - 0.00020 / 0.00055
-     - 0.0012 / 0.0033
+     - 0.00002 / 0.00005
+     - 0.00002 / 0.00007
+     - 0.00014 / 0.00014
      - 0.068
-     - 0.00067
+     - 0.00070
 
-The precision does not change the height. The systematic phase error of the
-low-pass is 60 to 300 times the CORDIC's own error, and the spread under noise
-alone is already larger than the 14-bit step. The vectoring CORDIC iterates on
-the integer I and Q without fraction bits, so its error is about 1 / (2 pi r)
-of a turn at any precision, where r is the magnitude of I and Q (about 600 at
-low modulation). Each doubling of the fringe period in frames needs one more
-bit of ``REFINE_BITS`` to keep the 0.00024-frame step.
+From 14 to 16 bits the refinement error falls to less than half. Beyond 16
+bits it no longer falls, because the phase term of the height is truncated to
+the output's 12 fractional bits, which costs up to one step (0.00014 frames
+rms). The height error against the surface does not change with the
+precision. The systematic phase error of the low-pass is about 250 times the
+refinement error at 14 bits, and the spread under noise alone is more than twice it. At four
+frames per fringe, 16 and 18 bits therefore buy nothing that you can measure.
+The phase step in frames grows with the fringe period, so each doubling of the
+period in frames needs one more bit of ``REFINE_BITS`` to keep the
+0.00024-frame step.
 
 Surfaces near the scan's ends
 -----------------------------
@@ -223,6 +241,6 @@ at which the order is wrong and the ``EDGE_FRAMES`` that flags all of them.
 Outside these ranges every height is within 0.36 frames of the surface. A
 surface between frames -1 and 0.25 with sigma 3 gives a negative height, which
 is clamped to 0 with the clamp flag, as are heights from 4,096 frames up,
-which are clamped to 0xFFFFFF. With the reset ``EDGE_FRAMES`` of 4, wrong
-orders near the first frame go unflagged for sigma 6 and wider, so you should
-set 12, or keep the surfaces at least 8 frames into the scan.
+which are clamped to 0xFFFFFF. The reset ``EDGE_FRAMES`` of 12 flags every
+wrong order for sigma up to 12. A smaller value leaves unflagged the wrong
+orders of every width for which the table needs more than that value.

@@ -2,7 +2,7 @@
 
 import math
 import sys
-from collections import namedtuple
+from collections import deque, namedtuple
 from dataclasses import dataclass, replace
 from functools import lru_cache
 
@@ -161,6 +161,10 @@ def vector(i, q, bits):
         x, y = -x, -y
         z = -half if q < 0 else half
 
+    # scale up by the guard bits
+    guard = bits - 12
+    x, y = x << guard, y << guard
+
     for step in range(bits):
         if y >= 0:
             x, y, z = x + (y >> step), y - (x >> step), z + angles[step]
@@ -176,9 +180,9 @@ class Refinement:
     period: int = 0x0400
     period_recip: int = 0x4000
     z0: int = 0
-    lag: int = 0
+    lag: int = 0x2B9
     mod_threshold: int = 64
-    edge_frames: int = 4
+    edge_frames: int = 12
     order_margin: int = 16
     scan_frames: int = 64
 
@@ -249,13 +253,13 @@ class Registers:
     phase_step: int = 16384
     lowpass_shift: int = 2
     background_shift: int = 4
-    moment_shift: int = 2
+    moment_shift: int = 3
     period: int = 0x0400
     period_recip: int = 0x4000
     z0: int = 0
-    lag: int = 0
+    lag: int = 0x2B9
     mod_threshold: int = 64
-    edge_frames: int = 4
+    edge_frames: int = 12
     order_margin: int = 16
     timeout: int = 1024
     continuous: bool = False
@@ -289,17 +293,20 @@ IDLE, ARMED, SCAN = "idle", "armed", "scan"
 
 
 class Engine:
-    def __init__(self, refine_bits=16, drain_cycles=None):
+    def __init__(self, refine_bits=16, drain_cycles=None, result_cycles=0):
         self.refine_bits = refine_bits
         self.drain_cycles = drain_cycles
+        self.result_cycles = result_cycles
         self.registers = Registers()
         self.shadow = Registers()
         self.mode = IDLE
         self.pending_arm = False
         self.config_error = False
         self.overrun = False
-        self.draining = False
-        self.drain_end = 0
+        self.draining = 0
+        self.unsent = 0
+        self.lanes_due = None
+        self.results_due = deque()
         self.cycle = 0
         self.store = [dict() for _ in range(LANES)]
         self.counters = dict(processed_pixels=0, dropped_pixels=0, overrun_frames=0, results=0)
@@ -339,8 +346,13 @@ class Engine:
             if not 1 <= value <= 4096:
                 return self.refuse()
             reg.scan_frames = value
-        elif name in ("phase0", "phase_step", "period", "period_recip", "timeout"):
+        elif name in ("phase0", "phase_step", "period", "period_recip"):
             setattr(reg, name, field(0, 16))
+        elif name == "timeout":
+            value = field(0, 16)
+            if 1 <= value <= 15:
+                return self.refuse()
+            reg.timeout = value
         elif name == "filter":
             a, b, m = field(0, 3), field(4, 4), field(8, 2)
             if not (a and b and m):
@@ -365,7 +377,7 @@ class Engine:
         if address == ADDRESS["id"]:
             return ENGINE_ID
         if address == ADDRESS["status"]:
-            return ((self.mode != IDLE) | (self.draining << 1) | (self.pending_arm << 2)
+            return ((self.mode != IDLE) | (bool(self.unsent) << 1) | (self.pending_arm << 2)
                     | (self.overrun << 3) | (self.config_error << 5))
         if address == ADDRESS["frame"]:
             return self.frame
@@ -378,9 +390,13 @@ class Engine:
             raise ValueError("collision counts depend on blanking and are not modelled")
         return self.registers.encode().get(REGISTER_NAME.get(address), 0)
 
+    # Arm at once only when no scan runs and every result has left. A pending arm also
+    # cancels a continuous scan that is still waiting for its first marker.
     def arm(self):
-        if self.mode == SCAN or self.draining:
+        if self.mode == SCAN or self.unsent:
             self.pending_arm = True
+            if self.mode == ARMED:
+                self.mode = IDLE
         else:
             self.shadow = replace(self.registers)
             self.mode = ARMED
@@ -421,12 +437,12 @@ class Engine:
         elif self.mode == SCAN:
             self.frame += 1
         else:
-            if self.draining and self.pending_arm:
+            if self.pending_arm:
                 self.overrun = True
                 self.counters["overrun_frames"] += 1
             return
 
-        # decide whether the frame is processed
+        # keep the frame only while no drain holds the lanes
         self.frame_open = True
         self.frame_beats = 0
         self.frame_processed = 0
@@ -461,12 +477,16 @@ class Engine:
         if self.frame == self.shadow.scan_frames - 1:
             self.end_scan()
 
+    # A scan that ends while the lanes are still being drained queues its own drain. None of
+    # its frames reached the lanes, and continuous mode ends with it.
     def end_scan(self):
+        queued = self.draining > 0
         self.drain()
-        self.draining = True
-        if self.drain_cycles is not None:
-            self.drain_end = self.cycle + self.drain_cycles
-        if self.registers.continuous and not self.pending_arm:
+        self.draining += 1
+        self.unsent += 1
+        if self.drain_cycles is not None and not queued:
+            self.lanes_due = self.cycle + self.drain_cycles
+        if self.registers.continuous and not self.pending_arm and not queued:
             self.mode = ARMED
         else:
             self.mode = IDLE
@@ -485,16 +505,41 @@ class Engine:
                 self.drained.append(pack(state))
                 self.counters["results"] += 1
 
+    # advance a timed drain
     def check_drain(self):
-        if self.draining and self.drain_cycles is not None and self.cycle >= self.drain_end:
-            self.finish_drain()
+        if self.lanes_due is not None and self.cycle >= self.lanes_due:
+            self.lanes_read()
+        while self.results_due and self.cycle >= self.results_due[0]:
+            self.results_due.popleft()
+            self.results_sent()
 
-    def finish_drain(self):
-        self.draining = False
-        if self.pending_arm:
+    # The lanes of the oldest drain have been read, so frames reach the lanes again unless
+    # another drain is queued. Its results may still be leaving.
+    def lanes_read(self):
+        if not self.draining:
+            raise RuntimeError("no drain is reading the lanes")
+        self.draining -= 1
+        if self.drain_cycles is not None:
+            self.results_due.append(self.cycle + self.result_cycles)
+            self.lanes_due = self.cycle + self.drain_cycles if self.draining else None
+
+    # The last result of the oldest drained scan has left. A pending arm takes effect once
+    # every result has left and no scan runs.
+    def results_sent(self):
+        if self.unsent <= self.draining:
+            raise RuntimeError("results sent before the lanes were read")
+        self.unsent -= 1
+        if self.pending_arm and self.mode != SCAN and not self.unsent:
             self.pending_arm = False
             self.shadow = replace(self.registers)
             self.mode = ARMED
+
+    def finish_drain(self):
+        while self.draining:
+            self.lanes_read()
+        while self.unsent:
+            self.results_sent()
+        self.results_due.clear()
 
 
 # Stimulus
@@ -533,7 +578,6 @@ def registers_for(period_frames=4, lowpass_shift=2, moment_shift=3, **changes):
         lowpass_shift=lowpass_shift,
         moment_shift=moment_shift,
         lag=LAG_BY_FILTER.get((lowpass_shift, moment_shift), 0),
-        edge_frames=12,
     )
     values.update(changes)
     return Registers(**values)

@@ -91,19 +91,25 @@ def precision_study(lowpass, moment, lag, count):
         for bits in (14, 16, 18):
             rng = random.Random(5)
             registers = registers_for(PERIOD_FRAMES, lowpass, moment_shift=moment, lag=lag, scan_frames=FRAMES)
-            cordic, height = [], []
+            cordic, refinement, height = [], [], []
             for _ in range(count):
                 z = 48 + 32 * rng.random()
                 state, detail = pixel(Surface(z, 6, amplitude, BACKGROUND, NOISE), registers, rng, bits)
                 exact = math.atan2(state.peak_q, state.peak_i) / (2 * math.pi)
                 cordic.append(((detail.theta / 2 ** bits - exact + 0.5) % 1.0) - 0.5)
+
+                # compare with the height of exact arithmetic on the same state and order
+                exact_height = registers.z0 / 256 + registers.period / 256 * (exact + detail.order)
+                error = (detail.height / 4096 - exact_height) / PERIOD_FRAMES
+                refinement.append((((error + 0.5) % 1.0) - 0.5) * PERIOD_FRAMES)
                 height.append(detail.height / 4096 - z)
             cordic_rms = math.sqrt(statistics.fmean(e * e for e in cordic)) * PERIOD_FRAMES
             cordic_worst = max(abs(e) for e in cordic) * PERIOD_FRAMES
+            refinement_rms = math.sqrt(statistics.fmean(e * e for e in refinement))
             height_rms = math.sqrt(statistics.fmean(e * e for e in height))
             print(f"  {name:5s} REFINE_BITS {bits}: phase step {PERIOD_FRAMES * 2.0 ** -bits:.6f} frames, "
                   f"CORDIC error rms {cordic_rms:.5f} worst {cordic_worst:.5f} frames, "
-                  f"height error rms {height_rms:.4f} frames")
+                  f"refinement error rms {refinement_rms:.5f} frames, height error rms {height_rms:.4f} frames")
 
     # repeatability of one surface under noise
     for bits in (14, 16, 18):

@@ -8,7 +8,7 @@ import random
 import pytest
 
 import gen_cases
-from hxe_model import (ADDRESS, ATAN24, LANES, OKAY, SLVERR, Engine, Filter, Refinement,
+from hxe_model import (ADDRESS, ATAN24, LANES, OKAY, SLVERR, Engine, Filter, Refinement, Registers,
                        State, Surface, atan_table, fringe_sample, lane_update, pack, refine, refine_detail,
                        registers_for, rotate, scan_pixel, unpack, vector, FIELDS)
 
@@ -37,7 +37,8 @@ def test_rotation_within_11_lsb_of_math():
 
 @pytest.mark.parametrize("bits", [14, 16, 18])
 def test_vectoring_within_bound_of_atan2(bits):
-    # the bound is 4 LSB of the angle plus 6 / (2 pi r) turns, because x and y carry no fraction bits
+    # the bound is 4 LSB of the angle plus 6 / (2 pi r 2^G) turns, from the rounding of x and y
+    # after the G = P - 12 guard bits
     rng = random.Random(bits)
     worst = 0.0
     for _ in range(20000):
@@ -45,10 +46,43 @@ def test_vectoring_within_bound_of_atan2(bits):
         angle = rng.uniform(-math.pi, math.pi)
         i, q = round(radius * math.cos(angle)), round(radius * math.sin(angle))
         error = abs((vector(i, q, bits) / 2 ** bits - math.atan2(q, i) / (2 * math.pi) + 0.5) % 1.0 - 0.5)
-        bound = 4 * 2.0 ** -bits + 6 / (2 * math.pi * math.hypot(i, q))
+        bound = 4 * 2.0 ** -bits + 6 / (2 * math.pi * math.hypot(i, q) * 2 ** (bits - 12))
         worst = max(worst, error / bound)
     print(f"vectoring at {bits} bits: worst error {worst:.2f} of the bound")
     assert worst <= 1.0
+
+
+def wrap(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def vector_at_rtl_widths(i, q, bits):
+    # x and y are 18 + G bits wide and z is P + 1 bits, and every register wraps
+    guard, width = bits - 12, bits + 6
+    angles = atan_table(bits)
+    x, y, z = wrap(i << guard, width), wrap(q << guard, width), 0
+    if i < 0:
+        x, y = wrap(-x, width), wrap(-y, width)
+        z = -(1 << (bits - 1)) if q < 0 else 1 << (bits - 1)
+    for step in range(bits):
+        if y >= 0:
+            x, y, z = x + (y >> step), y - (x >> step), z + angles[step]
+        else:
+            x, y, z = x - (y >> step), y + (x >> step), z - angles[step]
+        x, y, z = wrap(x, width), wrap(y, width), wrap(z, bits + 1)
+    return wrap(z, bits)
+
+
+@pytest.mark.parametrize("bits", [14, 16, 18])
+def test_vectoring_matches_the_rtl_widths(bits):
+    rng = random.Random(20 + bits)
+    corners = [-32768, -32767, -16380, -1, 0, 1, 16380, 32767]
+    inputs = [(i, q) for i in corners for q in corners]
+    inputs += [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(5000)]
+    inputs += [(rng.randint(-40, 40), rng.randint(-40, 40)) for _ in range(2000)]
+    for i, q in inputs:
+        assert vector(i, q, bits) == vector_at_rtl_widths(i, q, bits), (i, q)
 
 
 # State word and update
@@ -278,6 +312,28 @@ def test_first_frame_rule_restarts_every_pixel(engine_class):
         assert second != alone
 
 
+def test_reset_values_match_the_register_map():
+    engine = Engine()
+    expected = {"beats": 0x10, "scan_frames": 0x40, "phase0": 0, "phase_step": 0x4000, "filter": 0x342,
+                "period": 0x400, "period_recip": 0x4000, "z0": 0, "lag": 0x2B9, "quality": 0x100C0040,
+                "timeout": 0x400, "control": 0, "status": 0}
+    for name, value in expected.items():
+        assert engine.read(ADDRESS[name]) == value, name
+    assert Refinement() == Registers().refinement()
+
+
+def test_timeout_below_16_refused():
+    engine = Engine()
+    for value in (1, 8, 12, 15):
+        assert engine.write(ADDRESS["timeout"], value) == SLVERR
+        assert engine.read(ADDRESS["timeout"]) == 1024
+    assert engine.read(ADDRESS["status"]) & 0x20
+    engine.write(ADDRESS["status"], 0x20)
+    assert engine.write(ADDRESS["timeout"], 16) == OKAY and engine.read(ADDRESS["timeout"]) == 16
+    assert engine.write(ADDRESS["timeout"], 0) == OKAY and engine.read(ADDRESS["timeout"]) == 0
+    assert engine.read(ADDRESS["status"]) == 0
+
+
 def test_register_refusals():
     engine = Engine()
     for value in (15, 17, 14, 1026, 0):
@@ -333,6 +389,91 @@ def test_continuous_mode_drops_frames_during_the_drain():
         send_frame(engine, frame, 16, gap=4)
     assert len(engine.results) == 128
     assert engine.counters["dropped_pixels"] == 2 * 64
+    assert all(quality & 1 for _, quality, _ in engine.results[64:])
+
+
+def status(engine):
+    return engine.read(ADDRESS["status"]) & 0x7
+
+
+def test_scan_ending_during_a_drain_is_queued():
+    engine = scan_engine(frames=2, continuous=True)
+    for frame in range(2):
+        send_frame(engine, frame, 16, gap=1)
+    first = list(engine.results)
+    assert status(engine) == 0x3
+
+    # the next scan ends while the drain is held, and later frames find the engine idle
+    for frame in range(6):
+        send_frame(engine, frame % 2, 16, gap=1)
+    assert status(engine) == 0x2 and engine.frame == 1
+    assert engine.counters["overrun_frames"] == 2 and engine.counters["dropped_pixels"] == 2 * 64
+    assert engine.results[64:] == [(height, quality | 1, last) for height, quality, last in first]
+
+    engine.lanes_read()
+    send_frame(engine, 0, 16)
+    assert status(engine) == 0x2 and engine.counters["overrun_frames"] == 2
+    engine.finish_drain()
+    assert status(engine) == 0 and len(engine.results) == 128
+
+
+def test_frames_reach_the_lanes_once_the_lanes_are_read():
+    engine = scan_engine(frames=2, continuous=True)
+    for frame in range(2):
+        send_frame(engine, frame, 16, gap=1)
+    engine.lanes_read()
+    assert status(engine) == 0x3
+
+    # the next scan is processed while the last results of the first are still leaving
+    for frame in range(2):
+        send_frame(engine, frame, 16, gap=1)
+    assert engine.counters["processed_pixels"] == 4 * 64 and engine.counters["overrun_frames"] == 0
+    engine.results_sent()
+    assert status(engine) == 0x3
+    engine.finish_drain()
+    assert status(engine) == 0x1
+    assert not any(quality & 1 for _, quality, _ in engine.results)
+
+
+def test_arm_cancels_a_waiting_continuous_scan():
+    engine = scan_engine(frames=2, continuous=True)
+    for frame in range(2):
+        send_frame(engine, frame, 16, gap=1)
+    assert status(engine) == 0x3
+    engine.write(ADDRESS["control"], 0x3)
+    assert status(engine) == 0x6
+    engine.write(ADDRESS["scan_frames"], 3)
+
+    # frames before the arm takes effect are lost and not counted in f
+    for frame in range(2):
+        send_frame(engine, frame, 16, gap=1)
+    assert engine.frame == 1 and engine.counters["overrun_frames"] == 2
+    assert engine.counters["dropped_pixels"] == 0
+    engine.finish_drain()
+    assert status(engine) == 0x1 and engine.shadow.scan_frames == 3
+    for frame in range(3):
+        send_frame(engine, frame, 16, gap=1)
+    assert len(engine.results) == 128 and engine.frame == 2
+
+
+def test_drain_end_never_arms_inside_a_scan():
+    engine = scan_engine(frames=4, continuous=True, drain_cycles=200)
+    for frame in range(4):
+        send_frame(engine, frame, 16, gap=4)
+    send_frame(engine, 0, 16, gap=4)
+    engine.write(ADDRESS["control"], 0x3)
+    engine.write(ADDRESS["scan_frames"], 2)
+    assert status(engine) == 0x7
+
+    # the first drain ends in the middle of the second scan, which keeps its shadows
+    engine.idle(200)
+    assert status(engine) == 0x5 and engine.shadow.scan_frames == 4
+    for frame in range(1, 4):
+        send_frame(engine, frame, 16, gap=4)
+    assert engine.frame == 3 and engine.counters["processed_pixels"] == 7 * 64
+    assert status(engine) == 0x6
+    engine.idle(200)
+    assert status(engine) == 0x1 and engine.shadow.scan_frames == 2
     assert all(quality & 1 for _, quality, _ in engine.results[64:])
 
 

@@ -1,0 +1,860 @@
+=========================================
+Height extraction engine specification
+=========================================
+
+The height extraction engine turns the fringe stream of a coherence-scanning
+camera into one height and one quality code per pixel. While the objective
+scans in z, the engine demodulates every sample against the nominal fringe
+phase of its frame, follows the envelope peak of every pixel and collects
+envelope moments around that peak. When the scan ends, it reads every pixel's
+state out through one refinement unit. That unit combines the envelope
+centroid with the fringe phase at the peak into a 24-bit height and an 8-bit
+quality code.
+
+One engine covers 4,096 pixels of the region of interest (ROI), and the ASIC
+carries four engines for a 16,384-pixel ROI. The engine is built on IHP SG13G2
+for a 115 MHz core clock and is configured over AXI4-Lite. Its ports and
+registers are specified in the interface specification of the engine.
+
+Levels, clocks and modes
+========================
+
+The top level, ``hxe_top``, holds its own logic and four instances
+(``u_lane0`` to ``u_lane3``) of the lane partition ``hxe_lane``. The lane is
+one RTL module, hardened once and placed four times with no parameter
+override. Each lane keeps a 128-bit state word for each of its 1,024 pixels in
+four single-port 512x64 SRAM macros (``RM_IHPSG13_1P_512x64_c2_bm_bist``), so
+the engine contains 16 macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Value
+   * - Core clock ``clk``
+     - 8.695 ns (115 MHz), an input of both levels
+   * - AXI clock ``aclk``
+     - 17.39 ns, an input of the top only. It is ``clk`` divided by 2 outside
+       the block, and its rising edges coincide with every other rising edge
+       of ``clk``.
+   * - Resets
+     - ``rst_n`` for the core and ``aresetn`` for AXI, both active low
+   * - Functional mode ``func``
+     - ``test_mode`` = 0 and ``scan_en`` = 0
+   * - Scan shift mode ``shift``
+     - ``test_mode`` = 1 and ``scan_en`` = 1, with ``clk`` and ``aclk`` each
+       driven at 25 MHz (40 ns)
+   * - Corners
+     - Setup at slow (1.08 V, 125 C). Hold at slow and at fast (1.32 V, -55 C).
+   * - Uncertainty
+     - 260 ps for setup and 50 ps for hold, with 5% OCV
+   * - Refinement precision
+     - Parameter ``REFINE_BITS`` (P) of the top, 16 by default, 14 to 18
+       accepted. It sets height resolution and top size, not throughput.
+
+Every figure in this document is for the slow corner unless it says otherwise.
+
+The lanes use ``clk`` alone. All ``aclk`` logic sits at the foot of the spine
+in the top. The two clocks are synchronous, so the paths between them are
+timed and carry no synchronizers. Configuration crosses once, from the
+``aclk`` register file into ``clk`` shadow registers next to it, and status
+returns the same way. No ``aclk`` path reaches a lane.
+
+Data flow
+=========
+
+The data moves through the engine in the following steps.
+
+1. The pixel receiver presents one beat per cycle with four 12-bit pixels and
+   frame and line markers. The stream has no ready signal, and the engine
+   never stalls it.
+2. The top registers the beat at its pins and gives pixel ``i`` of the beat to
+   lane ``i``. A lane therefore sees ROI pixels ``4k + i`` in raster order and
+   numbers them ``k`` = 0 to N - 1, where N is the configured number of beats
+   per frame.
+3. The top's phase generator presents the cosine and sine of the frame's
+   nominal fringe phase, the frame index ``f`` and the first-frame flag with
+   every beat that it forwards.
+4. Each lane reads pixel ``k``'s state word, demodulates the sample, updates
+   the word and writes it back within 16 cycles.
+5. After the scan's last frame, the top drains the lanes round robin (lane 0
+   pixel 0, lane 1 pixel 0, and so on to lane 3 pixel N - 1) over a drain bus
+   of 4 x 128 bits, so that results leave in ROI raster order.
+6. The refinement unit takes one pixel per cycle, computes its height and
+   quality code and sends them on the result stream under valid/ready flow
+   control.
+
+The engine processes four pixels per cycle (460 Mpixel/s), sustained through
+any blanking, because every lane reads and writes one pixel in every cycle and
+nothing in the stream path can stall. The drain also runs at one pixel per
+cycle while ``res_ready`` stays high.
+
+Scans
+=====
+
+You set the frame length N (``BEATS``), the number of frames
+(``SCAN_FRAMES``, up to 4,096), the phase, filter and refinement registers,
+and then write ``CONTROL.arm``. If the engine is idle, the shadow registers
+load from the register file at once and the engine is armed. The scan starts
+at the next frame marker, and that frame has ``f`` = 0. Every later marker
+advances ``f`` by one, whether its frame is processed or not, so ``f`` stays
+aligned with the objective's z position.
+
+A frame normally ends with its N-th beat. When the scan's last frame
+(``f`` = ``SCAN_FRAMES`` - 1) has ended, the top waits until the lanes have
+written back (at least 24 cycles after the last beat reached them) and starts
+the drain. In single mode
+the engine then ignores frames until you arm it again. In continuous mode
+(``CONTROL.continuous``) the next scan starts, with ``f`` = 0, at the first
+marker after the previous scan's last frame, and it uses the same shadow
+values.
+
+The shadow registers never change during a scan or its drain. A value that you
+write during a scan therefore reaches the engine at the next arm.
+
+The nominal phase of frame ``f`` is ``(PHASE0 + f * PHASE_STEP) mod 65536`` in
+units of 1/65536 turn. The top computes the cosine and sine of frame ``f`` at
+its marker, one CORDIC iteration per cycle, and delays the beats by 16 cycles
+on their way to the lanes. Every beat therefore carries its own frame's
+values, including the beats of a 16-beat frame with no blanking and of a scan
+whose first marker follows the arm at once.
+
+Lane pipeline and state store
+=============================
+
+State word
+----------
+
+Each pixel's 128-bit word holds the fields below, from the least significant
+bit. The envelope at the peak is not stored. It is recomputed every frame from
+the I and Q at the peak, which are 16 bits wide so that an 18-bit refinement
+still improves the phase. No field overflows at full scale over 4,096 frames,
+and the moment fields saturate as a safeguard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 28 40
+
+   * - Bits
+     - Field
+     - Format
+     - Content
+   * - [15:0]
+     - ``lp_i``
+     - signed 16
+     - low-passed I
+   * - [31:16]
+     - ``lp_q``
+     - signed 16
+     - low-passed Q
+   * - [45:32]
+     - ``background``
+     - unsigned 14, 12.2 fixed point
+     - background estimate
+   * - [57:46]
+     - ``peak_frame``
+     - unsigned 12
+     - frame index of the envelope peak
+   * - [73:58]
+     - ``peak_i``
+     - signed 16
+     - I at the peak
+   * - [89:74]
+     - ``peak_q``
+     - signed 16
+     - Q at the peak
+   * - [107:90]
+     - ``m0``
+     - unsigned 18
+     - weighted envelope sum
+   * - [127:108]
+     - ``m1``
+     - signed 20
+     - weighted envelope sum times frame offset from the peak
+
+Banks
+-----
+
+Pixel ``k`` lives in bank ``k[0]`` at word ``k[9:1]``, so even and odd pixels
+are in separate banks. A bank is two ``hxe_sram_512x64`` wrappers side by side,
+for the low and high 64 bits, which share address and controls, so that one
+bank access moves 128 bits. Each bank does one read or one write per cycle. The
+wrapper ties the BIST inputs inactive, ``A_DLY`` to 1 as the macro's datasheet
+recommends, and the bit mask to all ones.
+
+Schedule
+--------
+
+Edge R is the SRAM clock edge that samples the read address of a pixel. The
+read data is registered at R+1 in flip-flops next to the DOUT pins with no
+logic in front of them. The write-back of the same pixel happens at edge R+L,
+with L odd and at most 15. The lane uses L = 13. The next read of a pixel comes
+at least 16 cycles after the previous one (N is at least 16), so it sees the
+update through the SRAM or through the collision buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Work
+   * - R-2
+     - Beat or drain request captured in the lane's input register
+   * - R-1
+     - Address and controls registered at the macro inputs
+   * - R
+     - SRAM samples the read address. A collision buffer hit and its data are
+       captured.
+   * - R+1
+     - Read data registered at the DOUT pins
+   * - R+2
+     - Buffered data selected on a hit
+   * - R+3
+     - Background update, AC sample and the weight for the distance from the
+       stored peak
+   * - R+4, R+5
+     - Demodulation multiplies (13 x 16 bits)
+   * - R+4 to R+7
+     - Old moments rescaled and shifted for a possible peak move, in parallel
+   * - R+6
+     - Low-pass filter
+   * - R+7, R+8
+     - Envelope of the new I and Q, and envelope at the stored peak
+   * - R+9
+     - Peak compare, weighted moment input
+   * - R+10, R+11
+     - Moments settled for a moved or a kept peak
+   * - R+12
+     - Word registered at the macro inputs
+   * - R+13
+     - Write-back (L = 13)
+
+A drain request follows the same path to edge R+2, and its word leaves the lane
+at R+3. The cycle counts at the lane ports are given in the interface
+specification.
+
+Collision buffer
+----------------
+
+With a steady stream and odd L, the write-back of a cycle always goes to the
+other bank than that cycle's read. After an odd number of blank cycles inside
+the L-cycle window, a read and a write-back fall on the same bank. The buffer
+resolves this with the following rules.
+
+* The read wins, and the write-back enters the collision buffer.
+* A buffered entry is written to its bank in a cycle in which that bank has
+  neither a read nor a write-back. With even N that is always the next cycle.
+* A write-back to an address that is already buffered replaces that entry.
+* Every read, from the pipeline or from the drain, compares its address with
+  every entry and takes the buffered data on a hit. The hit and its data are
+  taken at edge R, the edge that samples the SRAM address, so an entry that
+  is written to the SRAM on that same edge is still seen.
+* A write-back that finds the buffer full is lost. It sets the sticky overflow
+  status and counts in ``BUFFER_OVERFLOWS``. The requirement is that this
+  never happens.
+
+N must be even because the frame boundary must keep the bank alternation, and
+odd N can fill eight entries. Exhaustive searches over blanking patterns at
+N = 16 and 20 and L = 11, 13 and 15 reach at most one entry at the end of a
+cycle and two within it. The buffer is therefore planned with two entries of
+address plus 128 bits. The final depth comes from the cycle-level model of the
+store described under Verification.
+
+Lane update
+===========
+
+The update is bit exact, and the reference model implements exactly the same
+arithmetic. All values are two's complement, ``>>>`` is an arithmetic (floor)
+shift and ``>>`` a logical shift of an unsigned value. The inputs for one pixel
+are the sample x (unsigned 12 bits), the frame index f, the cosine c and sine
+s (signed Q1.14), the first-frame flag F and the filter shifts a, b and m. The
+old word gives I, Q, B, fp, Ip, Qp, M0 and M1, which are ignored when F is set.
+
+::
+
+    if F:  B_old = x << 2 ; I_old = 0 ; Q_old = 0
+    else:  B_old, I_old, Q_old from the word
+
+    B_new = B_old + (((x << 2) - B_old) >>> b)
+    ac    = x - (B_old >> 2)                  # signed 13, old background
+    di    = (ac * c) >>> 12
+    dq    = (ac * s) >>> 12
+    I_new = I_old + ((di - I_old) >>> a)
+    Q_new = Q_old + ((dq - Q_old) >>> a)
+
+    env(i, q) = min(65535, (i*i + q*q) >> 10)
+    e     = env(I_new, Q_new)
+    em    = e >> 3                            # 13-bit moment input
+
+    W[0] = 65536
+    W[d] = W[d-1] - (W[d-1] >> m)   for d = 1 .. 31
+    W[d] = 0                        for d >= 32
+
+    if F:
+        fp = f ; Ip, Qp = I_new, Q_new ; M0 = em ; M1 = 0
+    else:
+        Ep = env(Ip_old, Qp_old)
+        d  = (f - fp_old) mod 4096
+        w  = W[min(d, 32)]
+        if e > Ep:                            # peak moves to this frame
+            M0 = ((w * M0_old) >> 16) + em
+            M1 = (w * (M1_old - min(d, 32) * M0_old)) >>> 16
+            fp = f ; Ip, Qp = I_new, Q_new
+        else:
+            t  = (w * em) >> 16
+            M0 = M0_old + t
+            M1 = M1_old + t * min(d, 31)
+
+    M0 = sat(M0, 0, 2**18 - 1)
+    M1 = sat(M1, -(2**19 - 1), 2**19 - 1)
+    write back {M1, M0, Qp, Ip, fp, B_new, Q_new, I_new}
+
+Moment rule
+-----------
+
+The moments must be computed in one pass yet be centred on the final peak,
+which is not known until the scan ends. Each frame's envelope is weighted by
+r\ :sup:`|d|`, where d is its distance in frames from the running peak and
+r = 1 - 2\ :sup:`-m`. The table W holds these weights in units of 1/65536.
+Frames after the peak add their weighted envelope to M0 and its product with
+d to M1.
+
+When the peak moves forward by d frames, the old moments are rescaled by
+r\ :sup:`d` and shifted by d. This is exact for frames before the old peak,
+whose distance to the new peak grows by exactly d. Frames between the old and
+the new peak are under-weighted, because their distance shrinks while the
+rule treats it as growing. This is the accepted approximation of the rule.
+A frame more than 31 frames after the running peak adds nothing, and a peak
+move of 32 frames or more clears the old moments. The window is therefore 31
+frames after the peak, and frames more than 31 frames before it keep only
+weights below r\ :sup:`32`. The centroid is ``fp + M1 / M0``.
+
+With m at most 3, M0 stays below 2 x 8 x 8,191 and M1 below 56 x 8,191 in
+magnitude, so both fit their fields without saturating. The centroid error
+must stay below a quarter fringe period at full and at low modulation over a
+sweep of envelope widths and peak positions. The document Height accuracy of
+the engine gives the figures that the reference model reaches.
+
+First frame
+-----------
+
+On the first processed frame of a scan the lane ignores the word it reads and
+starts the state from the sample. The store therefore needs no clearing pass.
+The top keeps this flag set on every processed frame of a scan until one
+processed frame of that scan has completed all N beats. A short first frame
+therefore cannot leave some pixels with the previous scan's peak and moments.
+
+Phase generator
+===============
+
+The top turns the phase of each frame into cosine and sine by a 16-iteration
+rotation CORDIC. The angle table is shared with the refinement unit.
+
+::
+
+    ATAN24[i] = round(atan(2^-i) / (2*pi) * 2^24)      i = 0 .. 23
+    ATAN_P[i] = (ATAN24[i] + 2^(23-P)) >> (24-P)         precision P
+
+    p = phase (16 bits) ; q = p >> 14 ; z = p & 0x3FFF
+    x, y = 9949, 0          # 16384 times the inverse CORDIC gain
+    for i in 0 .. 15:
+        if z >= 0: x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN_16[i]
+        else:      x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN_16[i]
+    (c, s) = (x, y), (-y, x), (-x, -y) or (y, -x) for q = 0, 1, 2 or 3
+    cos, sin = sat(c, -16384, 16384), sat(s, -16384, 16384)
+
+The 24 table constants are typed into the RTL, and a test checks them against
+the reference model, which generates them.
+
+Refinement
+==========
+
+The refinement unit works at precision P = ``REFINE_BITS`` with F = P - 6
+fractional bits for the centroid offset. It finds the centroid offset by a
+pipelined divider and the phase at the peak by a pipelined vectoring CORDIC.
+It then picks the fringe order that brings
+``period * (order + phase) + z0`` nearest to the corrected centroid. The
+configuration comes from the shadow registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Symbol
+     - Register
+     - Format
+   * - T
+     - ``PERIOD``
+     - unsigned 16, 8.8 frames
+   * - R
+     - ``PERIOD_RECIP``
+     - unsigned 16, 0.16, which you set to round(65536 / T in frames)
+   * - Z0
+     - ``Z0``
+     - signed 20, 12.8 frames
+   * - LAG
+     - ``LAG``
+     - unsigned 12, 4.8 frames
+   * - MOD_THRESHOLD
+     - ``QUALITY`` [15:0]
+     - unsigned 16, compared with the envelope at the peak
+   * - EDGE_FRAMES
+     - ``QUALITY`` [23:16]
+     - unsigned 8, frames
+   * - ORDER_MARGIN
+     - ``QUALITY`` [31:24]
+     - unsigned 8, 1/256 of a period
+   * - S
+     - ``SCAN_FRAMES``
+     - frames per scan
+
+The vectoring CORDIC takes the I and Q at the peak and returns theta, the
+phase in units of 2\ :sup:`-P` turn. Its P - 12 guard bits let
+``REFINE_BITS`` set the phase resolution.
+
+::
+
+    x, y = Ip, Qp ; z = 0                  # z signed, P+1 bits
+    if x < 0:                              # fold by a half turn
+        x, y = -x, -y
+        z = -(2^(P-1)) if Qp < 0 else 2^(P-1)
+    x, y = x << G, y << G                  # G = P - 12 guard bits
+    for i in 0 .. P-1:                     # x, y carry 2 extra integer bits
+        if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN_P[i]
+        else:      x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN_P[i]
+    theta = ((z + 2^(P-1)) mod 2^P) - 2^(P-1)
+
+The height follows from the word and theta. Heights, centroids and phases in
+frames carry 12 fractional bits.
+
+::
+
+    Ep     = env(Ip, Qp)
+    offset = 0 if M0 == 0 else sign(M1) * ((|M1| << F) // M0)
+    offset = sat(offset, -(2^(P-1)), 2^(P-1) - 1)
+    zc     = (fp << 12) + (offset << (12 - F)) - (LAG << 4)
+    pz     = (T * theta) >>> (P - 4)
+    u      = zc - (Z0 << 4) - pz
+    prod   = u * R                         # 28 fractional bits
+    n      = (prod + 2^27) >>> 28          # nearest fringe order
+    frac   = (prod >>> 16) & 0xFFF         # fraction of u / T
+    h      = (Z0 << 4) + pz + n * (T << 4)
+
+    clamp  = h < 0 or h > 2^24 - 1 ; h = sat(h, 0, 2^24 - 1)
+    near   = |frac - 2048| < (ORDER_MARGIN << 4)
+    level  = min(7, bitlen(Ep) >> 1)      # bitlen(0) = 0
+    low    = Ep < MOD_THRESHOLD
+    edge   = fp < EDGE_FRAMES or fp > S - 1 - EDGE_FRAMES
+
+The height ``h`` is sent on ``res_height`` as an unsigned 12.12 frame
+position. It cannot hold a position below frame 0 or at frame 4,096 and above,
+so such a height is clamped and flagged. The quality code on ``res_quality``
+has the following bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Name
+     - Set when
+   * - [7:5]
+     - ``level``
+     - modulation level from the envelope at the peak, 0 to 7
+   * - [4]
+     - ``low``
+     - the envelope at the peak is below MOD_THRESHOLD
+   * - [3]
+     - ``edge``
+     - the peak lies within EDGE_FRAMES of the scan's first or last frame
+   * - [2]
+     - ``near``
+     - the order decision lies within ORDER_MARGIN of its half-period
+       boundary (ORDER_MARGIN = 0 never sets it)
+   * - [1]
+     - ``clamp``
+     - the height was clamped
+   * - [0]
+     - ``dropped``
+     - the pixel missed a sample in the scan (see Dropped pixels)
+
+Centroid lag
+------------
+
+The envelope comes from low-passed I and Q, so it lags the surface by the
+filter's group delay. With an envelope sigma of 6 frames, four frames per
+fringe, a = 2 and m = 3, the reference model puts the centroid of a surface at
+frame 40.00 near 42.4, and the uncorrected height comes out at 44.0, one
+fringe off. With the reset ``LAG`` of 2.72 frames, the height comes out at
+39.98. The unit therefore subtracts the configured ``LAG`` from the centroid
+before the order decision. The lag is not applied to Z0, which stays the phase
+reference, nor to the height itself. The document Height accuracy of the
+engine gives ``LAG`` for the other filter settings.
+
+Drain and result stream
+=======================
+
+The top sends ``drain_start`` to all lanes and then requests one pixel at a
+time from each lane with a one-cycle ``drain_ready`` pulse. Every request gets
+exactly one one-cycle ``drain_valid`` reply a fixed number of cycles later, in
+request order. Each lane's replies go into a gather FIFO of its own in the top,
+and the top requests a pixel from a lane only while that lane's outstanding
+requests and FIFO occupancy leave room for it. It also requests a pixel only
+while the output queue holds a credit for it, counting the pixels in flight
+anywhere between request and queue. The refinement pipeline never stalls.
+Back-pressure on ``res_ready`` only stops the requests. The north lanes
+(``u_lane1`` and ``u_lane3``) see every signal through one extra register stage
+in the spine, in both directions, and the FIFOs absorb the longer round trip.
+
+``res_last`` marks the 4N-th result of a drain. While ``res_ready`` stays
+high, the drain issues one request per cycle and takes 4N cycles plus its
+pipeline latency. The shortest retrace, from the last beat of a scan to the
+first marker of the next scan whose frame is still processed, is therefore 4N
+cycles plus the pipeline latency. That latency covers the pin registers, the
+wait of at least 24 cycles for the lanes' write-backs, the lane's drain latency
+and the spine stage of the north lanes, and it is 53 cycles in the RTL. The
+next scan's first marker must therefore come at least 4N + 53 cycles after the
+last beat of a scan (117 cycles at N = 16), or its frame is dropped.
+
+Frames out of the ordinary
+==========================
+
+Frame length
+------------
+
+A frame ends at the first of the following events.
+
+* Its N-th beat arrives.
+* A frame marker arrives.
+* ``TIMEOUT`` cycles pass without a beat while it has fewer than N beats
+  (``TIMEOUT`` = 0 disables this). You must set ``TIMEOUT`` longer than any
+  blanking inside a frame, and at least 16.
+
+A frame is processed, that is, its beats are forwarded to the lanes, only if it
+belongs to a scan, no drain is running, and it did not start early. A marker
+that arrives while the current frame has fewer than N beats ends that frame,
+and the new frame starts early and is dropped whole. Its pixels would
+otherwise be read again before their last write-back. For example, at N = 16 a
+spurious marker on the sixth beat would read pixel 0 again five cycles after
+its previous read. Beats that arrive after a frame has ended and before the next marker are
+dropped. The timeout lets the scan's last frame end even when it is short and
+no marker follows it during the retrace.
+
+Frames are tracked only within a scan. A frame outside a scan therefore never
+makes the next frame start early, and the marker that starts a scan always
+opens a frame that is not early.
+
+Dropped pixels
+--------------
+
+Only frames of a scan count dropped pixels. At the end of each frame the top
+adds 4 x (N - beats processed) to ``DROPPED_PIXELS``, which is 4N for a frame
+dropped whole. It adds 4 for every beat that arrives while no frame of the scan
+is open, which includes beats after a frame closed by the timeout. Beats after
+the scan's last frame are not counted, because the scan is over. The top also keeps ``min_beats``, the smallest number of beats
+processed in any frame of the scan (0 for a frame dropped whole). The result of
+pixel ``k`` (beat index ``k``) carries the ``dropped`` quality bit if
+``k`` >= ``min_beats``. A pixel that no frame of the scan processed has no
+defined height, and its result always carries the bit.
+
+Frames during a drain
+---------------------
+
+In continuous mode the next scan starts during the drain, at the first marker
+after the previous scan's last frame. A marker that ends the last frame early
+is that first marker. Frames that arrive before the lanes have been drained
+are dropped whole but count in ``f`` and in ``DROPPED_PIXELS``, and they set
+the overrun status, so their pixels then carry the ``dropped`` bit. If a scan
+ends while the previous one is still being drained, its own drain waits, all
+its results carry the ``dropped`` bit, and the engine goes idle. In single
+mode, frames after a scan are ignored and not counted, but a marker while an
+arm is pending sets the overrun status. The counts of each case are given in
+the interface specification.
+
+Arm while busy
+--------------
+
+If you write ``CONTROL.arm`` while a scan, a drain or results are still in
+the engine, the arm is pending. It takes effect, loading the shadow registers
+and arming the engine, once the current scan's last result has left the
+output queue. A pending arm also ends continuous mode after the current scan.
+A scan therefore keeps one configuration from its first frame to its last
+result.
+
+Resets
+======
+
+Each reset passes through its own synchronizer (``hxe_reset_sync``) on its
+own clock, which runs during reset. The synchronizer is two flip-flops whose
+data input is the raw reset, so the reset is synchronous both for assertion and
+for release, and no register sees an asynchronous edge from the other domain.
+The synchronized resets drive the asynchronous reset pins of their own
+domain's registers and are timed for recovery and removal. The lanes receive
+the synchronized core reset on their ``rst_n`` port and do not synchronize it
+again. Each domain learns the other domain's reset state only through a timed
+register path. In ``shift`` mode ``test_mode`` forces every synchronized reset
+inactive and every clock gate open.
+
+A core reset alone returns the engine to idle. It cancels the running scan,
+the drain and any pending arm, clears the lanes' pipelines and collision
+buffers, discards the results inside the engine and clears the counters. The
+sticky status bits are kept. ``res_valid`` stays low and beats are ignored while the
+core is in reset. The SRAM contents are kept, but the first-frame rule
+restarts every pixel at the next scan. The register file keeps its values. The
+AXI port accepts no new transfer while the core is in reset, but it completes
+every transfer that it has already accepted and holds the response until it
+is taken.
+
+An AXI reset alone returns the register file and the AXI port to their reset
+values, with every ready and valid output low, and clears the sticky status
+bits. The core keeps running a scan, drain or result stream with its shadow
+values. Because ``CONTROL.continuous``
+returns to 0, continuous mode ends after the current scan. The next arm loads
+the register file as it then stands.
+
+Scan test
+=========
+
+Every flip-flop is a mux-D scan flip-flop. Each lane has two chains on
+``scan_in[1:0]`` and ``scan_out[1:0]``. In the top, each of ``scan_in[7:0]``
+feeds a segment of the top's own ``clk`` registers followed by one lane chain,
+and ``scan_in[8]`` with ``scan_out[8]`` carries the ``aclk`` registers alone,
+so no chain mixes the two clocks. No chain ends on a synchronizer's first
+stage. In the RTL the scan outputs are tied to 0 and the scan inputs are not
+read, because the flow swaps in scan flip-flops and stitches the chains.
+``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan data are not
+registered at the lane pins, because a register there would break shifting.
+In ``shift`` both clocks run at 40 ns, so the ``shift`` constraints declare
+``aclk`` as its own 40 ns clock instead of a divided ``clk``.
+
+Floorplan
+=========
+
+Lane
+----
+
+The lane outline follows from the macros, an estimate of the cell area and
+the specification's 52% utilization at 1.2 : 1, where the lane is 1.2 times as
+wide as it is tall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - Macros, 4 x 784.48 x 191.34 um
+     - 600,410 um\ :sup:`2`
+   * - Scan flip-flops, about 2,300 x 63.5 um\ :sup:`2`
+       (``sg13g2_sdfrbpq_1``)
+     - 146,000 um\ :sup:`2`
+   * - Other cells, about 12,700 at an assumed mean of 18 um\ :sup:`2`
+     - 229,000 um\ :sup:`2`
+   * - Total at 100%
+     - 975,400 um\ :sup:`2`
+   * - Core at 52%, 975,400 / 0.52
+     - 1,875,800 um\ :sup:`2`
+   * - Height, sqrt(1,875,800 / 1.2)
+     - 1,250 um
+   * - Width, 1.2 x 1,250
+     - 1,500 um
+
+The cell area is an estimate until the first synthesis. About 2,300 flip-flops
+come from the pipeline and port registers (about 2,000) and the collision
+buffer (about 280). The floorplan scripts take the lane outline as a parameter,
+so a different figure after synthesis costs a rerun.
+
+The macros have all their pins on one long edge. They form one column against
+the west edge, in this order from south to north.
+
+1. Even bank, low half, mirrored about the x axis (MX), pins up
+2. Channel of the even bank
+3. Even bank, high half, in R0, pins down
+4. Odd bank, low half, in MX, pins up, back to back with the macro below
+5. Channel of the odd bank
+6. Odd bank, high half, in R0, pins down
+
+The four macros take 4 x 191.34 = 765.36 um of the 1,250 um height. Two
+channels of 180 um leave about 62 um at the north and south ends for the
+halos and the edge rows. Each channel holds its bank's read-data and
+write-data registers under the macro pins. It carries 268 nets east (128 read
+data, 128 write data, 9 address bits and 3 controls). On Metal3 and Metal5 at
+a pitch of 0.42 um, 180 um gives about 850 horizontal tracks, so the nets use
+under a third of them and the rest holds the Metal5 straps and the clock. The
+channel's own 268 flip-flops fill only about 12% of it, so routing and the
+column height set its width, not cell area.
+
+The update logic fills the region east of the column, 1,500 - 784.48 = 715 um
+wide less the macro halo, next to the lane's pins on the east edge. At about
+340,000 um\ :sup:`2` of cells outside the channels, this region is filled to
+about 40%.
+
+Top
+---
+
+The lanes sit as a 2 x 2 array. ``u_lane0`` (south-west) and ``u_lane1``
+(north-west) are placed in R0, ``u_lane2`` (south-east) and ``u_lane3``
+(north-east) in MY, so that all four pin edges face a central spine. The spine
+is 320 um wide, and the south and north lanes of each column are separated by
+a plain channel of 40 um, the specification's maximum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - Width, 2 x 1,500 + 320 + 2 x 40 (west and east margins)
+     - 3,400 um
+   * - Height, 2 x 1,250 + 40 + 2 x 80 (south and north margins)
+     - 2,700 um
+   * - Aspect ratio, 3,400 / 2,700
+     - 1.26 : 1
+   * - Spine area, 320 x 2,540
+     - 812,800 um\ :sup:`2`
+   * - Top cells, about 15,000 at 25 um\ :sup:`2`
+     - 375,000 um\ :sup:`2`, so the spine is filled to about 46%
+
+The south margin carries the pin row's access routing. The spine holds the
+top's logic. The pin registers, the stream splitter, the phase generator and
+the register file sit at its south end, next to the pins at the foot of the
+spine. The drain gather and the refinement unit sit at mid height, between the
+four pin edges. One pipeline register stage at mid height carries every signal
+to or from the north lanes (stream, configuration, status and drain). No top
+path then carries more than about 1,500 um of wire in one cycle. About 400
+nets run up the spine to the north lanes, and the 320 um width gives about
+1,330 vertical tracks on Metal2 and Metal4 at a pitch of 0.48 um. The 222 top
+pins fit the spine's foot at a pitch of 1.44 um.
+
+Aspect ratio reading
+--------------------
+
+The ratios are read as width to height for the top (1.3 : 1) and as height to
+width for the lane (1 : 1.2). Under this reading the 2 x 2 array with a spine
+meets both ratios at a sensible density. Under one convention for both, one
+outline leaves about 40% more die area empty.
+
+* Width to height for both makes the lane 1,250 um wide and 1,500 um tall.
+  The array is then 3,040 um tall, and a top of 1.26 : 1 needs a spine of
+  about 1,330 um and about 38% more die area.
+* Height to width for both keeps the lane and makes the top 1.3 times as tall
+  as it is wide, about 3,320 x 4,320 um, with about 70% more die area.
+
+This reading is an interpretation and is an open question for the customer.
+The floorplan check reports both ratios.
+
+Clocking and timing budgets
+===========================
+
+Clock trees
+-----------
+
+The lane's clock tree is built inside the lane, and the top balances its own
+``clk`` registers to the lanes' insertion delay. The ``aclk`` tree is built
+with an insertion delay matched to that of ``clk`` at the crossing registers,
+with a target skew of 150 ps, so that the crossing bits need no hold padding.
+The crossing registers stay at the foot of the spine. The project's skew
+script reports this skew.
+
+SRAM read path
+--------------
+
+The read registers must sit at the DOUT pins and take no logic, because the
+read path has little margin.
+
+::
+
+      8.695 ns  clock period
+    - 6.993 ns  SRAM clock-to-output, 6.66 ns with the 5% derate
+    - 0.260 ns  setup uncertainty
+    - 0.320 ns  scan flip-flop setup
+    = 1.12  ns  left for the DOUT wire and clock skew
+
+About 1.0 ns is left after the derate on the clock branches that the macro and
+the register do not share.
+
+Early macro clock
+-----------------
+
+The macro's inputs need 0.85 ns (address) to 1.05 ns (data and mask) of hold
+at the slow corner and 0.34 to 0.41 ns at the fast one, while their setup
+times are negative. The macros' clock pins are therefore clocked at least
+0.5 ns earlier than the lane's registers at the slow corner. The hold that is
+then left for delay cells on a data pin is small.
+
+::
+
+      1.05 ns  data and mask hold at slow (0.85 ns for the address)
+    + 0.05 ns  hold uncertainty
+    - 0.50 ns  early macro clock
+    - 0.27 ns  smallest clock-to-output of the scan flip-flop at slow
+    = 0.33 ns  left for delay cells (0.13 ns on the address)
+
+Without the offset the 304 macro input pins of a lane would each need up to
+0.83 ns of delay cells. The offset also adds 0.5 ns to the read path
+margin above, and address and data setup keep several ns of slack. The skew
+script reports the macro-to-register offset at both corners.
+
+Boundaries and ports
+--------------------
+
+Both sides of the lane boundary register at the pin. The boundary budget is
+therefore 2.0 ns inside the lane and the rest of the period, 6.695 ns, in the
+top. At the top pins the fringe input and the result stream have 3.5 ns of
+external delay, which leaves 5.2 ns inside, and the AXI port has 8.7 ns both
+ways, which leaves 8.69 ns of the ``aclk`` period. Placed timing at the slow
+corner, with scan flip-flops, clock gates, 5% OCV and uncertainty, is held
+within 5% of the period from the first placement on.
+
+Power
+=====
+
+The lane has Metal1 rails and Metal5 straps, which also cross the macros'
+Metal4 supply pins. Its TopMetal1 straps are its supply pins. The top uses
+TopMetal1 and TopMetal2 in the spine and only TopMetal2 over the lanes, where
+it joins the lanes' TopMetal1 pins. Signals stay on Metal1 to Metal5 at both
+levels.
+
+The static drop of the two levels adds, so the 3% rail budget is shared
+1.5% to the top and 1.5% to each lane. The top is fed at the ends of its
+TopMetal2 straps on the west and east die edges. Electromigration is held to
+the DCCURRENTDENSITY limits of the technology LEF by the project's own check.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Level
+     - Estimate
+   * - Lane
+     - About 15,000 cells (pipeline and port registers about 2,000, collision
+       buffer about 280 flip-flops, three to four multipliers, bank
+       multiplexers and SRAM hold buffers) and 4 x 150,100 um\ :sup:`2` of
+       SRAM
+   * - Top
+     - About 15,000 cells at ``REFINE_BITS`` = 16, two thirds of them in the
+       refinement unit
+   * - Engine
+     - About 75,000 placed cells and 16 macros
+
+``REFINE_BITS`` is set from the first synthesis count within 14 to 18.
+
+Verification
+============
+
+A bit-accurate reference model in Python implements this document and gives
+the expected results of the testbenches. The lane and top testbenches are
+written from this specification by an engineer other than the RTL's author.
+The top's workload run uses N = 16 with random blanking through a whole scan
+and drain, and reports pixels per cycle, dropped pixels and buffer overflows.
+
+Two Murphi models of the state store run under ``make model``. One works at
+message level, with the reads, write-backs, buffer entries and drains of one
+address, and treats an event that a state does not expect as an error. The
+other runs cycle by cycle with the banks, the buffer, the schedule and only the
+bypass stated here, at the smallest size at which requests collide. Both check
+data, order, overflow and deadlock, and each counterexample becomes a test.
