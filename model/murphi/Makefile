@@ -119,6 +119,79 @@ murphi_cycles_drain_overlap_MODEL := $(MURPHI_CYCLES)
 murphi_cycles_drain_overlap_EXPECT := a frame after the scan writes the store before the drain has read it
 murphi_cycles_drain_overlap_SET := DRAIN_BLOCKS_FROM_SCAN_END=false
 
+# Edited models, each showing one check fail
+murphi_check_retire_bank_MODEL := $(MURPHI_CYCLES)
+murphi_check_retire_bank_EXPECT := read returns a value older than the latest write-back
+murphi_check_retire_bank_SET := L=11 'edit:s/sram\[bank\]\[word_of/sram[1 - bank][word_of/'
+
+murphi_check_owner_MODEL := $(MURPHI_CYCLES)
+murphi_check_owner_EXPECT := read returns another pixel's word
+murphi_check_owner_SET := L=11 \
+  'edit:s/^      sram\[bank_of(wb_pixel)\]\[word_of(wb_pixel)\].owner/      sram[1 - bank_of(wb_pixel)][word_of(wb_pixel)].owner/'
+
+murphi_check_port_MODEL := $(MURPHI_CYCLES)
+murphi_check_port_EXPECT := two accesses to one single-port bank on one edge
+murphi_check_port_SET := $(MURPHI_ODD) END_BOUND=2 WITHIN_BOUND=3 \
+  'edit:s/^               | (wb_valid & bank_of(wb_pixel) = x);/;/'
+
+murphi_check_port_even_MODEL := $(MURPHI_CYCLES)
+murphi_check_port_even_EXPECT := pass
+murphi_check_port_even_SET := L=11 \
+  'edit:s/^               | (wb_valid & bank_of(wb_pixel) = x);/;/'
+
+murphi_check_double_entry_MODEL := $(MURPHI_CYCLES)
+murphi_check_double_entry_EXPECT := two buffer entries match one read
+murphi_check_double_entry_SET := $(MURPHI_ODD) DEPTH=8 END_BOUND=8 WITHIN_BOUND=9 \
+  'edit:s/^        if buffer\[i\].address = wb_pixel then/        if false then/'
+
+murphi_check_stale_retire_MODEL := $(MURPHI_CYCLES)
+murphi_check_stale_retire_EXPECT := retired entry is older than the latest write-back
+murphi_check_stale_retire_SET := $(MURPHI_ODD) DEPTH=8 END_BOUND=8 WITHIN_BOUND=9 \
+  'edit:s/^          buffer\[i\].fresh := true;$$/          buffer[i].fresh := false;/'
+
+murphi_check_no_compare_MODEL := $(MURPHI_CYCLES)
+murphi_check_no_compare_EXPECT := read returns a value older than the latest write-back
+murphi_check_no_compare_SET := $(MURPHI_ODD) DEPTH=8 END_BOUND=8 WITHIN_BOUND=9 \
+  'edit:s/^        if buffer\[i\].address = read_pixel then/        if false then/'
+
+murphi_check_no_compare_even_MODEL := $(MURPHI_CYCLES)
+murphi_check_no_compare_even_EXPECT := pass
+murphi_check_no_compare_even_SET := L=11 \
+  'edit:s/^        if buffer\[i\].address = read_pixel then/        if false then/'
+
+murphi_check_shared_edge_MODEL := $(MURPHI_CYCLES)
+murphi_check_shared_edge_EXPECT := pipeline read and drain read on one edge
+murphi_check_shared_edge_SET := L=11 'edit:s/ & start_phase != DRAINING)/)/'
+
+murphi_check_stuck_drain_MODEL := $(MURPHI_CYCLES)
+murphi_check_stuck_drain_EXPECT := liveness property
+murphi_check_stuck_drain_SET := L=11 \
+  'edit:s/^  elsif start_phase = DRAINING & choice then$$/  elsif start_phase = DRAINING \& choice \& false then/'
+
+murphi_check_reread_MODEL := $(MURPHI_MESSAGES)
+murphi_check_reread_EXPECT := read data for a pixel with no read outstanding
+murphi_check_reread_SET := 'edit:s/phase = SCANNING & pixel\[a\] = IDLE & /phase = SCANNING \& /'
+
+murphi_check_drain_compare_MODEL := $(MURPHI_MESSAGES)
+murphi_check_drain_compare_EXPECT := drain read returns a value older than the latest write-back
+murphi_check_drain_compare_SET := \
+  'edit:s/^  address_edge(DRAIN, drain_sent);$$/  address_edge(DRAIN, drain_sent);\n  flight[flights - 1].hit := false;/'
+
+murphi_check_two_hits_MODEL := $(MURPHI_MESSAGES)
+murphi_check_two_hits_EXPECT := two buffer entries match one read
+murphi_check_two_hits_SET := DEPTH=4 REPLACE_BUFFERED=false \
+  'edit:s/^  if REPLACE_BUFFERED & buffered(w) then$$/  if true then/'
+
+murphi_check_no_retire_MODEL := $(MURPHI_MESSAGES)
+murphi_check_no_retire_EXPECT := liveness property
+murphi_check_no_retire_SET := 'edit:s/^  i < fill$$/  i < fill \& false/' \
+  'edit:s/^    cover "entry retires while another stays" true;$$//'
+
+murphi_check_no_drain_start_MODEL := $(MURPHI_MESSAGES)
+murphi_check_no_drain_start_EXPECT := deadlock
+murphi_check_no_drain_start_SET := \
+  'edit:s/^  phase = ENDING & (all_idle() | !DRAIN_WAITS_FOR_PIPELINE)$$/  false/'
+
 MURPHI_RUNS := \
   murphi_messages murphi_messages_depth1 murphi_messages_late_compare \
   murphi_messages_early_hit_data murphi_messages_no_replace murphi_messages_early_drain \
@@ -129,7 +202,13 @@ MURPHI_RUNS := \
   murphi_cycles_odd_overflow murphi_cycles_odd_late_retire murphi_cycles_odd_hit \
   murphi_cycles_odd_replace murphi_cycles_odd_peak_end murphi_cycles_odd_peak_within \
   murphi_cycles_odd_continuous \
-  murphi_cycles_early_frame murphi_cycles_short_timeout murphi_cycles_drain_overlap
+  murphi_cycles_early_frame murphi_cycles_short_timeout murphi_cycles_drain_overlap \
+  murphi_check_retire_bank murphi_check_owner murphi_check_port murphi_check_port_even \
+  murphi_check_double_entry murphi_check_stale_retire \
+  murphi_check_no_compare murphi_check_no_compare_even \
+  murphi_check_shared_edge murphi_check_stuck_drain murphi_check_reread \
+  murphi_check_drain_compare murphi_check_two_hits murphi_check_no_retire \
+  murphi_check_no_drain_start
 MURPHI_RESULTS := $(addprefix $(MURPHI_BUILD)/,$(addsuffix .result,$(MURPHI_RUNS)))
 
 .PHONY: model murphi-tools

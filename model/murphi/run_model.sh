@@ -69,7 +69,7 @@ if [ -z "$states" ]; then
 fi
 found=$(awk '/error trace for the error/ { take = 1; next }
              take && NF { sub(/^[ \t]+/, ""); print; exit }' "$build/$name.log")
-found=${found:-$(grep -iE 'not hit|deadlock' "$build/$name.log" | head -1)}
+found=${found:-$(grep -iE 'violated|not hit|deadlock' "$build/$name.log" | head -1 | sed 's/^[ \t]*//')}
 
 # Write the counterexample as one character per edge
 # (. no beat, b beat, M beat with pix_frame_start; ^ below marks choice = true)

@@ -1,6 +1,6 @@
 # State-store model findings
 
-The lane keeps each pixel's state in two single-port banks, even pixels in one and odd pixels in the other. Pixel k is read on edge R and written back on edge R+L. When a read and a write-back meet in one bank, the read wins and the write-back enters the collision buffer. A buffered entry retires on an edge on which its bank has neither a read nor a write-back, a write-back to a buffered address replaces the entry, and every read compares its address with the buffer on edge R. Two Murphi models check this store before its RTL is written. `make model` runs both in about 12 minutes and leaves the generated verifiers, logs and traces in build/murphi/. No run may take longer than five minutes.
+The lane keeps each pixel's state in two single-port banks, even pixels in one and odd pixels in the other. Pixel k is read on edge R and written back on edge R+L. When a read and a write-back meet in one bank, the read wins and the write-back enters the collision buffer. A buffered entry retires on an edge on which its bank has neither a read nor a write-back, a write-back to a buffered address replaces the entry, and every read compares its address with the buffer on edge R. Two Murphi models check this store before its RTL is written. `make model` runs both in about 15 minutes and leaves the generated verifiers, logs and traces in build/murphi/. No run may take longer than five minutes.
 
 ## Message model
 
@@ -37,20 +37,20 @@ The model checks the following on every edge:
 | occupancy bounds | occupancy at the end of a cycle exceeds END_BOUND, ... within the cycle exceeds WITHIN_BOUND |
 | an entry retires at most `AGE_BOUND` edges after the edge that follows its insertion | entry waits more than AGE_BOUND edges |
 | no frame after the scan writes the store before it is drained | a frame after the scan writes the store before the drain has read it |
-| deadlock | rumur's stuttering check, and a liveness property: from every state the buffer and pipeline can empty with no drain pending |
+| no deadlock, and from every state the buffer and pipeline can empty with no drain pending | deadlock, or liveness property "store settles with the drain finished" violated |
 
 ### Results at even N
 
 | run | N | L | states | time |
 |---|---|---|---|---|
-| murphi_cycles_n16_l11 | 16 | 11 | 106,922 | 7.9 s |
-| murphi_cycles_n16_l13 | 16 | 13 | 427,884 | 36.9 s |
-| murphi_cycles_n16_l15 | 16 | 15 | 1,711,918 | 166.5 s |
+| murphi_cycles_n16_l11 | 16 | 11 | 106,922 | 7.4 s |
+| murphi_cycles_n16_l13 | 16 | 13 | 427,884 | 35.7 s |
+| murphi_cycles_n16_l15 | 16 | 15 | 1,711,918 | 151.4 s |
 | murphi_cycles_n20_l11 | 20 | 11 | 133,602 | 8.4 s |
-| murphi_cycles_n20_l13 | 20 | 13 | 534,420 | 40.4 s |
-| murphi_cycles_n20_l15 | 20 | 15 | 2,137,926 | 170.7 s |
-| murphi_cycles_reuse_depth1 | 16 | 13 | 427,884 | 32.8 s |
-| murphi_cycles_timeout13 | 16 | 13 | 682,208 | 45.3 s |
+| murphi_cycles_n20_l13 | 20 | 13 | 534,420 | 35.4 s |
+| murphi_cycles_n20_l15 | 20 | 15 | 2,137,926 | 188.5 s |
+| murphi_cycles_reuse_depth1 | 16 | 13 | 427,884 | 31.7 s |
+| murphi_cycles_timeout13 | 16 | 13 | 682,208 | 45.5 s |
 
 All of these pass with DEPTH = 2, END_BOUND = 1, WITHIN_BOUND = 2 and AGE_BOUND = 0. They also pass with two claims that are set in every even-N run: no read (pipeline or drain) ever takes its data from the buffer, and no write-back ever replaces an entry. Most of the time goes into the liveness proof.
 
@@ -62,7 +62,9 @@ The smallest depth is 2 when a slot freed by a retirement can take a new entry f
 
 Because no read hits the buffer at even N, the compare, the forwarding multiplexer and the replacement logic are never exercised through `hxe_top`. The top-level testbench cannot cover them and mutants there will survive it. With the compare removed from the model, the N = 16, L = 13 run still passed, while at N = 17 the data check failed. These paths need the lane-level tests with 17-beat frames listed below (the lane has no N, so it accepts them).
 
-The plan says that an entry retired on the edge of a read is still seen. This case never occurs, because an entry retires only on an edge without a read in its bank, and the model asserts this on every retirement. Taking the hit on edge R is still required, because an entry can retire on edge R+1 (see the late-compare case below).
+The write-back half of the retire rule is not used at even N either. With write-backs left out of the rule, the N = 16, L = 11 run still passes, while at N = 17 a retirement and a write-back meet on one bank port (`murphi_check_port`).
+
+The plan says that an entry retired on the edge of a read is still seen. This case never occurs, because an entry retires only on an edge without a read in its bank, and the single-port check would catch a retirement on the edge of a read that hits it. Taking the hit on edge R is still required, because an entry can retire on edge R+1 (see the late-compare case below).
 
 ## Decisions
 
@@ -72,7 +74,7 @@ The writer of the models had to decide the following, and the specification shou
 2. Buffered data reaches the data select through the same number of stages as SRAM data, so replies keep their order.
 3. Every write-back whose address is buffered replaces the entry, even when its bank is free.
 4. A write-back that replaces an entry counts as a write-back to its bank, so no entry of that bank retires on that edge. This can only be reached with odd frame lengths.
-5. Each bank retires its oldest eligible entry, at most one per edge, and both banks can retire on the same edge.
+5. Each bank retires its oldest eligible entry, at most one per edge, and both banks can retire on the same edge. Data does not depend on which entry goes first (the message model retires entries in any order), so the lowest-numbered slot will do as well.
 6. A slot freed by a retirement is reused from the next edge on.
 7. A drain read and a pipeline read never share an edge, and the drain counts as running through the edge of its last read.
 8. The drain must count as running from the end of the scan's last frame, not from `drain_start` (finding 3 below).
@@ -86,9 +88,9 @@ In the patterns below each character is one cycle of the lane's read edge: `.` m
 
 | test | pattern and settings | what happens | expected in the testbench |
 |---|---|---|---|
-| two entries within a cycle | `Mb...........bb` (beats 0 and 1, eleven blank cycles, beats 2 and 3) | At edge 13 the read of pixel 2 meets the write-back of pixel 0 in the even bank. At edge 14 the read of pixel 3 meets the write-back of pixel 1 in the odd bank, and pixel 0 retires as pixel 1 enters. | no overflow, two collisions counted, results equal the reference model |
-| one entry at the end of a cycle | `M...........bb` | first collision, at edge 13 | as above |
-| early marker (R4) | `MM`, or the marker again on beat 6 | With the early frame processed, pixel 0 is read on two consecutive edges and one update is lost. | The second frame is dropped whole and counted, and no update is lost. |
+| two entries within a cycle | `Mb...........bb` (beats 0 and 1, eleven blank cycles, beats 2 and 3), then the rest of the frame and further frames without blanking | At edge 13 the read of pixel 2 meets the write-back of pixel 0 in the even bank. At edge 14 the read of pixel 3 meets the write-back of pixel 1 in the odd bank, and pixel 0 retires as pixel 1 enters. No later edge collides. | no overflow, `BUFFER_COLLISIONS` rises by 8 (two per lane), results equal the reference model |
+| one entry at the end of a cycle | `M...........bb`, then as above | one collision, at edge 13 | no overflow, `BUFFER_COLLISIONS` rises by 4, results equal the reference model |
+| early marker (R4) | `MM`, or the marker again on beat 6 | With the early frame processed, pixel 0 is read on two consecutive edges and one update is lost. | The rest of the first frame and the whole second frame are dropped and counted, and no update is lost. |
 | short timeout | `TIMEOUT` = 12, `M............M` (one beat, twelve blank cycles, marker) | The timeout closes the frame, the next frame is processed, and pixel 0 is read on the edge of its own write-back. It passes with `TIMEOUT` = 13. | A write of 1 to 15 to `TIMEOUT` is refused. If the specification accepts it, this stimulus loses an update. |
 | next scan during the drain wait | continuous mode, `MbbbbbbbbbbbbbbbM` with the scan ending at the 16th beat | The next frame starts on the very next cycle, before `drain_start`. It is processed as the next scan's first frame and overwrites pixel 0 before the drain reads it. | That frame is dropped, counted and sets overrun, and the finished scan's results equal the reference model. |
 
@@ -100,7 +102,7 @@ In the patterns below each character is one cycle of the lane's read edge: `.` m
 | buffer hit | `Mbbbbbbbb.bbbbbbbbMbbbb`, then more beats | The entry for pixel 4 is held from edge 17 until pixel 4's next read at edge 22 takes it from the buffer. It retires at edge 23, one edge after the hit. | Pixel 4's update uses the buffered state. A compare taken after edge R would miss it. |
 | replacement | `MbbbbbbbbbbbbbbbbMbbbbbbbbbbbbbbbb.Mbbbbbbbbbb.` | The entry for pixel 16 (edge 29) is hit at edge 33 and replaced by pixel 16's next write-back at edge 46. | correct state of pixel 16 in the next frame |
 | overflow | three 17-beat frames back to back, no blanking (`M` and 16 `b`, twice, then `Mb`) | A third entry is needed at edge 35. Pixel 16's read at edge 33 also hits the buffer. | `stat_overflow` pulses and the sticky bit is set |
-| peak occupancy | eight 17-beat frames back to back, no blanking | 7 entries at the end of edge 119 and 8 within edge 120 | `stat_overflow` at depth 2 |
+| peak occupancy | seven 17-beat frames back to back without blanking, then two beats of the next frame | 7 entries at the end of edge 119 and 8 within edge 120 | `stat_overflow` at depth 2 |
 
 Only the overflow and peak-occupancy tests exceed two entries. The other lane tests stay within the planned depth, so they check data.
 
@@ -117,11 +119,11 @@ Each of these breaks one rule of the Decisions list. They need no stimulus of th
 
 ## Findings for the specification
 
-1. A depth of 2 is enough for every even N, and the bounds in the plan (one entry at the end of a cycle, two within it) are confirmed for N = 16 and 20 at L = 11, 13 and 15.
+1. A depth of 2 is enough at even N. The bounds in the plan (one entry at the end of a cycle, two within it) are proved for N = 16 and 20 at L = 11, 13 and 15, and the argument under Buffer depth holds for any even N.
 2. `TIMEOUT` between 1 and L-1 breaks the revisit rule. A frame closed by timeout after one beat lets the next frame read pixel 0 within L cycles. Values of L or more are safe, because the pipeline has written back before the next frame's first read. To cover L up to 15, `TIMEOUT` values 1 to 15 must be refused.
 3. In continuous mode, a frame that starts between the end of a scan's last frame and `drain_start` is processed if "a drain is running" only counts from `drain_start`. That frame then overwrites the results before they are drained. The drain must count as running from the end of the scan's last frame.
-4. Odd N reaches 7 entries at the end of a cycle and 8 within one, with continuous 17-beat frames. An entry waits while the read and the write-back keep both banks busy. With continuous frames the buffer grows by one entry per frame until write-backs start to replace entries.
-5. At even N the buffer compare and the replacement are never used. They stay in the design as the plan requires, but they need the lane-level tests above, and coverage of them must be collected at lane level.
+4. Odd N reaches 7 entries at the end of a cycle and 8 within one, with continuous 17-beat frames. An entry waits while the read and the write-back keep both banks busy, and in the witness trace the buffer gains one entry at each frame start.
+5. At even N the buffer compare, the replacement and the write-back condition of the retire rule are never used. They stay in the design as the plan requires, but they need the lane-level tests above, and coverage of them must be collected at lane level.
 
 ## What the models leave out
 
@@ -133,6 +135,28 @@ Each of these breaks one rule of the Decisions list. They need no stimulus of th
 - With random blanking at N = 17, no search for more than 7 entries at the end of a cycle finished within five minutes (3.6 million states in 300 s, then cut). The odd-N maxima above hold for continuous traffic only.
 - The message model has two pixels of one bank and versions modulo 4. A copy exactly four versions old would alias, but the checks fail on the first stale read, which is one version old.
 
+## Checks seen to fail
+
+Every check of both models has been seen to fail, except the message model's guard on its own capacity (more reads in flight than the model holds). The counterexample runs above show most of them. For the rest, a run edits one line of a copy of the model in build/murphi/ and expects exactly that check to fail.
+
+| run | edit | error found | states | time |
+|---|---|---|---|---|
+| murphi_check_retire_bank | a retiring entry is written to the other bank | read returns a value older than the latest write-back | 151,832 | 4.2 s |
+| murphi_check_owner | a direct write-back marks the other bank's word | read returns another pixel's word | 12,262 | 0.3 s |
+| murphi_check_port | write-backs do not block retirement (N = 17) | two accesses to one single-port bank on one edge | 196,642 | 8.1 s |
+| murphi_check_double_entry | no replacement (N = 17) | two buffer entries match one read | 654,909 | 39.4 s |
+| murphi_check_stale_retire | a replacement leaves old data in the entry (N = 17) | retired entry is older than the latest write-back | 466,191 | 26.5 s |
+| murphi_check_no_compare | no buffer compare (N = 17) | read returns a value older than the latest write-back | 267,027 | 16.7 s |
+| murphi_check_shared_edge | a frame may start on the edge of the last drain read | pipeline read and drain read on one edge | 106,922 | 4.1 s |
+| murphi_check_stuck_drain | the drain stops advancing | liveness property violated | 106,683 | 14.0 s |
+| murphi_check_reread | a pixel may be read again while its update is in flight | read data for a pixel with no read outstanding | 46 | 0.0 s |
+| murphi_check_drain_compare | drain reads skip the buffer | drain read returns a value older than the latest write-back | 378 | 0.0 s |
+| murphi_check_two_hits | every write-back enters the buffer, no replacement | two buffer entries match one read | 235 | 0.0 s |
+| murphi_check_no_retire | entries never retire | liveness property violated | 25,584 | 0.9 s |
+| murphi_check_no_drain_start | the drain never starts | deadlock | 10 | 0.0 s |
+
+Two edits pass, and they are kept as runs because they show what the top-level testbench cannot see: `murphi_check_no_compare_even` (no compare, 106,922 states, 7.1 s) and `murphi_check_port_even` (write-backs do not block retirement, 106,922 states, 5.6 s), both at N = 16 and L = 11.
+
 ## Runs
 
 | run | expected | states | time |
@@ -143,18 +167,18 @@ Each of these breaks one rule of the Decisions list. They need no stimulus of th
 | murphi_messages_early_hit_data | drain replies out of order | 626 | 0.0 s |
 | murphi_messages_no_replace | retired entry is older than the latest write-back | 263 | 0.0 s |
 | murphi_messages_early_drain | drain read of a pixel whose update is still in the pipeline | 93 | 0.0 s |
-| murphi_cycles_end_occupancy | END_BOUND = 0 exceeded after 14 edges | 24,553 | 0.6 s |
-| murphi_cycles_within_occupancy | WITHIN_BOUND = 1 exceeded after 15 edges | 51,186 | 1.6 s |
-| murphi_cycles_depth1 | overflow after 15 edges | 51,186 | 3.1 s |
-| murphi_cycles_odd_overflow | overflow after 36 edges | 465,692 | 29.7 s |
-| murphi_cycles_odd_late_retire | entry waits, 19 edges | 157,672 | 8.0 s |
-| murphi_cycles_odd_hit | buffer hit, 23 edges | 267,027 | 15.6 s |
-| murphi_cycles_odd_replace | replacement, 47 edges | 466,137 | 33.3 s |
-| murphi_cycles_odd_peak_end | END_BOUND = 6 exceeded after 120 edges | 13,234 | 0.7 s |
+| murphi_cycles_end_occupancy | END_BOUND = 0 exceeded after 14 edges | 24,553 | 0.5 s |
+| murphi_cycles_within_occupancy | WITHIN_BOUND = 1 exceeded after 15 edges | 51,186 | 1.3 s |
+| murphi_cycles_depth1 | overflow after 15 edges | 51,186 | 1.3 s |
+| murphi_cycles_odd_overflow | overflow after 36 edges | 465,692 | 18.4 s |
+| murphi_cycles_odd_late_retire | entry waits, 19 edges | 157,672 | 7.5 s |
+| murphi_cycles_odd_hit | buffer hit, 23 edges | 267,027 | 16.1 s |
+| murphi_cycles_odd_replace | replacement, 47 edges | 466,137 | 31.5 s |
+| murphi_cycles_odd_peak_end | END_BOUND = 6 exceeded after 120 edges | 13,234 | 0.8 s |
 | murphi_cycles_odd_peak_within | WITHIN_BOUND = 7 exceeded after 121 edges | 13,429 | 0.8 s |
-| murphi_cycles_odd_continuous | pass at 7 and 8, no blanking | 24,739 | 1.3 s |
+| murphi_cycles_odd_continuous | pass at 7 and 8, no blanking | 24,739 | 1.5 s |
 | murphi_cycles_early_frame | revisit after 2 edges | 4 | 0.0 s |
-| murphi_cycles_short_timeout | revisit after 14 edges | 40,750 | 0.8 s |
-| murphi_cycles_drain_overlap | frame written before the drain, 17 edges | 128,949 | 4.5 s |
+| murphi_cycles_short_timeout | revisit after 14 edges | 40,750 | 0.9 s |
+| murphi_cycles_drain_overlap | frame written before the drain, 17 edges | 128,949 | 4.9 s |
 
-A run that expects an error passes only if the verifier stops on exactly that error, so every check here has been seen to fail. Counterexamples are searched on one thread, which gives a shortest trace, and the other runs use four threads. The even-N runs are in the table under Results at even N.
+A run that expects an error passes only if the verifier stops on exactly that error. Counterexamples are searched on one thread, which gives a shortest trace, and the other runs use four threads. The even-N runs are in the table under Results at even N, and the edited-model runs under Checks seen to fail.
