@@ -585,6 +585,7 @@ module hxe_top_tb;
   endfunction
 
   function automatic bit mapped(logic [11:0] address);
+    if (address[1:0] != 2'b00) return 0;
     return address <= TIMEOUT || (address >= FRAME && address <= RESULTS);
   endfunction
 
@@ -1856,6 +1857,18 @@ module hxe_top_tb;
       check_register(ID, "ID after a write");
       check_register(STATUS, "STATUS after unmapped writes");
 
+      // Match on the whole address: no other bit may alias a register
+      for (int bit_index = 0; bit_index < 12; bit_index++) begin
+        if (bit_index >= 2 && bit_index <= 6) continue;
+        reg_write(PHASE0 | (12'd1 << bit_index), 32'h00007E81);
+        reg_read(PHASE0 | (12'd1 << bit_index), data);
+        if (data !== 0) fail($sformatf("read of %03h returned %08h", PHASE0 | (12'd1 << bit_index), data));
+        reg_write(CONTROL | (12'd1 << bit_index), 32'h00000002);
+      end
+      check_register(PHASE0, "PHASE0 after writes to addresses that differ in one bit");
+      check_register(CONTROL, "CONTROL after writes to addresses that differ in one bit");
+      check_register(STATUS, "STATUS after writes to addresses that differ in one bit");
+
       // address before data and data before address
       axi.aw_delay = 0;
       axi.w_delay = 3;
@@ -1963,6 +1976,23 @@ module hxe_top_tb;
       run_frames(5, 0);
       wait_drained("backpressure ready high");
       if (drain_span > 4 * 48 + 8) fail($sformatf("drain with res_ready high took %0d cycles for %0d results", drain_span, 4 * 48));
+      check_counters();
+
+      // Take one result at a time and hold the rest long enough for the drain to fill every buffer. Over
+      // 64 results the held results sit at every position of any output queue up to 64 deep.
+      configure(fringe_registers(4, 16, 3));
+      make_surfaces(16, 3, 1.0, 4.0);
+      ready_percent = 0;
+      arm(0);
+      run_frames(3, 0);
+      while (draining || expected.size() > 0) begin
+        wait_cycles(64);
+        ready_percent = 100;
+        wait_cycles(1);
+        ready_percent = 0;
+      end
+      ready_percent = 100;
+      wait_drained("backpressure one result at a time");
       check_counters();
     endtask
 
