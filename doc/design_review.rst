@@ -3,12 +3,17 @@ Design review findings
 ======================
 
 The table lists every fault found in the engine's plan with a concrete failing
-case (R1 to R13 before design work, S1 to S6 in a second pass), with its fix
-and the test or run that covers it.
+case (R1 to R13 before design work, S1 to S7 in a second pass), with its fix
+and the test or run that covers it. Testbench runs are named by their
+``+test=`` argument, as runs of the top testbench or of the lane testbench.
+Murphi runs carry their name under ``make model`` and are described in
+State-store models of the engine. Model studies are named by their section in
+Height accuracy of the engine. A check marked "to be run" belongs to the flow
+or to sign-off and has not been run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 30 8 28 29
 
    * - No.
      - Failing case
@@ -24,17 +29,19 @@ and the test or run that covers it.
      - One-pass moment rule with weights r\ :sup:`|d|` around the running
        peak, rescaled on a peak move, over a 31-frame window. M0 and M1 sized
        at 18 and 20 bits from the full-scale worst case, with saturation.
-     - Reference model sweep of envelope widths, peak positions and
-       modulation, with centroid error below a quarter period. Bench case with
-       envelopes of sigma 6 and 10 checked against the model.
+     - Height accuracy of the engine, section Centroid and fringe order. Top
+       ``+test=envelope`` (model case ``envelope_wide``, sigma 10 to 12 and
+       the surface at 40.06) and ``+test=workload`` against the model. Lane
+       ``+test=arithmetic`` (M0 and M1 saturation).
    * - R2
      - The envelope of low-passed I and Q lags the surface. With sigma 6, four
        frames per fringe and a = 2, a surface at 40.00 reads one fringe high.
      - serious
      - Configured ``LAG`` subtracted from the centroid before the order
        decision only.
-     - Bench cases at low-pass shifts 1 and 3 with ``LAG`` set, including the
-       surface at 40.00, checked against the model.
+     - Height accuracy of the engine, section Centroid and fringe order.
+       Top ``+test=filters`` (model cases ``filters_a1`` and ``filters_a3``
+       with ``LAG`` set, including the surface at 40.00).
    * - R3
      - A scan delimited only by counting frames shifts by one frame after a
        late drain or a core reset, and the first-frame rule then reads the old
@@ -42,9 +49,9 @@ and the test or run that covers it.
      - serious
      - Arm starts a scan at the next marker. Every marker counts in ``f``.
        First-frame flag on the first processed frames. Dropped pixels flagged.
-     - Bench runs with the drain held past the next scan's first frame by
-       ``res_ready`` low, and with a core reset in mid-scan followed by a new
-       arm, both against the model.
+     - Top ``+test=drain_hold`` (drain held past the next scan's first frame
+       by ``res_ready`` low) and ``+test=core_reset`` (core reset in
+       mid-scan, then a new arm), both against the model.
    * - R4
      - Nothing checks the frame length. At N = 16 a spurious marker at beat 6
        reads pixel 0 again before its write-back, and N = 1,100 maps two
@@ -52,8 +59,9 @@ and the test or run that covers it.
      - serious
      - ``BEATS`` refuses odd N and N outside 16 to 1,024. A frame that starts
        early is dropped whole, beats past N are dropped, and both are counted.
-     - Bench runs with early and late markers at N = 16, and with illegal N
-       written over AXI and read back.
+     - Top ``+test=frames`` (model cases ``frame_errors_early`` and
+       ``frame_errors_late``) and ``+test=registers`` (illegal N written and
+       read back). Murphi run ``murphi_cycles_early_frame``.
    * - R5
      - The AXI port, reset only by ``aresetn``, accepts writes while the core
        shadows are in reset, and both resets reach registers of the other
@@ -61,8 +69,8 @@ and the test or run that covers it.
      - serious
      - No new AXI transfer while either domain is in reset. Both resets
        synchronized for assertion and release. Shadows load at each arm.
-     - Bench runs with each reset alone in mid-traffic, then an access in the
-       first cycle after its release. Four-state simulation after reset.
+     - Top ``+test=core_reset`` and ``+test=axi_reset``. Four-state
+       simulation after reset, to be run.
    * - R6
      - Shift mode does not shift. ``scan_en``, ``test_mode`` and ``rst_n``
        registered at the lane pins become chain flip-flops, ``aclk`` as a
@@ -70,8 +78,8 @@ and the test or run that covers it.
      - serious
      - Those pins are not registered. The shift constraints give ``aclk`` its
        own 40 ns clock. The ``aclk`` registers have a chain of their own.
-     - Scan shift simulation through every chain at both levels. Sign-off
-       timing in the shift mode.
+     - Scan shift simulation through every chain at both levels, to be run.
+       Sign-off timing in the shift mode, to be run.
    * - R7
      - The ``aclk`` to ``clk`` crossing has no skew budget. Lane registers at
        about 1.1 ns, top registers at about 1.6 ns and a small ``aclk`` tree
@@ -81,8 +89,8 @@ and the test or run that covers it.
      - ``aclk`` tree built to the insertion delay of ``clk`` at the crossing
        registers, with a target skew of 150 ps. Crossing registers kept at the
        foot of the spine.
-     - Skew script at the crossing registers. Hold slack of the crossing paths
-       in sign-off timing.
+     - Skew script at the crossing registers, to be run. Hold slack of the
+       crossing paths in sign-off timing, to be run.
    * - R8
      - The lane ratio and the top ratio are read in opposite senses. Under one
        convention for both, one outline misses by a factor of 1.4 to 1.7.
@@ -90,17 +98,20 @@ and the test or run that covers it.
      - Kept, because one convention for both needs about 40% more die area
        left empty. Stated as an open question for the customer. The lane
        outline is a floorplan parameter.
-     - Floorplan check reporting both ratios. The interpretation is listed in
-       the README.
+     - Lane ratio in the floorplan check (``make check-floorplan``). Top
+       ratio in the floorplan check and the README entry, to be run and
+       written.
    * - R9
      - A collision buffer of four entries was planned, while blanking searches
        at N = 16 and 20 and L = 11, 13 and 15 never exceed one entry at the
        end of a cycle and two within it. Odd N reaches eight.
      - minor
-     - Two entries planned, final depth from the cycle-level model. Even N
-       enforced.
-     - Cycle-level model of the store. Workload run at N = 16 with random
-       blanking reporting buffer overflows.
+     - Two entries, the depth that the cycle-level model proves for even N.
+       Even N enforced.
+     - Murphi runs ``murphi_cycles_n16_l11`` to ``murphi_cycles_n20_l15``,
+       ``murphi_cycles_depth1`` and ``murphi_cycles_reuse_depth1``. Top
+       ``+test=workload`` (random blanking at N = 16, buffer overflows
+       reported). Lane ``+test=collisions`` and ``+test=odd``.
    * - R10
      - ``REFINE_BITS`` cannot change height resolution while the phase comes
        from 12-bit I and Q at the peak, because 1/2,047 rad is coarser than a
@@ -108,27 +119,28 @@ and the test or run that covers it.
      - minor
      - I and Q at the peak widened to 16 bits. The envelope at the peak is
        recomputed from them.
-     - Reference model height resolution at ``REFINE_BITS`` 14, 16 and 18.
+     - Height accuracy of the engine, section Height resolution.
    * - R11
      - The read-path margin was overstated. 8.695 - 6.99 - 0.26 - 0.32 leaves
        1.1 ns, about 1.0 ns with derate on the unshared clock branches.
      - minor
      - Margin restated. Macro clock specified at least 0.5 ns early at slow.
-     - Routed timing of the read registers. Macro-to-register offset from the
-       skew script.
+     - Routed timing of the read registers and the skew script's
+       macro-to-register offset, to be run.
    * - R12
      - ``cfg_*`` and ``stat_*`` to the north lanes break the rule of at most
        1,500 um of wire per cycle.
      - minor
      - Every signal to or from the north lanes passes the mid-spine register
        stage.
-     - Placed timing of the top.
+     - Placed timing of the top, to be run.
    * - R13
      - A 12.12 height cannot hold positions below 0 or at 4,096 and above. A
        peak at frame 1 with the nearest fringe at -0.2 reads 4,095.8.
      - minor
      - Height clamped and flagged in the quality code.
-     - Bench case with surfaces near frame 0 and near the last frame.
+     - Top ``+test=envelope`` (model case ``scan_edges``, surfaces near the
+       first and the last frame).
    * - S1
      - At N = 16, a second scan's frame 0 ends after 10 beats and frame 1 is
        dropped as early. Frame 2 is processed without the first-frame flag,
@@ -137,8 +149,8 @@ and the test or run that covers it.
      - serious
      - The first-frame flag stays set on every processed frame of a scan
        until one of them has completed all N beats.
-     - Bench run with a short first frame after a scan with higher peaks,
-       checked against the model.
+     - Top ``+test=frames`` (model case ``first_frame_short``, and a short
+       first frame after a scan with higher peaks).
    * - S2
      - A core reset alone discarded an AXI transfer that was already
        accepted, so the master, which was not reset, waits for its response
@@ -146,16 +158,16 @@ and the test or run that covers it.
      - serious
      - Only ``aresetn`` clears AXI transfer state. A core reset blocks new
        transfers and completes every accepted one.
-     - Bench run with a core reset while a read and a write are accepted and
-       unanswered, checking the responses and the handshake rules.
+     - Top ``+test=core_reset`` (a read and a write accepted and unanswered
+       across a core reset, and a reset between AW and W).
    * - S3
      - At N = 16 and 100 frames, frame 99 delivers 15 beats and the camera
        then stays silent. The frame never ends, so the drain never starts.
      - serious
      - A frame also ends after ``TIMEOUT`` cycles without a beat. Its missing
        pixels are counted as dropped and the drain starts.
-     - Bench run with a short last frame followed by silence, checking the
-       drain start, the dropped count and the dropped flags.
+     - Top ``+test=frames`` (a short last frame closed by the timeout, then
+       the drain).
    * - S4
      - During a drain at N = 1,024, software writes N = 16 and a new period
        and arms. The shadows reload at once, so the remaining heights use the
@@ -163,8 +175,9 @@ and the test or run that covers it.
      - serious
      - An arm while the engine is busy is pending. The shadows load after the
        scan's last result has left the engine.
-     - Bench runs that write a new N and period and arm in mid-drain and in
-       mid-scan, checking results and counts against the model.
+     - Top ``+test=drain_hold`` (new N and period written and armed during
+       the drain) and ``+test=continuous`` (the same during a scan), both
+       against the model.
    * - S5
      - In continuous mode, three frames of the next sweep arrive during a
        held drain. One rule gives the fourth frame ``f`` = 0, another
@@ -173,9 +186,8 @@ and the test or run that covers it.
      - The next scan starts with ``f`` = 0 at the first marker after the last
        frame, even during the drain. Frames during the drain are dropped but
        count in ``f``.
-     - Bench run in continuous mode with the drain held by ``res_ready`` low
-       over three frames, checking frame index and results against the
-       model.
+     - Top ``+test=continuous`` (drain held by ``res_ready`` low over three
+       frames of the next scan, ``f`` and results against the model).
    * - S6
      - A valid/ready drain handshake through the lane and spine registers
        shows a north lane's old pixel as valid again when the round robin
@@ -184,6 +196,18 @@ and the test or run that covers it.
      - ``drain_ready`` is a one-cycle request for one pixel and
        ``drain_valid`` its one-cycle reply at a fixed latency. The top
        reserves room for every outstanding reply.
-     - Bench runs with full drains at N = 16, with ``res_ready`` high and
-       with random back-pressure, checking for exactly 4N results in raster
-       order with ``res_last`` on the last.
+     - Top ``+test=workload``, ``+test=backpressure`` and ``+test=random``.
+       Lane ``+test=drain`` (one reply per request at a fixed latency, in
+       order). Murphi run ``murphi_messages_early_hit_data``.
+   * - S7
+     - The plan gives the top seven ``clk`` chains, each a segment of the
+       top's own registers followed by one lane chain. Four lanes of two
+       chains each have eight lane chains, so one lane chain would have no
+       port, while ``scan_in[8:0]`` with one ``aclk`` chain leaves room for
+       eight ``clk`` chains.
+     - minor
+     - Fixed in the specification. The top has eight ``clk`` chains on
+       ``scan_in[7:0]`` and the ``aclk`` chain on ``scan_in[8]``, and its
+       flow settings ask for the same.
+     - Chain count of the top in the floorplan check, to be run. Scan shift
+       simulation through every chain, to be run.

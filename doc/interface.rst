@@ -412,8 +412,10 @@ Status
 ------
 
 ``busy`` is set while the engine is armed or scanning. ``draining`` is set
-from the end of a scan's last frame until that scan's last result has been
-transferred. ``arm_pending`` is set while an arm waits. These three bits are
+from the end of a scan's last frame until the last result of every scan that
+has ended has been transferred. Note that the lanes take frames again as soon
+as they have been read, which can be before ``draining`` clears.
+``arm_pending`` is set while an arm waits. These three bits are
 read only. ``overrun`` is set by a frame marker that a drain keeps from being
 processed (see Where requests meet), ``buffer_overflow`` by a write-back lost
 to a full collision buffer, and ``config_error`` by a refused write. These
@@ -424,9 +426,9 @@ Range checks
 
 A write to ``BEATS`` with an odd N, or N below 16 or above 1,024, a write to
 ``SCAN_FRAMES`` of 0 or above 4,096, a write to ``FILTER`` with any field 0 and
-a write to ``TIMEOUT`` of 1 to 15 are refused. A timeout below 16 cycles could
-close a short frame and let the next one read a pixel again before its
-write-back. The register keeps its old value, the response is SLVERR and
+a write to ``TIMEOUT`` of 1 to 15 are refused. A shorter timeout would break
+the 16-cycle revisit rule, as the engine specification explains under Frame
+length. The register keeps its old value, the response is SLVERR and
 ``STATUS.config_error`` is set. Bits outside a register's fields are ignored on
 a write. The other registers take any value.
 
@@ -613,39 +615,55 @@ resource or cycle.
    * - A write-back that finds the collision buffer full
      - The write-back is lost. ``stat_overflow`` pulses,
        ``STATUS.buffer_overflow`` is set and ``BUFFER_OVERFLOWS`` counts it.
-       An entry that is written to its bank in the same cycle does not free
-       its place in time.
+       A slot whose entry is written to its bank in the same cycle takes a new
+       entry only from the next cycle. A write-back that replaces an entry
+       never overflows.
    * - A read, from the pipeline or the drain, of a pixel that is in the
        collision buffer
-     - The read returns the buffered word. This holds also when the entry is
-       written to the SRAM on the edge that samples the read address.
+     - The read returns the buffered word. The hit is taken at the edge at
+       which the SRAM samples the read address, so it holds also when the
+       entry leaves the buffer on that edge and reaches the SRAM one edge
+       later. An entry is never written on the edge of a read of its bank.
    * - A write-back to an address that is already in the collision buffer
      - The write-back replaces the entry, even if its bank is free, and counts
-       as a collision. With even N it cannot occur, because an entry leaves
-       the buffer in the cycle after it enters.
+       as a collision. It also counts as a write-back to its bank, so no entry
+       of that bank is written in that cycle. With even N it cannot occur,
+       because an entry leaves the buffer in the cycle after it enters.
    * - Two buffered entries that wait for the same bank
-     - The lower entry is written first. The order is free, because the two
-       entries hold different pixels.
+     - The entry in the lower-numbered slot is written first. The order is
+       free, because the two entries hold different pixels. Each bank takes
+       at most one entry per cycle, and both banks can take one in the same
+       cycle.
    * - A beat and a drain request in the same lane cycle
      - Not allowed. The beat is served, the request gets no reply and an
        assertion fails in simulation.
    * - ``drain_start`` and ``drain_ready`` in the same cycle
      - The request reads pixel 0.
    * - A frame marker in continuous mode while the lanes are still being
-       drained, including a marker that ends the scan's last frame early
+       drained, that is, from the end of the scan's last frame until the top
+       has received the drain's last lane reply. This includes a marker that
+       ends the scan's last frame early.
      - The marker belongs to the next scan and advances ``f`` (to 0 for the
        scan's first frame). Its frame is dropped whole and adds 4N to
        ``DROPPED_PIXELS`` when it ends. It sets ``STATUS.overrun`` and counts
-       in ``OVERRUN_FRAMES``.
-   * - A frame marker in single mode while an arm is pending
+       in ``OVERRUN_FRAMES``. Every result of that scan carries the
+       ``dropped`` bit.
+   * - A frame marker in continuous mode after the lanes have been read,
+       while results of the drain are still leaving
+     - The frame is processed as usual, although ``STATUS.draining`` may
+       still read 1.
+   * - A frame marker while an arm is pending and no scan runs
      - The frame is lost and does not count in ``f`` or ``DROPPED_PIXELS``.
        It sets ``STATUS.overrun`` and counts in ``OVERRUN_FRAMES``.
    * - A frame marker in single mode after a scan, with no arm pending
      - The frame is ignored and counted nowhere.
-   * - The end of a scan while the previous scan is still being drained
-     - The scan's drain waits for the running one. Every result of the scan
-       carries the ``dropped`` bit, and the engine goes idle even in
-       continuous mode.
+   * - The end of a scan in continuous mode before the lanes have been read
+       for the previous scan
+     - The scan's drain is queued and starts once the running drain has read
+       the lanes. Every result of the scan carries the ``dropped`` bit. The
+       engine goes idle, ``busy`` clears and later markers are ignored and
+       not counted. ``CONTROL.continuous`` keeps its value, and the engine
+       waits for the next arm. At most one drain is queued.
    * - An AXI write and an AXI read of one register whose handshakes (the
        later of AW and W, and AR) fall in the same ``aclk`` cycle
      - The read returns the old value. A read whose AR handshake comes in a
@@ -670,10 +688,12 @@ resource or cycle.
      - The shadows load again, and the engine stays armed.
    * - Arm while a scan, a drain or results are in the engine
      - The arm is pending and ``arm_pending`` is set. It takes effect when the
-       scan's last result has been transferred on the result stream. In
-       continuous mode the next scan then does not start on its own, and the
-       engine is armed with the new shadows instead. A second arm while one
-       is pending has no further effect.
+       last result of every scan that has ended has been transferred on the
+       result stream and no scan runs. In continuous mode the next scan then
+       does not start on its own, and the engine is armed with the new
+       shadows instead. A next scan that is already waiting for its first
+       marker is cancelled. A second arm while one is pending has no further
+       effect.
    * - Drain request and reply
      - Each ``drain_ready`` pulse asks for one pixel. Its ``drain_valid``
        reply comes a fixed 5 cycles after capture, as in Lane timing, with

@@ -239,27 +239,52 @@ Collision buffer
 
 With a steady stream and odd L, the write-back of a cycle always goes to the
 other bank than that cycle's read. After an odd number of blank cycles inside
-the L-cycle window, a read and a write-back fall on the same bank. The buffer
-resolves this with the following rules.
+the L-cycle window, a read and a write-back fall on the same bank. The
+collision buffer resolves this. It has two entries, each of a pixel address
+and a 128-bit word, and it follows these rules.
 
-* The read wins, and the write-back enters the collision buffer.
-* A buffered entry is written to its bank in a cycle in which that bank has
-  neither a read nor a write-back. With even N that is always the next cycle.
-* A write-back to an address that is already buffered replaces that entry.
+* The read wins, and the write-back enters the buffer. It takes a slot that
+  was free before the edge. A slot whose entry leaves on the same edge takes a
+  new entry only from the next edge on.
+* A write-back to an address that is already buffered replaces that entry,
+  even when its bank is free. It counts as a write-back to its bank, so no
+  entry of that bank is written on that edge.
+* An entry is written to its bank on an edge at which that bank has neither a
+  read nor a write-back. Each bank takes at most one entry per edge, and both
+  banks can take one on the same edge. The order among the entries of one bank
+  is free, because they hold different pixels. The lane writes the
+  lowest-numbered slot first.
 * Every read, from the pipeline or from the drain, compares its address with
-  every entry and takes the buffered data on a hit. The hit and its data are
-  taken at edge R, the edge that samples the SRAM address, so an entry that
-  is written to the SRAM on that same edge is still seen.
-* A write-back that finds the buffer full is lost. It sets the sticky overflow
-  status and counts in ``BUFFER_OVERFLOWS``. The requirement is that this
-  never happens.
+  every entry. The hit and the buffered word are taken at edge R, the edge at
+  which the SRAM samples the read address. The buffered word then passes
+  through as many registers as SRAM data and is selected at R+2, so replies
+  keep their order.
+* A write-back that needs a slot and finds none free is lost. It sets the
+  sticky overflow status and counts in ``BUFFER_OVERFLOWS``. The requirement
+  is that this never happens.
 
-N must be even because the frame boundary must keep the bank alternation, and
-odd N can fill eight entries. Exhaustive searches over blanking patterns at
-N = 16 and 20 and L = 11, 13 and 15 reach at most one entry at the end of a
-cycle and two within it. The buffer is therefore planned with two entries of
-address plus 128 bits. The final depth comes from the cycle-level model of the
-store described under Verification.
+An entry is never written to its bank on the edge at which that bank samples a
+read address, because the bank is busy then. An entry can, however, leave the
+buffer at edge R and reach its bank at R+1, after the SRAM has sampled the
+read address and will return the old word. A compare taken after edge R would
+miss it, so the hit is taken at edge R.
+
+N must be even, because the frame boundary must keep the bank alternation.
+With even N an entry is always written on the edge after it enters, so the
+buffer holds at most one entry at the end of a cycle and two within one. Two
+entries are needed because a freed slot is taken again only from the next
+edge. Odd N reaches seven entries at the end of a cycle and eight within one.
+The document State-store models of the engine gives the argument and the runs
+that prove these figures.
+
+At even N no read finds its pixel in the buffer and no write-back finds its
+address there, because every entry has left long before its pixel comes
+round again. The compare, the forwarding path and the replacement are
+therefore never used through ``hxe_top``, and no entry ever waits for a
+write-back in its bank. They are kept, because the store requirement has
+every later read check the buffer and the lane, which has no N, accepts frames
+of any length. The lane testbench
+covers them with frames of 17 to 23 beats.
 
 Lane update
 ===========
@@ -527,12 +552,20 @@ A frame ends at the first of the following events.
 
 * Its N-th beat arrives.
 * A frame marker arrives.
-* ``TIMEOUT`` cycles pass without a beat while it has fewer than N beats
-  (``TIMEOUT`` = 0 disables this). You must set ``TIMEOUT`` longer than any
-  blanking inside a frame, and at least 16.
+* ``TIMEOUT`` cycles pass without a beat while it has fewer than N beats.
+  The frame ends in the ``TIMEOUT``-th consecutive cycle without a beat, and
+  a marker in the next cycle opens the next frame as usual. ``TIMEOUT`` = 0
+  disables this.
+
+You must set ``TIMEOUT`` longer than any blanking inside a frame. The register
+refuses the values 1 to 15. A frame closed by such a timeout after its first
+beat would let the next frame read pixel 0 again before its write-back is
+visible. With L = 13 a timeout of 12 loses an update this way and 13 is safe,
+and refusing every value below 16 covers any L up to 15.
 
 A frame is processed, that is, its beats are forwarded to the lanes, only if it
-belongs to a scan, no drain is running, and it did not start early. A marker
+belongs to a scan, no drain holds the lanes (see Frames during a drain), and it
+did not start early. A marker
 that arrives while the current frame has fewer than N beats ends that frame,
 and the new frame starts early and is dropped whole. Its pixels would
 otherwise be read again before their last write-back. For example, at N = 16 a
@@ -561,26 +594,52 @@ defined height, and its result always carries the bit.
 Frames during a drain
 ---------------------
 
+A drain ends at two different moments. For the frames, it holds the lanes from
+the end of the scan's last frame until the top has received the last of the
+4N lane replies, that is, until the lanes have been read. No frame whose
+marker arrives in that time is processed. The hold starts at the end of the
+last frame and not at ``drain_start``, because a frame that started during the
+wait for the lanes' write-backs would otherwise overwrite pixels before the
+drain reads them.
+
+``STATUS.draining`` and a pending arm follow the result stream instead.
+``draining`` is set from the end of a scan's last frame until the last result
+of every scan that has ended has been transferred, and a pending arm waits for
+the same moment. A frame whose marker arrives after the lanes have been read
+is therefore processed as usual, although ``draining`` may still read 1. The
+shortest retrace under Drain and result stream counts to the moment the lanes
+have been read.
+
 In continuous mode the next scan starts during the drain, at the first marker
 after the previous scan's last frame. A marker that ends the last frame early
-is that first marker. Frames that arrive before the lanes have been drained
-are dropped whole but count in ``f`` and in ``DROPPED_PIXELS``, and they set
-the overrun status, so their pixels then carry the ``dropped`` bit. If a scan
-ends while the previous one is still being drained, its own drain waits, all
-its results carry the ``dropped`` bit, and the engine goes idle. In single
-mode, frames after a scan are ignored and not counted, but a marker while an
-arm is pending sets the overrun status. The counts of each case are given in
-the interface specification.
+is that first marker. Frames whose markers arrive before the lanes have been
+read are dropped whole. They count in ``f`` and in ``DROPPED_PIXELS`` and set
+the overrun status, and the next scan's results then carry the ``dropped``
+bit.
+
+That next scan can end before the lanes have been read, when ``res_ready``
+holds the drain back for a whole scan. Its own drain is then queued and starts
+once the running drain has read the lanes. Every frame of the queued scan was
+dropped, so every one of its results carries the ``dropped`` bit. Continuous
+mode stops there and the engine goes idle, so later markers are ignored and
+not counted. ``CONTROL.continuous`` keeps its value, and you arm the engine
+again to restart. At most one drain is ever queued, because no scan can start
+while the engine is idle.
+
+In single mode, frames after a scan are ignored and not counted. A marker
+while an arm is pending and no scan runs sets the overrun status, and its
+frame is lost. The interface specification gives the counts of each case.
 
 Arm while busy
 --------------
 
 If you write ``CONTROL.arm`` while a scan, a drain or results are still in
 the engine, the arm is pending. It takes effect, loading the shadow registers
-and arming the engine, once the current scan's last result has left the
-output queue. A pending arm also ends continuous mode after the current scan.
-A scan therefore keeps one configuration from its first frame to its last
-result.
+and arming the engine, once the last result of every scan that has ended has
+been transferred on the result stream and no scan runs. A pending arm also
+ends continuous mode after the current scan, and it cancels a continuous scan
+that is still waiting for its first marker. A scan therefore keeps one
+configuration from its first frame to its last result.
 
 Resets
 ======
@@ -620,9 +679,10 @@ Every flip-flop is a mux-D scan flip-flop. Each lane has two chains on
 ``scan_in[1:0]`` and ``scan_out[1:0]``. In the top, each of ``scan_in[7:0]``
 feeds a segment of the top's own ``clk`` registers followed by one lane chain,
 and ``scan_in[8]`` with ``scan_out[8]`` carries the ``aclk`` registers alone,
-so no chain mixes the two clocks. No chain ends on a synchronizer's first
-stage. In the RTL the scan outputs are tied to 0 and the scan inputs are not
-read, because the flow swaps in scan flip-flops and stitches the chains.
+so no chain mixes the two clocks. The top therefore has eight ``clk`` chains
+and one ``aclk`` chain. No chain ends on a synchronizer's first stage. In the
+RTL the scan outputs are tied to 0 and the scan inputs are not read, because
+the flow swaps in scan flip-flops and stitches the chains.
 ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan data are not
 registered at the lane pins, because a register there would break shifting.
 In ``shift`` both clocks run at 40 ns, so the ``shift`` constraints declare
@@ -852,9 +912,12 @@ written from this specification by an engineer other than the RTL's author.
 The top's workload run uses N = 16 with random blanking through a whole scan
 and drain, and reports pixels per cycle, dropped pixels and buffer overflows.
 
-Two Murphi models of the state store run under ``make model``. One works at
-message level, with the reads, write-backs, buffer entries and drains of one
-address, and treats an event that a state does not expect as an error. The
-other runs cycle by cycle with the banks, the buffer, the schedule and only the
-bypass stated here, at the smallest size at which requests collide. Both check
-data, order, overflow and deadlock, and each counterexample becomes a test.
+Two Murphi models of the state store run under ``make model`` in
+``model/murphi``. One works at message level and treats an event that a state
+does not expect as an error. The other runs cycle by cycle with the banks, the
+buffer, the schedule, the frame rules and only the bypass stated here, at
+N = 16 and 20. Both check data, order, overflow and deadlock. They settled the
+buffer depth of two, the allocation, retirement, replacement and compare rules
+under Collision buffer, the hold of the lanes from the end of a scan's last
+frame and the refused ``TIMEOUT`` values. The document State-store models of
+the engine gives their runs and the test that carries each counterexample.
