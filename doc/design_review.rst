@@ -70,7 +70,7 @@ or to sign-off and has not been run yet.
      - No new AXI transfer while either domain is in reset. Both resets
        synchronized for assertion and release. Shadows load at each arm.
      - Top ``+test=core_reset`` and ``+test=axi_reset``. Four-state
-       simulation after reset, to be run.
+       simulation after reset (``make four-state``).
    * - R6
      - Shift mode does not shift. ``scan_en``, ``test_mode`` and ``rst_n``
        registered at the lane pins become chain flip-flops, ``aclk`` as a

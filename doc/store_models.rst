@@ -308,10 +308,9 @@ its ``+test=`` argument.
        pixel 16's next write-back at edge 46. Without the replacement that
        write-back goes to the free bank, and the older entry later overwrites
        it.
-     - No test carries it. The pattern stays within two entries, so it can be
-       driven at the lane ports, but the random frames of lane ``+test=odd``
-       have not produced a replacement, and a lane with the replacement
-       removed passes every testbench run.
+     - lane ``+test=odd`` drives this exact pattern after its random frames
+       and checks the drained state words and a ``stat_collision`` count of
+       14. A lane with the replacement removed fails it.
    * - ``murphi_messages_early_hit_data``
      - The drain reads pixel 0 from the SRAM and pixel 2 from the buffer, and
        pixel 2's reply overtakes.

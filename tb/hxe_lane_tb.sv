@@ -508,6 +508,40 @@ module hxe_lane_tb;
       drain_and_check(17, "odd frames");
       if (hits == 0) fail("odd frames: no read hit the buffer");
       if (overflows_expected == 0) fail("odd frames: the buffer never overflowed");
+      test_replacement(frame);
+    endtask
+
+    // Replacement trace of the cycle model, MbbbbbbbbbbbbbbbbMbbbbbbbbbbbbbbbb.Mbbbbbbbbbb. at the read edge
+    static task automatic test_replacement(int frame);
+      longint collisions_before;
+      longint replacements_before;
+      longint hits_before;
+      longint overflows_before;
+      collisions_before = collisions_seen;
+      replacements_before = replacements;
+      hits_before = hits;
+      overflows_before = overflows_expected;
+
+      // Queue the trace in one step, so that its cycles follow each other at the pins.
+      // Every character is captured 2 cycles before its read edge, so the pattern shifts as a whole.
+      gaps = new[0];
+      queue_frame(17, frame, 0, gaps, 0);
+      queue_frame(17, frame + 1, 0, gaps, 0);
+      queue_idle(1);
+      queue_frame(11, frame + 2, 0, gaps, 0);
+      queue_idle(1);
+      wait_queue();
+      drain_and_check(17, "replacement trace");
+
+      // Edges 17 to 29 collide once each and edge 46 replaces pixel 16's entry.
+      if (collisions_seen - collisions_before != 14)
+        fail($sformatf("replacement trace: stat_collision %0d, expected 14", collisions_seen - collisions_before));
+      if (replacements - replacements_before != 1)
+        fail($sformatf("replacement trace: %0d replacements in the bench model, expected 1",
+                       replacements - replacements_before));
+      if (hits - hits_before != 1)
+        fail($sformatf("replacement trace: %0d buffer hits in the bench model, expected 1", hits - hits_before));
+      if (overflows_expected != overflows_before) fail("replacement trace: more than two entries in the bench model");
     endtask
 
     // Drains right behind the stream, back to back, spaced, and with drain_start and a request together
