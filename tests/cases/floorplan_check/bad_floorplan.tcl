@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
     set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
     $inst setLocation [$box xMin] [$box yMin]
     puts "turned [$inst getName] to R0"

@@ -1,0 +1,186 @@
+# Height extraction engine
+
+PROJECT_DIR := $(CURDIR)
+BUILD := $(PROJECT_DIR)/build/flow
+PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
+PYTHON_EXE ?= $(shell command -v python3)
+OPENROAD ?= $(shell command -v openroad)
+YOSYS ?= $(shell command -v yosys)
+NUM_CORES ?= 8
+
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist
+WITHDRAWN_MACRO = RM_IHPSG13_2P_1024x32_c2_bm_bist
+export WITHDRAWN_MACRO PYTHON_EXE PLATFORM_DIR
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) PYTHON_EXE=$(PYTHON_EXE)
+LANE = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/hxe_lane/config.mk
+TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/hxe_top/config.mk
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
+
+LANE_RESULTS = $(BUILD)/results/ihp-sg13g2/hxe_lane/base
+TOP_RESULTS = $(BUILD)/results/ihp-sg13g2/hxe_top/base
+LANE_PLACED = $(LANE_RESULTS)/3_place.odb
+LANE_SDC = constraints/hxe_lane_func.sdc constraints/hxe_lane_shift.sdc
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+TESTS = $(BUILD)/tests
+
+.PHONY: help kit check-kit synth-lane synth-top cells floorplan-lane place-lane lane-views \
+  floorplan-top ci ci-flow check-flow check-floorplan check-withdrawn early test-checks \
+  test-withdrawn test-flow-checks test-floorplan-check bench model clean-lane clean-top
+
+help:
+	@echo "kit                  platform copy in build/flow/platform, without the withdrawn macro"
+	@echo "synth-lane           lane synthesis"
+	@echo "synth-top            top synthesis, hxe_lane as a black box"
+	@echo "cells                cell counts of both levels"
+	@echo "place-lane           lane floorplan, scan, placement and repair"
+	@echo "lane-views           lane abstract and timing models from its placed database"
+	@echo "floorplan-top        top outline, lane array, pins and power grid"
+	@echo "ci                   sources, bench, lane flow and its checks, bad-input tests, early sign-off"
+	@echo "ci-flow              lane through placement with the flow, floorplan and macro checks"
+	@echo "check-withdrawn      withdrawn macro count in the kit copy and every build output"
+	@echo "early                signoff --early on the placed lane and the synthesized top"
+	@echo "test-checks          every project check on its bad inputs, each expected to fail"
+
+# Kit
+kit: $(PLATFORM_DIR)/config.mk
+
+$(PLATFORM_DIR)/config.mk: flow/setup_platform.sh
+	bash flow/setup_platform.sh $(PLATFORM_DIR) "$(SRAMS)"
+
+check-kit: kit
+	$(PYTHON_EXE) scripts/check_withdrawn_macro $(PLATFORM_DIR)
+
+# Synthesis
+synth-lane: kit
+	$(LANE) synth
+
+synth-top: kit
+	$(TOP) synth
+
+cells:
+	COUNT_NETLIST=$(LANE_RESULTS)/1_2_yosys.v COUNT_TOP=hxe_lane sta -no_init -no_splash -exit scripts/count_cells.tcl \
+	  | grep -E '^hxe_'
+	COUNT_NETLIST=$(TOP_RESULTS)/1_2_yosys.v COUNT_TOP=hxe_top sta -no_init -no_splash -exit scripts/count_cells.tcl \
+	  | grep -E '^hxe_'
+
+# Lane floorplan, scan and placement
+floorplan-lane: synth-lane
+	$(LANE) floorplan
+
+place-lane: floorplan-lane
+	$(LANE) place
+
+# Views of the placed lane, one corner a session
+# Each view's library is named after its corner, so that a session with both
+# corners loaded keeps them apart. The abstract's blanket TopMetal1 obstruction
+# is dropped because that layer holds only the lane's supply straps, which are
+# its pins; left in, it keeps the top's grid from joining them.
+lane-views: place-lane
+	for corner in slow fast typ; do \
+	  $(LANE) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
+	  sed -i "1s/^library (hxe_lane)/library (hxe_lane_$$corner)/" $(LANE_RESULTS)/hxe_lane_$$corner.lib; \
+	done
+	awk '/^  OBS/ {obs = 1} obs && /LAYER TopMetal1/ {skip = 1; next} skip && /RECT/ {next} {skip = 0; print}' \
+	  $(LANE_RESULTS)/hxe_lane.lef > $(LANE_RESULTS)/hxe_lane.lef.open
+	mv $(LANE_RESULTS)/hxe_lane.lef.open $(LANE_RESULTS)/hxe_lane.lef
+
+# Top floorplan
+floorplan-top: synth-top
+	$(TOP) floorplan
+
+# Continuous integration
+# Sources and bench at both levels, the lane through placement with its checks,
+# the checks' own bad inputs, then the early sign-off of both levels on the
+# placed lane and on the top netlist synthesized against the lane's views.
+ci:
+	signoff run signoff/hxe_lane.toml --only lock,design,bench
+	signoff run signoff/hxe_top.toml --only lock,design,bench
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory test-checks
+	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory early
+
+ci-flow: place-lane
+	$(MAKE) --no-print-directory check-flow check-floorplan check-withdrawn
+
+check-flow:
+	$(PYTHON_EXE) scripts/check_flow --db $(LANE_PLACED) --sdc $(LANE_SDC) --lib $(SLOW_LIBS) \
+	  --logs $(BUILD)/checks --threads 4
+
+check-floorplan:
+	FP_DB=$(LANE_PLACED) FP_CONFIG=flow/hxe_lane/config.mk $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
+
+check-withdrawn: kit
+	$(PYTHON_EXE) scripts/check_withdrawn_macro $(PLATFORM_DIR) \
+	  $(wildcard $(LANE_RESULTS)/1_2_yosys.v $(LANE_PLACED) $(LANE_RESULTS)/hxe_lane.lef $(LANE_RESULTS)/6_final.gds \
+	    $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/6_final.gds)
+
+early:
+	signoff run signoff/hxe_lane.toml --early $(LANE_PLACED)
+	signoff run signoff/hxe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# Project checks on bad inputs, each expected to fail
+test-checks: test-withdrawn test-flow-checks test-floorplan-check
+
+test-withdrawn:
+	@mkdir -p $(TESTS)
+	BAD_DATABASE=$(TESTS)/withdrawn.odb $(OPENROAD_RUN) -threads 1 tests/cases/withdrawn_macro/bad_database.tcl
+	$(PYTHON_EXE) tests/cases/withdrawn_macro/bad_layout.py $(TESTS)/withdrawn.gds
+	bash scripts/expect_failure "a netlist with one instance" \
+	  $(PYTHON_EXE) scripts/check_withdrawn_macro tests/cases/withdrawn_macro/one_instance.v
+	bash scripts/expect_failure "a LEF list naming the macro" \
+	  $(PYTHON_EXE) scripts/check_withdrawn_macro tests/cases/withdrawn_macro/lef_list.txt
+	bash scripts/expect_failure "a database with one instance" \
+	  $(PYTHON_EXE) scripts/check_withdrawn_macro $(TESTS)/withdrawn.odb
+	bash scripts/expect_failure "a layout with one instance" \
+	  $(PYTHON_EXE) scripts/check_withdrawn_macro $(TESTS)/withdrawn.gds
+	bash scripts/expect_failure "an input that cannot be read" \
+	  $(PYTHON_EXE) scripts/check_withdrawn_macro tests/cases/withdrawn_macro/missing.odb
+
+test-flow-checks:
+	@mkdir -p $(TESTS)
+	GOOD_DATABASE=$(LANE_PLACED) BAD_DATABASE=$(TESTS)/bad_macro.odb \
+	  $(OPENROAD_RUN) -threads 1 tests/cases/flow_checks/bad_macro.tcl
+	GOOD_DATABASE=$(LANE_PLACED) BAD_DATABASE=$(TESTS)/bad_supply.odb \
+	  $(OPENROAD_RUN) -threads 1 tests/cases/flow_checks/bad_supply.tcl
+	bash scripts/expect_failure "constraints that leave endpoints unconstrained" \
+	  $(PYTHON_EXE) scripts/check_flow --db $(LANE_PLACED) --sdc tests/cases/flow_checks/unconstrained.sdc \
+	  --lib $(SLOW_LIBS) --logs $(TESTS)/unconstrained
+	bash scripts/expect_failure "a constraint that matches nothing" \
+	  $(PYTHON_EXE) scripts/check_flow --db $(LANE_PLACED) --sdc tests/cases/flow_checks/unmatched.sdc \
+	  --lib $(SLOW_LIBS) --logs $(TESTS)/unmatched
+	bash scripts/expect_failure "two overlapping memories" \
+	  $(PYTHON_EXE) scripts/check_flow --db $(TESTS)/bad_macro.odb --sdc constraints/hxe_lane_func.sdc \
+	  --lib $(SLOW_LIBS) --logs $(TESTS)/bad_macro
+	bash scripts/expect_failure "a memory with an open supply pin" \
+	  $(PYTHON_EXE) scripts/check_flow --db $(TESTS)/bad_supply.odb --sdc constraints/hxe_lane_func.sdc \
+	  --lib $(SLOW_LIBS) --logs $(TESTS)/bad_supply
+
+test-floorplan-check:
+	@mkdir -p $(TESTS)
+	GOOD_DATABASE=$(LANE_PLACED) BAD_DATABASE=$(TESTS)/bad_floorplan.odb \
+	  $(OPENROAD_RUN) -threads 1 tests/cases/floorplan_check/bad_floorplan.tcl
+	bash scripts/expect_failure "a turned memory and a pin on the north edge" \
+	  env FP_DB=$(TESTS)/bad_floorplan.odb FP_CONFIG=flow/hxe_lane/config.mk \
+	  $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
+	bash scripts/expect_failure "settings with TopMetal1 signals and one chain" \
+	  env FP_DB=$(LANE_PLACED) FP_CONFIG=tests/cases/floorplan_check/wrong_layers.mk \
+	  $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
+
+# Hooks for the testbench and the protocol models
+bench:
+	@echo "bench: no testbench run is defined yet"; exit 1
+
+model:
+	@echo "model: no model run is defined yet"; exit 1
+
+clean-lane:
+	$(LANE) clean_synth clean_floorplan clean_place
+
+clean-top:
+	$(TOP) clean_synth clean_floorplan

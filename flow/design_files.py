@@ -1,0 +1,7 @@
+# Source list of a design file
+
+import json
+import sys
+
+with open(sys.argv[1]) as handle:
+    print(" ".join(json.load(handle)["files"]))

@@ -1,0 +1,77 @@
+# Top flow settings
+
+export DESIGN_NAME = hxe_top
+export DESIGN_NICKNAME = hxe_top
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR
+FLOW_DIR = $(PROJECT_DIR)/flow
+LANE_VIEWS = $(WORK_HOME)/results/ihp-sg13g2/hxe_lane/base
+
+# Sources and constraints
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) $(FLOW_DIR)/design_files.py $(PROJECT_DIR)/design.json))
+export SDC_FILE = $(PROJECT_DIR)/constraints/hxe_top_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Hardened lane views and memory models, both corners
+# The lane's abstract and timing models come from its own run; until they
+# exist the top can only be synthesized. The memory models stand in the list
+# for the lane's RTL, which the top reads for the lane's ports.
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(wildcard $(LANE_VIEWS)/hxe_lane.lef)
+export ADDITIONAL_GDS = $(wildcard $(LANE_VIEWS)/6_final.gds)
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(wildcard $(LANE_VIEWS)/hxe_lane_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(wildcard $(LANE_VIEWS)/hxe_lane_fast.lib)
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(wildcard $(LANE_VIEWS)/hxe_lane_typ.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# The lane is a hardened block: the top reads its RTL for the ports only.
+# ABC maps against the slow corner with its area script, as for the lane.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = hxe_lane
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export POST_SYNTH_TCL = $(FLOW_DIR)/common/free_test_pins.tcl
+
+# Floorplan
+export TOP_LANE_SPINE ?= 320
+export TOP_LANE_CHANNEL ?= 20
+export TOP_MARGIN ?= 20.16 22.68
+export TOP_PIN_ORDER = $(FLOW_DIR)/pin_order.txt
+export TOP_PIN_PITCH ?= 1.44
+# Lanes in the order south-west, north-west, south-east, north-east
+export TOP_LANES ?= u_lane0 u_lane1 u_lane2 u_lane3
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hxe_top/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hxe_top/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/hxe_top/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/hxe_top/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+
+# Scan
+export SCAN_CHAINS_BY_CLOCK = clk 8 aclk 1
+export SCAN_NOT_LAST ?= u_core_reset/* u_axi_reset/*
+export SCAN_TAILS = u_lane0 0 u_lane0 1 u_lane1 0 u_lane1 1 u_lane2 0 u_lane2 1 u_lane3 0 u_lane3 1
+
+# Placement
+# The pins are placed with the floorplan, so the stitch waits for the full
+# global placement.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY ?= 0.60
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/connect_supplies.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
