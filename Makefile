@@ -29,7 +29,7 @@ TESTS = $(BUILD)/tests
 
 .PHONY: help kit check-kit synth-lane synth-top cells floorplan-lane place-lane lane-views \
   floorplan-top ci ci-flow check-flow check-floorplan check-withdrawn early test-checks \
-  test-withdrawn test-flow-checks test-floorplan-check bench model clean-lane clean-top
+  test-withdrawn test-flow-checks test-floorplan-check bench model model-tests four-state test-four-state picture-lane clean-lane clean-top
 
 help:
 	@echo "kit                  platform copy in build/flow/platform, without the withdrawn macro"
@@ -97,13 +97,7 @@ floorplan-top: synth-top
 # the checks' own bad inputs, then the early sign-off of both levels on the
 # placed lane and on the top netlist synthesized against the lane's views.
 ci:
-	signoff run signoff/hxe_lane.toml --only lock,design,bench
-	signoff run signoff/hxe_top.toml --only lock,design,bench
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory test-checks
-	$(MAKE) --no-print-directory lane-views
-	$(MAKE) --no-print-directory synth-top
-	$(MAKE) --no-print-directory early
+	bash scripts/ci.sh
 
 ci-flow: place-lane
 	$(MAKE) --no-print-directory check-flow check-floorplan check-withdrawn
@@ -125,7 +119,7 @@ early:
 	signoff run signoff/hxe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # Project checks on bad inputs, each expected to fail
-test-checks: test-withdrawn test-flow-checks test-floorplan-check
+test-checks: test-withdrawn test-flow-checks test-floorplan-check test-four-state
 
 test-withdrawn:
 	@mkdir -p $(TESTS)
@@ -173,11 +167,31 @@ test-floorplan-check:
 	  $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
 
 # Hooks for the testbench and the protocol models
+# Benches, model tests and the store models
 bench:
-	@echo "bench: no testbench run is defined yet"; exit 1
+	signoff run signoff/hxe_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/bench_lane
+	signoff run signoff/hxe_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/bench_top
 
-model:
-	@echo "model: no model run is defined yet"; exit 1
+model-tests:
+	$(PYTHON_EXE) -m pytest -q model/test_model.py
+
+model: model-tests
+	$(MAKE) --no-print-directory -C model/murphi model
+
+# Four-state simulation of the top after reset
+four-state:
+	$(PYTHON_EXE) scripts/four_state_check
+
+test-four-state:
+	@mkdir -p $(TESTS)
+	bash scripts/expect_failure "a result queue count without reset" \
+	  $(PYTHON_EXE) scripts/four_state_check --patch tests/cases/four_state_count_reset.patch --out $(TESTS)/four_state
+
+# Layout picture of the placed lane
+picture-lane:
+	PICTURE_DB=$(LANE_PLACED) PICTURE_DEF=$(BUILD)/pictures/hxe_lane_placed.def $(OPENROAD_RUN) -threads 1 scripts/write_def.tcl
+	PICTURE_PLATFORM=$(PLATFORM_DIR) klayout -zz -rd layout_def=$(BUILD)/pictures/hxe_lane_placed.def \
+	  -rd png=runs/hxe_lane_placed.png -r scripts/layout_picture.py
 
 clean-lane:
 	$(LANE) clean_synth clean_floorplan clean_place

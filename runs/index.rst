@@ -1,0 +1,57 @@
+Runs
+====
+
+Each run below was made from a clean build folder with the flow of the commit
+named, at 8 threads. Timing is at the slow corner (1.08 V, 125 C) with 0.26 ns
+of setup uncertainty, 5% derates and placement parasitics, and clocks ideal
+unless the stage says otherwise. Hold before the clock tree is shown for
+information only, because the plan's early SRAM clock and hold repair come
+with the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - lane-place-1
+     - ``hxe_lane``
+     - detailed placement
+     - -2.23
+     - -3,336
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`lane_placement`
+   * - lane-place-2
+     - ``hxe_lane``
+     - detailed placement, repair
+     - +0.30
+     - 0
+     - -0.53 (134 SRAM data inputs)
+     - 0 (scratch global route, 21% usage)
+     - not run
+     - 1,065,143 um2, 55% of the core
+     - :doc:`lane_placement`
+   * - top-floorplan-1
+     - ``hxe_top``
+     - floorplan and power grid
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - core 3,418.08 x 2,615.76 um
+     - :doc:`top_floorplan`
+
+``make ci-flow`` rebuilds lane-place-2 from a clean folder in about 9 minutes.
+The picture of lane-place-2 is ``hxe_lane_placed.png`` (``make
+picture-lane``).
