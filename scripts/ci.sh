@@ -38,7 +38,7 @@ signoff_step() {
 }
 
 # Start the lane flow and the top synthesis in the background
-( step flow_lane make ci-flow NUM_CORES=8
+( step flow_lane make place-lane check-flow check-floorplan NUM_CORES=8
   step early_lane signoff_step "$log_dir/early_lane.out" signoff/hxe_lane.toml --early build/flow/results/ihp-sg13g2/hxe_lane/base/3_place.odb -j 2
   echo "$passed $failed $failures" >"$log_dir/flow.tally" ) &
 flow_job=$!
@@ -68,6 +68,9 @@ for tally in "$log_dir/flow.tally" "$log_dir/top.tally"; do
     failures="$failures $(basename "$tally" .tally)"
   fi
 done
+
+# Count the withdrawn macro once both levels are built
+step withdrawn_macro make check-withdrawn
 
 [ "$failed" -eq 0 ] || echo "ci: failed:$failures"
 echo "ci: $passed passed, $failed failed"
