@@ -37,7 +37,8 @@ signoff_step() {
   return $status
 }
 
-# Start the lane flow and the top synthesis in the background
+# Build the kit copy once, then start the lane flow and the top synthesis in the background
+step kit make kit
 ( step flow_lane make place-lane check-flow check-floorplan NUM_CORES=8
   step early_lane signoff_step "$log_dir/early_lane.out" signoff/hxe_lane.toml --early build/flow/results/ihp-sg13g2/hxe_lane/base/3_place.odb -j 2
   echo "$passed $failed $failures" >"$log_dir/flow.tally" ) &
