@@ -52,7 +52,6 @@ top_job=$!
 # Model, lock and function checks in the foreground
 step model_tests python3 -m pytest -q model/test_model.py
 step lock signoff lock
-step project_checks make test-checks
 step function_lane signoff_step "$log_dir/function_lane.out" signoff/hxe_lane.toml --only lock,design,bench,mutants -j 2 --out build/signoff/ci_lane
 step function_top signoff_step "$log_dir/function_top.out" signoff/hxe_top.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_top
 
@@ -70,8 +69,9 @@ for tally in "$log_dir/flow.tally" "$log_dir/top.tally"; do
   fi
 done
 
-# Count the withdrawn macro once both levels are built
+# Count the withdrawn macro once both levels are built, then try every check on its bad inputs
 step withdrawn_macro make check-withdrawn
+step project_checks make test-checks
 
 [ "$failed" -eq 0 ] || echo "ci: failed:$failures"
 echo "ci: $passed passed, $failed failed"
