@@ -60,3 +60,6 @@ tail -1 "$destination.check.log"
 rm -rf "$final"
 mv "$destination" "$final"
 mv "$destination.check.log" "$final.check.log"
+
+# Date the copy now, since the stock files keep the install's dates
+touch "$final/config.mk"
