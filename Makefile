@@ -29,7 +29,7 @@ TESTS = $(BUILD)/tests
 
 .PHONY: help kit check-kit synth-lane synth-top cells floorplan-lane place-lane lane-views \
   floorplan-top ci ci-flow check-flow check-floorplan check-withdrawn early test-checks \
-  test-withdrawn test-flow-checks test-floorplan-check bench model model-tests four-state test-four-state picture-lane clean-lane clean-top
+  test-withdrawn test-flow-checks test-floorplan-check synth-top-netlist bench model model-tests four-state test-four-state picture-lane clean-lane clean-top
 
 help:
 	@echo "kit                  platform copy in build/flow/platform, without the withdrawn macro"
@@ -60,6 +60,10 @@ synth-lane: kit
 
 synth-top: kit
 	$(TOP) synth
+
+# The top's netlist alone, which needs no lane views
+synth-top-netlist: kit
+	$(TOP) $(TOP_RESULTS)/1_2_yosys.v
 
 cells:
 	COUNT_NETLIST=$(LANE_RESULTS)/1_2_yosys.v COUNT_TOP=hxe_lane sta -no_init -no_splash -exit scripts/count_cells.tcl \

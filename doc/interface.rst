@@ -214,7 +214,7 @@ reset.
      - Scan chains. Bits [7:0] are ``clk`` chains and bit 8 the ``aclk``
        chain. The RTL ties ``scan_out`` to 0.
 
-The top has one parameter, ``REFINE_BITS`` (16 by default, 14 to 18). The lanes
+The top has one parameter, ``REFINE_BITS`` (14 by default, 14 to 18). The lanes
 are instantiated with no parameter override.
 
 Fringe input

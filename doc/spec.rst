@@ -50,7 +50,7 @@ the engine contains 16 macros.
    * - Uncertainty
      - 260 ps for setup and 50 ps for hold, with 5% OCV
    * - Refinement precision
-     - Parameter ``REFINE_BITS`` (P) of the top, 16 by default, 14 to 18
+     - Parameter ``REFINE_BITS`` (P) of the top, 14 by default, 14 to 18
        accepted. It sets height resolution and top size, not throughput.
 
 Every figure in this document is for the slow corner unless it says otherwise.
@@ -901,7 +901,10 @@ Size
    * - Engine
      - About 75,000 placed cells and 16 macros
 
-``REFINE_BITS`` is set from the first synthesis count within 14 to 18.
+``REFINE_BITS`` is set from the first synthesis count within 14 to 18. The
+top's own logic synthesized to 32,003 cells at 14, 33,736 at 16 and 36,888 at
+18 (buffers and ties left out), so 14 comes nearest the plan and is the
+default. The model studies show no loss of height accuracy at 14.
 
 Verification
 ============

@@ -4,7 +4,7 @@ import argparse
 import os
 import random
 
-from hxe_model import (ADDRESS, LANES, Engine, Refinement, State, Surface, fringe_sample, lane_update, pack,
+from hxe_model import (ADDRESS, LANES, REFINE_BITS, Engine, Refinement, State, Surface, fringe_sample, lane_update, pack,
                        refine, registers_for, rotate, scan_pixel)
 
 PERIOD_FRAMES = 4
@@ -302,7 +302,7 @@ def generate(folder):
     rng = random.Random(808)
     write(folder, "lane_update.hex", "lane update vectors", lane_vectors(rng))
     write(folder, "rotate.hex", "rotation CORDIC vectors", rotate_vectors())
-    write(folder, "refine.hex", "refinement vectors at REFINE_BITS 16", refine_vectors(rng))
+    write(folder, "refine.hex", f"refinement vectors at REFINE_BITS {REFINE_BITS}", refine_vectors(rng))
     print("  lane_update.hex, rotate.hex, refine.hex written")
 
 

@@ -7,6 +7,8 @@ from dataclasses import dataclass, replace
 from functools import lru_cache
 
 LANES = 4
+# Refinement precision of the top, set from the first synthesis count
+REFINE_BITS = 14
 FRAME_MASK = 0xFFF
 
 # CORDIC angles atan(2^-i) in turns * 2^24, as typed into the RTL
@@ -191,7 +193,7 @@ Result = namedtuple("Result", "height quality")
 Detail = namedtuple("Detail", "height quality offset theta centroid order unclamped peak_level")
 
 
-def refine_detail(state, dropped, cfg, bits=16):
+def refine_detail(state, dropped, cfg, bits=REFINE_BITS):
     fraction_bits = bits - 6
     peak_level = envelope(state.peak_i, state.peak_q)
 
@@ -225,7 +227,7 @@ def refine_detail(state, dropped, cfg, bits=16):
     return Detail(height, quality, offset, theta, centroid, order, unclamped, peak_level)
 
 
-def refine(state, dropped, cfg, bits=16):
+def refine(state, dropped, cfg, bits=REFINE_BITS):
     detail = refine_detail(state, dropped, cfg, bits)
     return Result(detail.height, detail.quality)
 
@@ -293,7 +295,7 @@ IDLE, ARMED, SCAN = "idle", "armed", "scan"
 
 
 class Engine:
-    def __init__(self, refine_bits=16, drain_cycles=None, result_cycles=0):
+    def __init__(self, refine_bits=REFINE_BITS, drain_cycles=None, result_cycles=0):
         self.refine_bits = refine_bits
         self.drain_cycles = drain_cycles
         self.result_cycles = result_cycles
@@ -557,7 +559,7 @@ def fringe_sample(surface, frame, period_frames, rng=None):
     return saturate(int(round(value)), 0, 4095)
 
 
-def scan_pixel(samples, registers, bits=16, dropped=False):
+def scan_pixel(samples, registers, bits=REFINE_BITS, dropped=False):
     filt = registers.filter()
     state = None
     for frame, sample in enumerate(samples):

@@ -5,7 +5,7 @@ import math
 import random
 import statistics
 
-from hxe_model import LAG_BY_FILTER, Surface, fringe_sample, registers_for, scan_pixel
+from hxe_model import LAG_BY_FILTER, REFINE_BITS, Surface, fringe_sample, registers_for, scan_pixel
 
 PERIOD_FRAMES = 4
 FRAMES = 128
@@ -16,12 +16,12 @@ SIGMAS = range(3, 13)
 SETTINGS = ((1, 3), (2, 3), (2, 2), (3, 3))
 
 
-def pixel(surface, registers, rng, bits=16, frames=FRAMES):
+def pixel(surface, registers, rng, bits=REFINE_BITS, frames=FRAMES):
     samples = [fringe_sample(surface, frame, PERIOD_FRAMES, rng) for frame in range(frames)]
     return scan_pixel(samples, registers, bits)
 
 
-def sweep(lowpass, moment, amplitude, lag, seed, per_sigma, bits=16):
+def sweep(lowpass, moment, amplitude, lag, seed, per_sigma, bits=REFINE_BITS):
     rng = random.Random(seed)
     registers = registers_for(PERIOD_FRAMES, lowpass, moment_shift=moment, lag=lag, scan_frames=FRAMES)
     rows = []

@@ -1,7 +1,7 @@
 // Height extraction engine
 
 module hxe_top #(
-  parameter int REFINE_BITS = 16
+  parameter int REFINE_BITS = 14
 ) (
   input  logic        clk,
   input  logic        aclk,

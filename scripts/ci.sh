@@ -44,7 +44,7 @@ step kit make kit
   echo "$passed $failed $failures" >"$log_dir/flow.tally" ) &
 flow_job=$!
 
-( step synth_top make synth-top NUM_CORES=2
+( step synth_top make synth-top-netlist NUM_CORES=2
   step early_top signoff_step "$log_dir/early_top.out" signoff/hxe_top.toml --early build/flow/results/ihp-sg13g2/hxe_top/base/1_2_yosys.v -j 2
   echo "$passed $failed $failures" >"$log_dir/top.tally" ) &
 top_job=$!

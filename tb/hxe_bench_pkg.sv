@@ -2,7 +2,7 @@
 
 package hxe_bench_pkg;
 
-  localparam int REFINE_BITS = 16;
+  localparam int REFINE_BITS = 14;
   localparam int LANES = 4;
 
   localparam int ATAN24 [24] = '{
