@@ -52,8 +52,8 @@ top_job=$!
 # Model, lock and function checks in the foreground
 step model_tests python3 -m pytest -q model/test_model.py
 step lock signoff lock
-step function_lane signoff_step "$log_dir/function_lane.out" signoff/hxe_lane.toml --only lock,design,bench,mutants -j 2 --out build/signoff/ci_lane
-step function_top signoff_step "$log_dir/function_top.out" signoff/hxe_top.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_top
+step function_lane signoff_step "$log_dir/function_lane.out" signoff/hxe_lane.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/ci_lane
+step function_top signoff_step "$log_dir/function_top.out" signoff/hxe_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_top
 
 # Gather the background tallies
 wait "$flow_job" "$top_job"
