@@ -29,7 +29,7 @@ TESTS = $(BUILD)/tests
 
 .PHONY: help kit check-kit synth-lane synth-top cells floorplan-lane place-lane lane-views \
   floorplan-top ci ci-flow check-flow check-floorplan check-withdrawn early test-checks \
-  test-withdrawn test-flow-checks test-floorplan-check synth-top-netlist bench model model-tests four-state test-four-state picture-lane clean-lane clean-top
+  test-withdrawn test-flow-checks test-floorplan-check synth-top-netlist bench model model-tests four-state test-four-state scan-shift-lane test-scan-shift picture-lane clean-lane clean-top
 
 help:
 	@echo "kit                  platform copy in build/flow/platform, without the withdrawn macro"
@@ -123,7 +123,7 @@ early:
 	signoff run signoff/hxe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # Project checks on bad inputs, each expected to fail
-test-checks: test-withdrawn test-flow-checks test-floorplan-check test-four-state
+test-checks: test-withdrawn test-flow-checks test-floorplan-check test-four-state test-scan-shift
 
 test-withdrawn:
 	@mkdir -p $(TESTS)
@@ -190,6 +190,18 @@ test-four-state:
 	@mkdir -p $(TESTS)
 	bash scripts/expect_failure "a result queue count without reset" \
 	  $(PYTHON_EXE) scripts/four_state_check --patch tests/cases/four_state_count_reset.patch --out $(TESTS)/four_state
+
+# Scan shift through every chain of the placed lane
+scan-shift-lane:
+	$(PYTHON_EXE) scripts/scan_shift_check $(LANE_PLACED) --out build/scan_shift/lane_placed --threads 4
+
+test-scan-shift:
+	$(PYTHON_EXE) tests/cases/scan_shift_bad_netlist.py $(LANE_PLACED) build/scan_shift/bad/lane_swap.v --fault swap
+	$(PYTHON_EXE) tests/cases/scan_shift_bad_netlist.py $(LANE_PLACED) build/scan_shift/bad/lane_enable.v --fault enable
+	bash scripts/expect_failure "a lane netlist with two chain links swapped" \
+	  $(PYTHON_EXE) scripts/scan_shift_check build/scan_shift/bad/lane_swap.v --out build/scan_shift/bad/swap --threads 4
+	bash scripts/expect_failure "a lane netlist with one flop's scan enable held low" \
+	  $(PYTHON_EXE) scripts/scan_shift_check build/scan_shift/bad/lane_enable.v --out build/scan_shift/bad/enable --threads 4
 
 # Layout picture of the placed lane
 picture-lane:

@@ -39,7 +39,7 @@ signoff_step() {
 
 # Build the kit copy once, then start the lane flow and the top synthesis in the background
 step kit make kit
-( step flow_lane make place-lane check-flow check-floorplan NUM_CORES=8
+( step flow_lane make place-lane check-flow check-floorplan scan-shift-lane NUM_CORES=8
   step early_lane signoff_step "$log_dir/early_lane.out" signoff/hxe_lane.toml --early build/flow/results/ihp-sg13g2/hxe_lane/base/3_place.odb -j 2
   echo "$passed $failed $failures" >"$log_dir/flow.tally" ) &
 flow_job=$!
