@@ -78,7 +78,8 @@ or to sign-off and has not been run yet.
      - serious
      - Those pins are not registered. The shift constraints give ``aclk`` its
        own 40 ns clock. The ``aclk`` registers have a chain of their own.
-     - Scan shift simulation through every chain at both levels, to be run.
+     - Scan shift simulation through every chain (``make scan-shift-lane``),
+       run on the placed lane. The top's chains are to be run.
        Sign-off timing in the shift mode, to be run.
    * - R7
      - The ``aclk`` to ``clk`` crossing has no skew budget. Lane registers at
