@@ -28,7 +28,7 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TESTS = $(BUILD)/tests
 
 .PHONY: help kit check-kit synth-lane synth-top cells floorplan-lane place-lane lane-views \
-  floorplan-top ci ci-flow check-flow check-floorplan check-withdrawn early test-checks \
+  floorplan-top place-top ci ci-flow check-flow check-floorplan check-withdrawn early test-checks \
   test-withdrawn test-flow-checks test-floorplan-check synth-top-netlist bench model model-tests four-state test-four-state scan-shift-lane test-scan-shift picture-lane clean-lane clean-top
 
 help:
@@ -39,6 +39,7 @@ help:
 	@echo "place-lane           lane floorplan, scan, placement and repair"
 	@echo "lane-views           lane abstract and timing models from its placed database"
 	@echo "floorplan-top        top outline, lane array, pins and power grid"
+	@echo "place-top            top spine regions, scan chains through the lanes, placement and repair"
 	@echo "ci                   sources, bench, lane flow and its checks, bad-input tests, early sign-off"
 	@echo "ci-flow              lane through placement with the flow, floorplan and macro checks"
 	@echo "check-withdrawn      withdrawn macro count in the kit copy and every build output"
@@ -95,6 +96,10 @@ lane-views: place-lane
 # Top floorplan
 floorplan-top: synth-top
 	$(TOP) floorplan
+
+# Top placement
+place-top: floorplan-top
+	$(TOP) place
 
 # Continuous integration
 # Sources and bench at both levels, the lane through placement with its checks,
@@ -213,4 +218,4 @@ clean-lane:
 	$(LANE) clean_synth clean_floorplan clean_place
 
 clean-top:
-	$(TOP) clean_synth clean_floorplan
+	$(TOP) clean_synth clean_floorplan clean_place

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each run below was made from a clean build folder with the flow of the commit
-named, at 8 threads. Timing is at the slow corner (1.08 V, 125 C) with 0.26 ns
+Each run below was made with the flow of the commit that added its record,
+at 4 or 8 threads; a record says where a run restarted from an earlier
+stage's database. Timing is at the slow corner (1.08 V, 125 C) with 0.26 ns
 of setup uncertainty, 5% derates and placement parasitics, and clocks ideal
 unless the stage says otherwise. Hold before the clock tree is shown for
 information only, because the plan's early SRAM clock and hold repair come
@@ -51,6 +52,16 @@ with the tree.
      - not run
      - core 3,418.08 x 2,615.76 um
      - :doc:`top_floorplan`
+   * - top-place-3
+     - ``hxe_top``
+     - detailed placement, repair, scan stitched through the lanes
+     - +0.06 (lane views estimated)
+     - 0
+     - +0.22
+     - 0 (scratch global route, 24.0% usage)
+     - not run
+     - 744,435 um2 of top cells, 60% of the 480 um spine; core 3,577.92 x 2,615.76 um
+     - :doc:`top_placement`
 
 ``make ci-flow`` rebuilds lane-place-2 from a clean folder in about 9 minutes.
 The picture of lane-place-2 is ``hxe_lane_placed.png`` (``make

@@ -38,7 +38,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export POST_SYNTH_TCL = $(FLOW_DIR)/common/free_test_pins.tcl
 
 # Floorplan
-export TOP_LANE_SPINE ?= 320
+# The spine is 480 um wide, not 320, because the top's own cells take about
+# 720,000 um2 and a 320 um spine holds 837,000 um2 in all.
+export TOP_LANE_SPINE ?= 480
 export TOP_LANE_CHANNEL ?= 20
 export TOP_MARGIN ?= 20.16 22.68
 export TOP_PIN_ORDER = $(FLOW_DIR)/pin_order.txt
@@ -61,13 +63,21 @@ export SCAN_NOT_LAST ?= u_core_reset/* u_axi_reset/*
 export SCAN_TAILS = u_lane0 0 u_lane0 1 u_lane1 0 u_lane1 1 u_lane2 0 u_lane2 1 u_lane3 0 u_lane3 1
 
 # Placement
-# The pins are placed with the floorplan, so the stitch waits for the full
-# global placement.
+# The spine's logic is fenced into three bands (foot, result queue, middle)
+# for global placement and legalization, and the fences are released once the
+# cells are legal. The port buffers are made with the regions so that they
+# join the foot. The pins are placed with the floorplan, so the stitch waits
+# for the full global placement.
+export TOP_REGION_DENSITY ?= 0.64
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hxe_top/regions.tcl
+export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY ?= 0.60
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/connect_supplies.tcl
+export PLACE_DENSITY ?= 0.72
+export POST_RESIZE_TCL = $(FLOW_DIR)/hxe_top/repair_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hxe_top/join_regions.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hxe_top/release_regions.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
