@@ -31,7 +31,7 @@ with the tree.
      - not run
      - not run
      - not read
-     - :doc:`lane_placement`
+     - Lane placement
    * - lane-place-2
      - ``hxe_lane``
      - detailed placement, repair
@@ -41,7 +41,7 @@ with the tree.
      - 0 (scratch global route, 21% usage)
      - not run
      - 1,065,143 um2, 55% of the core
-     - :doc:`lane_placement`
+     - Lane placement
    * - top-floorplan-1
      - ``hxe_top``
      - floorplan and power grid
@@ -51,7 +51,7 @@ with the tree.
      - not run
      - not run
      - core 3,418.08 x 2,615.76 um
-     - :doc:`top_floorplan`
+     - Top floorplan
    * - top-place-3
      - ``hxe_top``
      - detailed placement, repair, scan stitched through the lanes
@@ -61,7 +61,7 @@ with the tree.
      - 0 (scratch global route, 24.0% usage)
      - not run
      - 744,435 um2 of top cells, 60% of the 480 um spine; core 3,577.92 x 2,615.76 um
-     - :doc:`top_placement`
+     - Top placement
 
 ``make ci-flow`` rebuilds lane-place-2 from a clean folder in about 9 minutes.
 The picture of lane-place-2 is ``hxe_lane_placed.png`` (``make
