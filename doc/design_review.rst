@@ -3,7 +3,7 @@ Design review findings
 ======================
 
 The table lists every fault found in the engine's plan with a concrete failing
-case (R1 to R13 before design work, S1 to S7 in a second pass), with its fix
+case (R1 to R13 before design work, S1 to S8 in a second pass), with its fix
 and the test or run that covers it. Testbench runs are named by their
 ``+test=`` argument, as runs of the top testbench or of the lane testbench.
 Murphi runs carry their name under ``make model`` and are described in
@@ -212,3 +212,16 @@ or to sign-off and has not been run yet.
        flow settings ask for the same.
      - Chain count of the top in the floorplan check, to be run. Scan shift
        simulation through every chain, to be run.
+   * - S8
+     - The plan sizes the top's spine at 320 um for about 15,000 top cells.
+       The synthesized top has about 32,000 cells of 719,000 um\ :sup:`2`,
+       which fill a 320 um spine to 86% before repair, and placement cannot
+       legalize it.
+     - serious
+     - The spine is 480 um wide and the top core 3,577.92 x 2,615.76 um
+       (1.37 : 1 against about 1.3 : 1). The ratio is an open item for the
+       customer. A smaller top needs a smaller refinement unit or result
+       queue, which would change the specification.
+     - Top placement run top-place-3 (60% of the spine's rows after repair).
+       706 endpoints still carry more than 1,500 um of wire in one cycle, an
+       open item.

@@ -755,9 +755,12 @@ Top
 
 The lanes sit as a 2 x 2 array. ``u_lane0`` (south-west) and ``u_lane1``
 (north-west) are placed in R0, ``u_lane2`` (south-east) and ``u_lane3``
-(north-east) in MY, so that all four pin edges face a central spine. The spine
-is 320 um wide, and the south and north lanes of each column are separated by
-a plain channel of 40 um, the specification's maximum.
+(north-east) in MY, so that all four pin edges face a central spine. The plan
+gave the spine 320 um, sized for about 15,000 top cells. The top's own logic
+synthesized to about 32,000 cells of about 719,000 um\ :sup:`2`, which would
+fill a 320 um spine to 86% before any repair buffer, so the spine is 480 um
+wide. The south and north lanes of each column are separated by a plain
+channel of 20 um, below the specification's maximum of 40 um.
 
 .. list-table::
    :header-rows: 1
@@ -765,16 +768,14 @@ a plain channel of 40 um, the specification's maximum.
 
    * - Quantity
      - Value
-   * - Width, 2 x 1,500 + 320 + 2 x 40 (west and east margins)
-     - 3,400 um
-   * - Height, 2 x 1,250 + 40 + 2 x 80 (south and north margins)
-     - 2,700 um
-   * - Aspect ratio, 3,400 / 2,700
-     - 1.26 : 1
-   * - Spine area, 320 x 2,540
-     - 812,800 um\ :sup:`2`
-   * - Top cells, about 15,000 at 25 um\ :sup:`2`
-     - 375,000 um\ :sup:`2`, so the spine is filled to about 46%
+   * - Core width, 2 x 1,548.96 (lane die) + 480
+     - 3,577.92 um
+   * - Core height, 2 x 1,296.54 (lane die) + 20, on the row grid
+     - 2,615.76 um
+   * - Aspect ratio of the core, 3,577.92 / 2,615.76
+     - 1.37 : 1
+   * - Top cells after placement and repair
+     - 744,435 um\ :sup:`2`, 60% of the spine's rows
 
 The south margin carries the pin row's access routing. The spine holds the
 top's logic. The pin registers, the stream splitter, the phase generator and
@@ -783,9 +784,11 @@ spine. The drain gather and the refinement unit sit at mid height, between the
 four pin edges. One pipeline register stage at mid height carries every signal
 to or from the north lanes (stream, configuration, status and drain). No top
 path then carries more than about 1,500 um of wire in one cycle. About 400
-nets run up the spine to the north lanes, and the 320 um width gives about
-1,330 vertical tracks on Metal2 and Metal4 at a pitch of 0.48 um. The 222 top
-pins fit the spine's foot at a pitch of 1.44 um.
+nets run up the spine to the north lanes, and the 480 um width gives about
+1,000 vertical tracks on each of Metal2 and Metal4 at a pitch of 0.48 um. The
+top pins fit the spine's foot at a pitch of 1.44 um. The wider spine leaves the
+top at 1.37 : 1 against the specification's "about 1.3 : 1", which is stated as
+an open item for the customer.
 
 Aspect ratio reading
 --------------------
