@@ -28,6 +28,7 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TESTS = $(BUILD)/tests
 
 .PHONY: help kit check-kit synth-lane synth-top cells floorplan-lane place-lane lane-views \
+  cts-lane route-lane final-lane skew-lane lane-handoff test-skew \
   floorplan-top place-top ci ci-flow check-flow check-floorplan check-withdrawn early test-checks \
   test-withdrawn test-flow-checks test-floorplan-check synth-top-netlist bench model model-tests four-state test-four-state scan-shift-lane test-scan-shift picture-lane clean-lane clean-top
 
@@ -38,6 +39,11 @@ help:
 	@echo "cells                cell counts of both levels"
 	@echo "place-lane           lane floorplan, scan, placement and repair"
 	@echo "lane-views           lane abstract and timing models from its placed database"
+	@echo "cts-lane             lane clock tree, with the memories on an early tap, and repair"
+	@echo "route-lane           lane global and detailed routing, antenna repair and fill"
+	@echo "final-lane           lane final report, netlist, parasitics and GDS"
+	@echo "skew-lane            lane clock insertion, skew and memory offset at slow and fast"
+	@echo "lane-handoff         lane abstract and timing models from its routed database"
 	@echo "floorplan-top        top outline, lane array, pins and power grid"
 	@echo "place-top            top spine regions, scan chains through the lanes, placement and repair"
 	@echo "ci                   sources, bench, lane flow and its checks, bad-input tests, early sign-off"
@@ -93,6 +99,36 @@ lane-views: place-lane
 	  $(LANE_RESULTS)/hxe_lane.lef > $(LANE_RESULTS)/hxe_lane.lef.open
 	mv $(LANE_RESULTS)/hxe_lane.lef.open $(LANE_RESULTS)/hxe_lane.lef
 
+# Lane clock tree, routing, fill and GDS
+cts-lane: place-lane
+	$(LANE) cts
+
+route-lane: cts-lane
+	$(LANE) route
+
+final-lane: route-lane
+	$(LANE) finish
+
+# Clock insertion, skew and memory offset of the routed lane, one corner a session
+skew-lane:
+	for corner in slow fast; do \
+	  SKEW_DB=$(LANE_RESULTS)/6_final.odb SKEW_SPEF=$(LANE_RESULTS)/6_final.spef SKEW_CORNER=$$corner \
+	  SKEW_SDC=constraints/hxe_lane_func.sdc $(OPENROAD_RUN) -threads 1 scripts/report_skew.tcl || exit 1; \
+	done
+
+# Hand-off views of the routed lane, one corner a session
+# The constraints are copied without the input driving cell, which the timing
+# model would otherwise count into every arc from a port.
+lane-handoff: final-lane
+	sed '/^set_driving_cell/d' constraints/hxe_lane_func.sdc > $(LANE_RESULTS)/hxe_lane_views.sdc
+	for corner in slow fast typ; do \
+	  VIEW_RESULTS=$(LANE_RESULTS) VIEW_DESIGN=hxe_lane VIEW_CORNER=$$corner VIEW_SDC=$(LANE_RESULTS)/hxe_lane_views.sdc \
+	  $(OPENROAD_RUN) -threads $(NUM_CORES) flow/common/write_views.tcl || exit 1; \
+	done
+	awk '/^  OBS/ {obs = 1} obs && /LAYER TopMetal1/ {skip = 1; next} skip && /RECT/ {next} {skip = 0; print}' \
+	  $(LANE_RESULTS)/hxe_lane.lef > $(LANE_RESULTS)/hxe_lane.lef.open
+	mv $(LANE_RESULTS)/hxe_lane.lef.open $(LANE_RESULTS)/hxe_lane.lef
+
 # Top floorplan
 floorplan-top: synth-top
 	$(TOP) floorplan
@@ -128,7 +164,7 @@ early:
 	signoff run signoff/hxe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # Project checks on bad inputs, each expected to fail
-test-checks: test-withdrawn test-flow-checks test-floorplan-check test-four-state test-scan-shift
+test-checks: test-withdrawn test-flow-checks test-floorplan-check test-four-state test-scan-shift test-skew
 
 test-withdrawn:
 	@mkdir -p $(TESTS)
@@ -174,6 +210,11 @@ test-floorplan-check:
 	bash scripts/expect_failure "settings with TopMetal1 signals and one chain" \
 	  env FP_DB=$(LANE_PLACED) FP_CONFIG=tests/cases/floorplan_check/wrong_layers.mk \
 	  $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
+
+test-skew:
+	bash scripts/expect_failure "a database without a built clock tree" \
+	  env SKEW_DB=$(LANE_PLACED) SKEW_CORNER=slow SKEW_SDC=constraints/hxe_lane_func.sdc \
+	  $(OPENROAD_RUN) -threads 1 scripts/report_skew.tcl
 
 # Hooks for the testbench and the protocol models
 # Benches, model tests and the store models

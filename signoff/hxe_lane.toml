@@ -17,6 +17,11 @@ sdc = ["constraints/hxe_lane_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+[[allow]]
+what = "unread_input"
+names = ["in_line_start"]
+reason = "the line marker is part of the pixel receiver's stream and is passed to every lane, but no lane computation uses it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

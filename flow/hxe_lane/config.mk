@@ -55,7 +55,7 @@ export PDN_TCL = $(FLOW_DIR)/hxe_lane/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
-export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/hxe_lane/fastroute.tcl
 
 # Scan
 export SCAN_CHAINS_BY_CLOCK = clk 2
@@ -71,8 +71,16 @@ export PLACE_DENSITY ?= 0.60
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/connect_supplies.tcl
 
 # Clock tree
+# The memories' clock pins are left off the tree and hung on an early tap
+# after it, so that the memories are clocked ahead of the registers.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/hxe_lane/memory_clock_off.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export POST_CTS_TCL = $(FLOW_DIR)/hxe_lane/clock_tree.tcl
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+# Fill is plain fill cells, because the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
