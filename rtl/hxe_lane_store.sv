@@ -100,18 +100,21 @@ module hxe_lane_store #(
   end
 
   // Choose bank operations
+  // The address and data selects use the write-back's target bank, not the
+  // final write decision, to keep the collision compare off the 128-bit data
+  // path. A targeted bank never retires, so the stored value is the same.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       bank_access[bank] = bank_read[bank] | bank_write[bank] | bank_retire[bank];
       bank_store[bank] = bank_write[bank] | bank_retire[bank];
       if (bank_read[bank]) begin
         bank_address_next[bank] = read_address[9:1];
-      end else if (bank_write[bank]) begin
+      end else if (bank_target[bank]) begin
         bank_address_next[bank] = writeback_address[9:1];
       end else begin
         bank_address_next[bank] = retire_address[bank];
       end
-      bank_data_next[bank] = bank_write[bank] ? writeback_data : retire_data[bank];
+      bank_data_next[bank] = bank_target[bank] ? writeback_data : retire_data[bank];
     end
   end
 

@@ -41,6 +41,7 @@ export LANE_ASPECT ?= 1.2
 export LANE_CORE ?=
 export LANE_MARGIN ?= 10.08 11.34
 export LANE_CHANNEL_MIN ?= 150
+export LANE_MACRO_GAP ?= 3.78
 export LANE_MACROS ?= *g_bank?0?.u_low/* *g_bank?0?.u_high/* *g_bank?1?.u_low/* *g_bank?1?.u_high/*
 export LANE_HALO_PINS ?= 10
 export LANE_HALO_SIDE ?= 20
@@ -78,8 +79,13 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FLOW_DIR)/hxe_lane/memory_clock_off.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/hxe_lane/clock_tree.tcl
-export SETUP_SLACK_MARGIN = 0.2
-export HOLD_SLACK_MARGIN = 0.1
+# Sign-off extracts the slow corner at maximum RC, which cost long paths
+# about 0.4 ns and long nets about 10% of their slew against the flow's
+# estimate in lane-route-1, so repair keeps that much in hand.
+export SETUP_SLACK_MARGIN = 0.5
+export HOLD_SLACK_MARGIN = 0.15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing
 # Fill is plain fill cells, because the kit's decap cells break rule M1.b.

@@ -27,7 +27,10 @@ foreach mterm [$master getMTerms] {
 }
 
 # Split the height left over into two equal channels
-set channel [expr {([$core dy] - 4 * $macro_height) / 2}]
+# The two middle macros stand LANE_MACRO_GAP apart, because their Metal2
+# shapes break the spacing rule M2.b where the outlines touch.
+set macro_gap [expr {round($::env(LANE_MACRO_GAP) * $dbu)}]
+set channel [expr {([$core dy] - 4 * $macro_height - $macro_gap) / 2}]
 set channel_min [expr {round($::env(LANE_CHANNEL_MIN) * $dbu)}]
 if {$channel < $channel_min} {
   utl::error FLW 924 "channels of [expr {$channel / double($dbu)}] um are below LANE_CHANNEL_MIN; widen the outline"
@@ -37,7 +40,7 @@ set odd_high [on_row [expr {$core_top - $macro_height}]]
 set places [list \
   $core_bottom MX \
   $even_high R0 \
-  [expr {$even_high + $macro_height}] MX \
+  [expr {$even_high + $macro_height + $macro_gap}] MX \
   $odd_high R0]
 
 # Place the column against the west edge
