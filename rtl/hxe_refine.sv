@@ -33,6 +33,30 @@ module hxe_refine #(
   output logic               out_last
 );
 
+  // Register the settings next to the unit
+  // They come from the shadow registers at the spine's foot and are static
+  // while results are computed, so one register stage only adds a cycle to
+  // the time between an arm and the first result that uses them.
+  logic [15:0]             period_q;
+  logic [15:0]             period_recip_q;
+  logic signed [19:0]      z0_q;
+  logic [11:0]             lag_q;
+  logic [15:0]             mod_threshold_q;
+  logic [7:0]              edge_frames_q;
+  logic [7:0]              order_margin_q;
+  logic [12:0]             scan_frames_q;
+
+  always_ff @(posedge clk) begin
+    period_q <= period;
+    period_recip_q <= period_recip;
+    z0_q <= z0;
+    lag_q <= lag;
+    mod_threshold_q <= mod_threshold;
+    edge_frames_q <= edge_frames;
+    order_margin_q <= order_margin;
+    scan_frames_q <= scan_frames;
+  end
+
   // The divider and the vectoring CORDIC both finish BITS + 1 stages after the input
   localparam int ALIGN = BITS + 1;
   localparam int LATENCY = BITS + 10;
@@ -158,11 +182,11 @@ module hxe_refine #(
   end
 
   assign level = (bit_length >= 5'd14) ? 3'd7 : bit_length[3:1];
-  assign low = envelope < mod_threshold;
+  assign low = envelope < mod_threshold_q;
 
   // Flag a peak near either end of the scan
-  assign edge_limit = $signed({1'b0, scan_frames}) - 14'sd1 - $signed({6'd0, edge_frames});
-  assign peak_edge = (peak_frame_delay[GRADE_STAGE-1] < {4'd0, edge_frames}) | ($signed({2'b00, peak_frame_delay[GRADE_STAGE-1]}) > edge_limit);
+  assign edge_limit = $signed({1'b0, scan_frames_q}) - 14'sd1 - $signed({6'd0, edge_frames_q});
+  assign peak_edge = (peak_frame_delay[GRADE_STAGE-1] < {4'd0, edge_frames_q}) | ($signed({2'b00, peak_frame_delay[GRADE_STAGE-1]}) > edge_limit);
 
   always_ff @(posedge clk) begin
     grade_delay[0] <= {level, low, peak_edge};
@@ -177,7 +201,7 @@ module hxe_refine #(
   // Multiply the period by the phase
   hxe_multiplier #(.A_WIDTH(17), .B_WIDTH(BITS)) u_phase (
     .clk     (clk),
-    .a       ($signed({1'b0, period})),
+    .a       ($signed({1'b0, period_q})),
     .b       (theta),
     .product (phase_product)
   );
@@ -186,7 +210,7 @@ module hxe_refine #(
 
   // Correct the centroid for the lag and subtract the phase reference
   always_ff @(posedge clk) begin
-    centroid_base <= $signed({2'b00, peak_frame_delay[ALIGN], 12'd0}) - $signed({10'd0, lag, 4'd0}) - $signed({{2{z0[19]}}, z0, 4'd0});
+    centroid_base <= $signed({2'b00, peak_frame_delay[ALIGN], 12'd0}) - $signed({10'd0, lag_q, 4'd0}) - $signed({{2{z0_q[19]}}, z0_q, 4'd0});
     offset_held <= offset;
     centroid <= centroid_base + (26'(offset_held) <<< OFFSET_SHIFT);
     distance <= centroid - 26'(phase_frames);
@@ -194,8 +218,8 @@ module hxe_refine #(
 
   // Multiply the distance by the reciprocal period, low and high byte
   always_ff @(posedge clk) begin
-    product_low <= distance * $signed({1'b0, period_recip[7:0]});
-    product_high <= distance * $signed({1'b0, period_recip[15:8]});
+    product_low <= distance * $signed({1'b0, period_recip_q[7:0]});
+    product_high <= distance * $signed({1'b0, period_recip_q[15:8]});
   end
 
   // Add the partial products in two steps, the bits below 28 first
@@ -212,7 +236,7 @@ module hxe_refine #(
 
   always_ff @(posedge clk) begin
     order <= 15'(order_high_low) + 15'(order_high_high) + 15'(order_low[28]) + 15'(order_low[27]);
-    near_delay[0] <= fraction_distance < {1'b0, order_margin, 4'd0};
+    near_delay[0] <= fraction_distance < {1'b0, order_margin_q, 4'd0};
     near_delay[1] <= near_delay[0];
     near_delay[2] <= near_delay[1];
     near_delay[3] <= near_delay[2];
@@ -222,7 +246,7 @@ module hxe_refine #(
   hxe_multiplier #(.A_WIDTH(15), .B_WIDTH(17)) u_order (
     .clk     (clk),
     .a       (order),
-    .b       ($signed({1'b0, period})),
+    .b       ($signed({1'b0, period_q})),
     .product (order_product)
   );
 
@@ -232,7 +256,7 @@ module hxe_refine #(
     for (int index = 1; index < 5; index++) begin
       phase_frames_delay[index] <= phase_frames_delay[index-1];
     end
-    height_base <= (25'(z0) <<< 4) + 25'(phase_frames_delay[4]);
+    height_base <= (25'(z0_q) <<< 4) + 25'(phase_frames_delay[4]);
   end
 
   // Add the order term in two steps, the low 24 bits first

@@ -38,6 +38,23 @@ module hxe_result_queue #(
   logic                     ready_q;
   logic                     valid_q;
   logic                     last_q;
+  logic                     push_q;
+  logic [32:0]              push_value_q;
+
+  // Register each result at the queue's input
+  // The refinement unit sits at mid spine, so the result crosses the spine
+  // to this register and fans out to the entries in the next cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_q <= 1'b0;
+    end else begin
+      push_q <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_value_q <= {push_last, push_quality, push_height};
+  end
 
   // Store each result in its own gated entry
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
@@ -46,13 +63,13 @@ module hxe_result_queue #(
 
     hxe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push & (write_pointer == POINTER_WIDTH'(slot))),
+      .enable    (push_q & (write_pointer == POINTER_WIDTH'(slot))),
       .test_mode (test_mode),
       .gated_clk (slot_clock)
     );
 
     always_ff @(posedge slot_clock) begin
-      value <= {push_last, push_quality, push_height};
+      value <= push_value_q;
     end
 
     assign entry[slot] = value;
@@ -69,15 +86,15 @@ module hxe_result_queue #(
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (push) begin
+      if (push_q) begin
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      if (push & ~pop) begin
+      if (push_q & ~pop) begin
         count <= count + 1'b1;
-      end else if (pop & ~push) begin
+      end else if (pop & ~push_q) begin
         count <= count - 1'b1;
       end
     end
@@ -119,6 +136,6 @@ module hxe_result_queue #(
   assign last_result_taken = result_taken & last_q;
 
   // Credits keep the queue from overflowing
-  assert property (@(posedge clk) disable iff (!rst_n) !(push & ~pop & (count == COUNT_WIDTH'(DEPTH))));
+  assert property (@(posedge clk) disable iff (!rst_n) !(push_q & ~pop & (count == COUNT_WIDTH'(DEPTH))));
 
 endmodule

@@ -59,7 +59,7 @@ module hxe_top #(
   localparam int GATHER_DEPTH = (DRAIN_LATENCY + 9) / 4;
 
   // Reserve a queue slot from each request until its result leaves for the pins
-  localparam int QUEUE_DEPTH = DRAIN_LATENCY + REFINE_BITS + 20;
+  localparam int QUEUE_DEPTH = DRAIN_LATENCY + REFINE_BITS + 21;
 
   // Start the drain 24 cycles after the last beat reached the lanes, after its write-back
   localparam int DRAIN_WAIT = STREAM_DELAY + 24;
@@ -161,6 +161,9 @@ module hxe_top #(
   logic [3:0]   stat_processed;
   logic [3:0]   stat_collision;
   logic [3:0]   stat_overflow;
+  logic [3:0]   stat_processed_q;
+  logic [3:0]   stat_collision_q;
+  logic [3:0]   stat_overflow_q;
 
   logic [127:0] lane0_drain_data;
   logic [127:0] lane1_drain_data;
@@ -363,7 +366,7 @@ module hxe_top #(
     .timeout                 (timeout),
     .shadow_load             (shadow_load),
     .overrun                 (overrun),
-    .overflow                (|stat_overflow),
+    .overflow                (|stat_overflow_q),
     .arm                     (arm),
     .clear                   (clear),
     .core_alive              (core_alive),
@@ -729,12 +732,27 @@ module hxe_top #(
     .last_result_taken (last_result_taken)
   );
 
+  // Register the lanes' event pulses at the spine's foot
+  // The north lanes' pulses come from the mid-spine stage, so the counters
+  // take them one cycle later rather than across the spine and an adder.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stat_processed_q <= '0;
+      stat_collision_q <= '0;
+      stat_overflow_q <= '0;
+    end else begin
+      stat_processed_q <= stat_processed;
+      stat_collision_q <= stat_collision;
+      stat_overflow_q <= stat_overflow;
+    end
+  end
+
   // Count events for the status registers
   hxe_counter #(.INCREMENT_WIDTH(3)) u_processed_counter (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .clear     (clear),
-    .increment (3'(stat_processed[0]) + 3'(stat_processed[1]) + 3'(stat_processed[2]) + 3'(stat_processed[3])),
+    .increment (3'(stat_processed_q[0]) + 3'(stat_processed_q[1]) + 3'(stat_processed_q[2]) + 3'(stat_processed_q[3])),
     .value     (processed_pixels)
   );
 
@@ -750,7 +768,7 @@ module hxe_top #(
     .clk       (clk),
     .rst_n     (core_rst_n),
     .clear     (clear),
-    .increment (3'(stat_collision[0]) + 3'(stat_collision[1]) + 3'(stat_collision[2]) + 3'(stat_collision[3])),
+    .increment (3'(stat_collision_q[0]) + 3'(stat_collision_q[1]) + 3'(stat_collision_q[2]) + 3'(stat_collision_q[3])),
     .value     (buffer_collisions)
   );
 
@@ -758,7 +776,7 @@ module hxe_top #(
     .clk       (clk),
     .rst_n     (core_rst_n),
     .clear     (clear),
-    .increment (3'(stat_overflow[0]) + 3'(stat_overflow[1]) + 3'(stat_overflow[2]) + 3'(stat_overflow[3])),
+    .increment (3'(stat_overflow_q[0]) + 3'(stat_overflow_q[1]) + 3'(stat_overflow_q[2]) + 3'(stat_overflow_q[3])),
     .value     (buffer_overflows)
   );
 
