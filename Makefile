@@ -21,6 +21,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 
 LANE_RESULTS = $(BUILD)/results/ihp-sg13g2/hxe_lane/base
 TOP_RESULTS = $(BUILD)/results/ihp-sg13g2/hxe_top/base
+LANE_FINAL = $(BUILD)/results/ihp-sg13g2/hxe_lane/eco2
 LANE_PLACED = $(LANE_RESULTS)/3_place.odb
 LANE_SDC = constraints/hxe_lane_func.sdc constraints/hxe_lane_shift.sdc
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -28,9 +29,9 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TESTS = $(BUILD)/tests
 
 .PHONY: help kit check-kit synth-lane synth-top cells floorplan-lane place-lane lane-views \
-  cts-lane route-lane final-lane skew-lane lane-handoff test-skew \
+  cts-lane route-lane final-lane eco-lane skew-lane lane-handoff test-skew \
   floorplan-top place-top ci ci-flow check-flow check-floorplan check-withdrawn early test-checks \
-  test-withdrawn test-flow-checks test-floorplan-check synth-top-netlist bench model model-tests four-state test-four-state scan-shift-lane test-scan-shift picture-lane clean-lane clean-top
+  test-withdrawn test-flow-checks test-floorplan-check synth-top-netlist bench model model-tests four-state test-four-state scan-shift-lane test-scan-shift picture-lane picture-lane-routed clean-lane clean-top
 
 help:
 	@echo "kit                  platform copy in build/flow/platform, without the withdrawn macro"
@@ -42,6 +43,7 @@ help:
 	@echo "cts-lane             lane clock tree, with the memories on an early tap, and repair"
 	@echo "route-lane           lane global and detailed routing, antenna repair and fill"
 	@echo "final-lane           lane final report, netlist, parasitics and GDS"
+	@echo "eco-lane             lane closing round against sign-off's parasitics, final views and GDS"
 	@echo "skew-lane            lane clock insertion, skew and memory offset at slow and fast"
 	@echo "lane-handoff         lane abstract and timing models from its routed database"
 	@echo "floorplan-top        top outline, lane array, pins and power grid"
@@ -51,6 +53,10 @@ help:
 	@echo "check-withdrawn      withdrawn macro count in the kit copy and every build output"
 	@echo "early                signoff --early on the placed lane and the synthesized top"
 	@echo "test-checks          every project check on its bad inputs, each expected to fail"
+	@echo "cts-top route-top final-top top-handoff   top clock trees, routing, GDS and views"
+	@echo "check-floorplan-top scan-shift-top skew-top   top floorplan, scan shift and crossing skew checks"
+	@echo "flat-timing check-em check-ir-split   flat timing, electromigration and IR split on the sign-off runs"
+	@echo "signoff              every level from a clean checkout to GDS, sign-off and the project's checks"
 
 # Kit
 kit: $(PLATFORM_DIR)/config.mk
@@ -109,25 +115,62 @@ route-lane: cts-lane
 final-lane: route-lane
 	$(LANE) finish
 
+# Closing rounds on the routed lane, against sign-off's parasitics
+# Each round reads the previous variant's routed database and sign-off's
+# extraction of it, and writes the next variant's filled database, from which
+# the flow's final report and GDS steps make its final views. The second round
+# keeps 0.1 ns of setup while it repairs hold, because the first, allowed to
+# spend setup down to zero under estimated wires, left two input-port paths
+# 0.1 ns short once routed.
+LANE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+LANE_FILL = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+LANE_ECO1 = $(BUILD)/results/ihp-sg13g2/hxe_lane/eco
+LANE_ECO1_MARGINS = slew 10 setup 0.05 hold 0.05 hold_setup 0.0
+LANE_ECO2_MARGINS = slew 20 setup 0.1 hold 0.05 hold_setup 0.1
+
+# Run one round: variant in, variant out, margins
+define lane_eco_round
+	signoff run signoff/hxe_lane.toml -D variant=$(1) --only parasitics -j 2 --out build/signoff/hxe_lane_$(1)_parasitics
+	mkdir -p $(BUILD)/results/ihp-sg13g2/hxe_lane/$(2) $(BUILD)/logs/ihp-sg13g2/hxe_lane/$(2) $(BUILD)/reports/ihp-sg13g2/hxe_lane/$(2)
+	PROJECT_DIR=$(PROJECT_DIR) ECO_IN=$(BUILD)/results/ihp-sg13g2/hxe_lane/$(1)/6_final.odb \
+	  ECO_OUT=$(BUILD)/results/ihp-sg13g2/hxe_lane/$(2)/6_1_fill.odb ECO_MARGINS="$(3)" \
+	  ECO_PARASITICS=build/signoff/hxe_lane_$(1)_parasitics/parasitics ECO_REPORTS=$(BUILD)/reports/ihp-sg13g2/hxe_lane/$(2) \
+	  DONT_USE_CELLS="$(LANE_DONT_USE)" FILL_CELLS="$(LANE_FILL)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(OPENROAD_RUN) -threads $(NUM_CORES) flow/hxe_lane/eco.tcl > $(BUILD)/logs/ihp-sg13g2/hxe_lane/$(2)/6_0_eco.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/ihp-sg13g2/hxe_lane/$(2)/6_0_eco.log; exit 1; }
+	cp $(BUILD)/results/ihp-sg13g2/hxe_lane/$(1)/6_final.sdc $(BUILD)/results/ihp-sg13g2/hxe_lane/$(2)/6_1_fill.sdc
+	cp $(BUILD)/results/ihp-sg13g2/hxe_lane/$(1)/6_final.sdc $(BUILD)/results/ihp-sg13g2/hxe_lane/$(2)/6_final.sdc
+	$(LANE) FLOW_VARIANT=$(2) do-6_report do-gds
+endef
+
+eco-lane: final-lane
+	$(MAKE) --no-print-directory $(LANE_FINAL)/6_final.gds
+
+$(LANE_ECO1)/6_final.gds: $(LANE_RESULTS)/6_final.odb flow/hxe_lane/eco.tcl constraints/hxe_lane_func.sdc
+	$(call lane_eco_round,base,eco,$(LANE_ECO1_MARGINS))
+
+$(LANE_FINAL)/6_final.gds: $(LANE_ECO1)/6_final.gds
+	$(call lane_eco_round,eco,eco2,$(LANE_ECO2_MARGINS))
+
 # Clock insertion, skew and memory offset of the routed lane, one corner a session
 skew-lane:
 	for corner in slow fast; do \
-	  SKEW_DB=$(LANE_RESULTS)/6_final.odb SKEW_SPEF=$(LANE_RESULTS)/6_final.spef SKEW_CORNER=$$corner \
+	  SKEW_DB=$(LANE_FINAL)/6_final.odb SKEW_SPEF=$(LANE_FINAL)/6_final.spef SKEW_CORNER=$$corner \
 	  SKEW_SDC=constraints/hxe_lane_func.sdc $(OPENROAD_RUN) -threads 1 scripts/report_skew.tcl || exit 1; \
 	done
 
 # Hand-off views of the routed lane, one corner a session
 # The constraints are copied without the input driving cell, which the timing
 # model would otherwise count into every arc from a port.
-lane-handoff: final-lane
-	sed '/^set_driving_cell/d' constraints/hxe_lane_func.sdc > $(LANE_RESULTS)/hxe_lane_views.sdc
+lane-handoff: eco-lane
+	sed '/^set_driving_cell/d' constraints/hxe_lane_func.sdc > $(LANE_FINAL)/hxe_lane_views.sdc
 	for corner in slow fast typ; do \
-	  VIEW_RESULTS=$(LANE_RESULTS) VIEW_DESIGN=hxe_lane VIEW_CORNER=$$corner VIEW_SDC=$(LANE_RESULTS)/hxe_lane_views.sdc \
+	  VIEW_RESULTS=$(LANE_FINAL) VIEW_DESIGN=hxe_lane VIEW_CORNER=$$corner VIEW_SDC=$(LANE_FINAL)/hxe_lane_views.sdc \
 	  $(OPENROAD_RUN) -threads $(NUM_CORES) flow/common/write_views.tcl || exit 1; \
 	done
 	awk '/^  OBS/ {obs = 1} obs && /LAYER TopMetal1/ {skip = 1; next} skip && /RECT/ {next} {skip = 0; print}' \
-	  $(LANE_RESULTS)/hxe_lane.lef > $(LANE_RESULTS)/hxe_lane.lef.open
-	mv $(LANE_RESULTS)/hxe_lane.lef.open $(LANE_RESULTS)/hxe_lane.lef
+	  $(LANE_FINAL)/hxe_lane.lef > $(LANE_FINAL)/hxe_lane.lef.open
+	mv $(LANE_FINAL)/hxe_lane.lef.open $(LANE_FINAL)/hxe_lane.lef
 
 # Top floorplan
 floorplan-top: synth-top
@@ -136,6 +179,8 @@ floorplan-top: synth-top
 # Top placement
 place-top: floorplan-top
 	$(TOP) place
+
+include make/top.mk make/checks.mk make/signoff.mk
 
 # Continuous integration
 # Sources and bench at both levels, the lane through placement with its checks,
@@ -156,7 +201,7 @@ check-floorplan:
 
 check-withdrawn: kit
 	$(PYTHON_EXE) scripts/check_withdrawn_macro $(PLATFORM_DIR) \
-	  $(wildcard $(LANE_RESULTS)/1_2_yosys.v $(LANE_PLACED) $(LANE_RESULTS)/hxe_lane.lef $(LANE_RESULTS)/6_final.gds \
+	  $(wildcard $(LANE_RESULTS)/1_2_yosys.v $(LANE_PLACED) $(LANE_FINAL)/hxe_lane.lef $(LANE_FINAL)/6_final.gds \
 	    $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/6_final.gds)
 
 early:
@@ -164,7 +209,8 @@ early:
 	signoff run signoff/hxe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # Project checks on bad inputs, each expected to fail
-test-checks: test-withdrawn test-flow-checks test-floorplan-check test-four-state test-scan-shift test-skew
+test-checks: test-withdrawn test-flow-checks test-floorplan-check test-four-state test-scan-shift test-skew \
+  test-flat-timing test-em test-ir-split
 
 test-withdrawn:
 	@mkdir -p $(TESTS)
@@ -254,6 +300,12 @@ picture-lane:
 	PICTURE_DB=$(LANE_PLACED) PICTURE_DEF=$(BUILD)/pictures/hxe_lane_placed.def $(OPENROAD_RUN) -threads 1 scripts/write_def.tcl
 	PICTURE_PLATFORM=$(PLATFORM_DIR) klayout -zz -rd layout_def=$(BUILD)/pictures/hxe_lane_placed.def \
 	  -rd png=runs/hxe_lane_placed.png -r scripts/layout_picture.py
+
+# Layout picture of the routed lane
+picture-lane-routed:
+	PICTURE_DB=$(LANE_FINAL)/6_final.odb PICTURE_DEF=$(BUILD)/pictures/hxe_lane_routed.def $(OPENROAD_RUN) -threads 1 scripts/write_def.tcl
+	PICTURE_PLATFORM=$(PLATFORM_DIR) klayout -zz -rd layout_def=$(BUILD)/pictures/hxe_lane_routed.def \
+	  -rd png=runs/hxe_lane_routed.png -r scripts/layout_picture.py
 
 clean-lane:
 	$(LANE) clean_synth clean_floorplan clean_place

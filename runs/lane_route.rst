@@ -121,3 +121,110 @@ The round cost the write-data paths 0.42 ns of setup, because it repaired
 slew and hold without a setup check, and it has no antenna repair. It is
 not part of the flow. The next attempt should repair setup in the same round
 and rerun antenna repair before the fill.
+
+lane-route-2
+------------
+
+The RTL of commit ``965885b`` selects the write data and address of each bank
+by the write-back's target bank instead of the final write decision, so the
+collision compare no longer drives the 128-bit write-data multiplexers. The
+same commit parts the two middle memories by one row (3.78 um), because the
+deck's back-end report of lane-route-1 held 1,288 ``M2.b`` markers on their
+common edge, each a pair of Metal2 edges 0.05 um apart::
+
+   edge-pair: (696.405,644.915;696.605,644.915)|(696.605,644.965;696.405,644.965)
+
+Repair margins went up to 0.5 ns for setup, 0.15 ns for hold and 20% for
+slew and capacitance. The lane ran from synthesis to GDS with
+``make lane-handoff NUM_CORES=6`` in 68 minutes, of which detailed routing
+with two antenna rounds took 41. The outline is unchanged (core
+1,528.80 x 1,273.86 um).
+
+Sign-off (``build/signoff/hxe_lane_r2``) passed DRC with no marker in any of
+the deck's reports, and LVS. Setup had moved to the read-data multiplexer::
+
+   fail setup/func/slow_1p08V_125C: -0.65047 ns (at least 0),
+     u_store/forward_hit_r1$_DFF_PN0_/Q to u_store/word_r2[34]$_DFF_P_/D;
+     7 of 8332 endpoints miss, by 1.471 ns in all
+
+Its last two gates drive 218 fF and 113 fF with ``sg13g2_a21oi_1`` and
+``sg13g2_a22oi_1`` (slews of 2.77 ns and 1.57 ns), nets that the flow's
+estimate had kept under its limits. Hold missed by 0.046 ns at the fast
+corner on 34 input-port registers, and 12 slew and 4 capacitance pins were
+over their limits.
+
+lane-eco-1 and lane-eco-2
+-------------------------
+
+A closing round (``flow/hxe_lane/eco.tcl``, ``make eco-lane``) now follows
+the flow's finish step. It reads sign-off's extracted parasitics of the
+routed lane at both corners, repairs slew and capacitance, then setup, then
+hold, legalizes, takes the wires off every net whose pins changed or moved,
+routes them again with antenna repair, fills and writes a new flow variant,
+from which the flow's own final report and GDS steps run. Its timing before
+the edits matched sign-off's (setup -0.65 ns, TNS -1.47 ns).
+
+lane-eco-1 (variant ``eco``, from lane-route-2) inserted 12 buffers and 76
+hold buffers, resized 7 cells and routed 307 nets again in about 25 minutes::
+
+   [INFO RSZ-0038] Inserted 12 buffers in 29 nets.
+   [INFO RSZ-0032] Inserted 76 hold buffers.
+   ECO: 307 nets to route again
+   [INFO ANT-0002] Found 0 net violations.
+
+Sign-off (``build/signoff/hxe_lane_eco1``) then passed hold at every corner,
+and setup missed only on two input-port paths by up to 0.105 ns
+(``in_cos[4]`` to ``u_ports/cos_q[4]``), which the round's hold buffers had
+lengthened while it was allowed to spend setup down to zero under estimated
+wires. Two SRAM data inputs were over their 0.595 ns slew limit (0.647 ns)
+and one write-data register drove 353 fF.
+
+lane-eco-2 (variant ``eco2``) repeats the round on lane-eco-1 with sign-off's
+parasitics of that variant, 20% slew and capacitance margins, and 0.1 ns of
+setup kept while hold is repaired. It inserted 15 buffers and one hold
+buffer and routed 76 nets again. The round took 41 minutes, most of them in
+detailed routing with two antenna rounds::
+
+   [INFO RSZ-0038] Inserted 15 buffers in 28 nets.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   ECO: 76 nets to route again
+   [INFO ANT-0002] Found 0 net violations.
+
+Sign-off of lane-eco-2 (``build/signoff/hxe_lane``, 45 minutes at ``-j 5``)
+met every check. The margins are thin: setup +0.031 ns at the slow corner
+and hold +0.038 ns at the fast corner. Its figures are recorded in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - lane-route-1
+     - lane-route-2
+     - lane-eco-1
+     - lane-eco-2
+   * - Setup WNS, slow (ns)
+     - -0.316
+     - -0.650
+     - -0.105
+     - +0.031
+   * - Setup endpoints missing
+     - 32
+     - 7
+     - 2
+     - 0
+   * - Hold WNS, fast (ns)
+     - -0.026
+     - -0.046
+     - +0.037
+     - +0.038
+   * - Slew / capacitance pins over, slow
+     - 10 / 6
+     - 12 / 4
+     - 2 / 1
+     - 0 / 0
+   * - DRC, LVS
+     - 0, clean (1,288 ``M2.b`` in the back-end report)
+     - 0, clean (no marker)
+     - 0, clean
+     - 0, clean

@@ -1,10 +1,15 @@
 include = "signoff/hxe_lane.limits.toml"
 design = "designs/hxe_lane.json"
 
+# The routed lane is judged after its two closing rounds (variant eco2);
+# each round reads the parasitics of the variant before it.
+[vars]
+variant = "eco2"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/hxe_lane/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/hxe_lane/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/hxe_lane/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/hxe_lane/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/hxe_lane/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,100 @@
+# Lane closing round on the routed database
+
+set platform $::env(PLATFORM_DIR)
+set parasitics $::env(ECO_PARASITICS)
+set reports $::env(ECO_REPORTS)
+
+# Read both corners, the routed lane and sign-off's extracted parasitics
+# Sign-off extracts at maximum RC for the slow corner, which the flow's own
+# estimate does not, so this round repairs against its parasitics.
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/hxe_lane_func.sdc
+source $::env(PROJECT_DIR)/flow/common/free_test_pins.tcl
+source $platform/setRC.tcl
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Report the misses before the round
+puts "ECO: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Record every net's pins and their places
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+# Repair slew and capacitance, then setup, then hold
+# Setup is repaired after the electrical fixes and ahead of hold, because
+# lane-repair-1 lost 0.42 ns of setup to a round without it.
+remove_fillers
+source $::env(PROJECT_DIR)/flow/hxe_lane/fastroute.tcl
+global_route -start_incremental
+set margins $::env(ECO_MARGINS)
+repair_design -slew_margin [dict get $margins slew] -cap_margin [dict get $margins slew] -max_utilization 70
+repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
+repair_timing -hold -hold_margin [dict get $margins hold] -setup_margin [dict get $margins hold_setup]
+detailed_placement
+check_placement
+
+# Take the wires off every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "ECO: $rerouted nets to route again"
+global_route -end_incremental
+
+# Route the changed nets and repair antennas on them
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/eco_drc.rpt]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 4} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+if {[check_antennas]} {
+  utl::error FLW 941 "antenna violations remain after $rounds repair rounds"
+}
+
+# Fill and join the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Report the round, with the new nets as the resizer left them
+puts "ECO: after"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(ECO_OUT)

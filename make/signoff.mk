@@ -1,0 +1,100 @@
+# Top floorplan, scan and clock checks, and the full sign-off build
+
+TOP_PLACED = $(TOP_RESULTS)/3_place.odb
+TOP_SCAN_DB ?= $(TOP_PLACED)
+SKEW_VIEWS = $(or $(LANE_VIEWS),$(LANE_FINAL))
+
+.PHONY: check-floorplan-top test-floorplan-top scan-shift-top test-scan-shift-top skew-top test-skew-top \
+  signoff signoff-lane signoff-top
+
+# Top floorplan, lane array, pins, grid layers and chains
+check-floorplan-top:
+	FP_DB=$(TOP_PLACED) FP_CONFIG=flow/hxe_top/config.mk $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
+
+test-floorplan-top:
+	@mkdir -p $(TESTS)
+	for fault in channel pin order; do \
+	  GOOD_DATABASE=$(TOP_PLACED) BAD_DATABASE=$(TESTS)/bad_top_$$fault.odb FAULT=$$fault \
+	  $(OPENROAD_RUN) -threads 1 tests/cases/floorplan_check/bad_top.tcl || exit 1; \
+	done
+	bash scripts/expect_failure "a north-west lane moved up to leave a 60 um channel" \
+	  env FP_DB=$(TESTS)/bad_top_channel.odb FP_CONFIG=flow/hxe_top/config.mk \
+	  $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
+	bash scripts/expect_failure "a result pin moved to the north edge" \
+	  env FP_DB=$(TESTS)/bad_top_pin.odb FP_CONFIG=flow/hxe_top/config.mk \
+	  $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
+	bash scripts/expect_failure "two pixel pins swapped against the pin order" \
+	  env FP_DB=$(TESTS)/bad_top_order.odb FP_CONFIG=flow/hxe_top/config.mk \
+	  $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
+	bash scripts/expect_failure "settings with the aclk chain first and two lane chains swapped" \
+	  env FP_DB=$(TOP_PLACED) FP_CONFIG=tests/cases/floorplan_check/top_wrong_chains.mk \
+	  $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
+
+# Scan shift through every top chain, with the routed lane's netlist in each lane
+scan-shift-top:
+	$(PYTHON_EXE) scripts/scan_shift_check $(TOP_SCAN_DB) $(LANE_FINAL)/6_final.v --settings flow/hxe_top/config.mk \
+	  --out build/scan_shift/top --threads 4
+
+test-scan-shift-top:
+	@mkdir -p $(TESTS)
+	GOOD_DATABASE=$(TOP_SCAN_DB) BAD_DATABASE=$(TESTS)/scan_sync_last.odb \
+	  $(OPENROAD_RUN) -threads 1 tests/cases/scan_shift_sync_last.tcl
+	bash scripts/expect_failure "a top whose aclk chain ends on its reset synchronizer's first stage" \
+	  $(PYTHON_EXE) scripts/scan_shift_check $(TESTS)/scan_sync_last.odb $(LANE_FINAL)/6_final.v \
+	  --settings flow/hxe_top/config.mk --out build/scan_shift/bad/top_sync_last --threads 4
+
+# Clock insertion of both trees and skew across every aclk and clk crossing,
+# one corner a session, both corners even when the first fails
+skew-top:
+	status=0; \
+	for corner in slow fast; do \
+	  SKEW_DB=$(TOP_RESULTS)/6_final.odb SKEW_SPEF=$(TOP_RESULTS)/6_final.spef SKEW_CORNER=$$corner \
+	  SKEW_SDC=constraints/hxe_top_func.sdc SKEW_CROSSING=aclk SKEW_BLOCK_LIBS=$(SKEW_VIEWS)/hxe_lane_$$corner.lib \
+	  $(OPENROAD_RUN) -threads 1 scripts/report_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
+test-skew-top:
+	bash scripts/expect_failure "a top database without built clock trees" \
+	  env SKEW_DB=$(TOP_PLACED) SKEW_CORNER=slow SKEW_SDC=constraints/hxe_top_func.sdc SKEW_CROSSING=aclk \
+	  SKEW_BLOCK_LIBS=$(SKEW_VIEWS)/hxe_lane_slow.lib $(OPENROAD_RUN) -threads 1 scripts/report_skew.tcl
+
+# Sign-off runs of each level
+signoff-lane:
+	signoff run signoff/hxe_lane.toml -j 4 --out build/signoff/hxe_lane
+
+signoff-top:
+	signoff run signoff/hxe_top.toml -j 4 --out build/signoff/hxe_top
+
+# Full sign-off build
+# Run it in a clean checkout. In a working tree make rebuilds only what is out
+# of date. Every step runs even after an earlier one failed, so that one run
+# shows all that is still open, and the target fails if any step did.
+SIGNOFF_LOGS = build/signoff_build
+SIGNOFF_STEPS = kit lane-handoff skew-lane signoff-lane \
+  cts-top route-top final-top top-handoff signoff-top \
+  check-floorplan check-floorplan-top scan-shift-lane scan-shift-top skew-top \
+  four-state check-withdrawn flat-timing check-em check-ir-split
+
+# A dry run (make -n signoff) still walks the steps, since each is a make of
+# its own, and prints their commands into the step logs.
+DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))), (dry run),)
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/steps.txt; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== signoff build: $$step"; \
+	  started=$$(date +%s); \
+	  rm -f $(SIGNOFF_LOGS)/$$step.status; \
+	  { $(MAKE) --no-print-directory $$step; echo $$? > $(SIGNOFF_LOGS)/$$step.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then outcome=$(if $(DRY_RUN),dry,pass); else outcome=FAIL; fi; \
+	  elapsed=$$(( $$(date +%s) - started )); \
+	  printf '%-20s %-5s %4d min %02d s  %s\n' $$step $$outcome $$((elapsed / 60)) $$((elapsed % 60)) \
+	    $(SIGNOFF_LOGS)/$$step.log >> $(SIGNOFF_LOGS)/steps.txt; \
+	  echo "== signoff build: $$step $$outcome"; \
+	done; \
+	echo "Sign-off build steps$(DRY_RUN):"; \
+	cat $(SIGNOFF_LOGS)/steps.txt; \
+	failed=$$(grep -c ' FAIL ' $(SIGNOFF_LOGS)/steps.txt); \
+	if [ "$$failed" -gt 0 ]; then echo "SIGNOFF BUILD FAIL$(DRY_RUN): $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; exit 1; fi; \
+	echo "SIGNOFF BUILD PASS$(DRY_RUN): $(words $(SIGNOFF_STEPS)) steps"
