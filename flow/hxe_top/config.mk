@@ -6,7 +6,7 @@ export PLATFORM = ihp-sg13g2
 
 export PROJECT_DIR
 FLOW_DIR = $(PROJECT_DIR)/flow
-LANE_VIEWS = $(WORK_HOME)/results/ihp-sg13g2/hxe_lane/base
+LANE_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/hxe_lane/eco2
 
 # Sources and constraints
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) $(FLOW_DIR)/design_files.py $(PROJECT_DIR)/design.json))
@@ -80,8 +80,30 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hxe_top/join_regions.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hxe_top/release_regions.tcl
 
 # Clock tree
+# The tree builder hangs the lanes early by their timing views' own tree;
+# the finish script then delays the top's branches until the lanes' edge
+# needs no hold padding, and delays aclk to clk at the crossing registers.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export POST_CTS_TCL = $(FLOW_DIR)/hxe_top/clock_tree.tcl
+# The margins stay small: with the lane's 0.5 ns setup and 0.15 ns hold
+# margins, repair after the tree added 2,367 hold buffers, most of them on
+# scan inputs over the result queue, and global routing there no longer
+# converged.
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+# Placement keeps the floorplan's even layer adjustment; the routing step sets
+# its own and puts antenna diodes beside the lanes' pins, because the lanes'
+# abstracts carry no antenna figures. Fill is plain fill cells, because the
+# kit's decap cells break rule M1.b.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hxe_top/global_route.tcl
+# Timing is repaired with margin after the tree, not again at global route,
+# and antennas only after detailed routing: the buffers and diodes of those
+# repairs land over the result queue, and the incremental global route that
+# follows each of them overflowed there.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

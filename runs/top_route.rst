@@ -1,0 +1,211 @@
+Top routing and sign-off trials
+===============================
+
+The top was routed on the synthesis and placement of commit ``5cc217c``
+(registered queue input, status pulses and refinement settings), with the
+lane views of lane-route-1, at 8 threads. Its clock trees are described in
+the record "Top clock trees". Every run below starts from the same placed
+database and was made in a build variant of its own (``FLOW_VARIANT``), so
+that each stage's database stays.
+
+Power grid
+----------
+
+The grid of top-place-3 laid its TopMetal2 straps in three pieces: one
+macro grid over each lane column, at offsets counted from each lane's own
+corner, and the spine's core grid between them, 2 um short of the west
+column and 39 um short of the east one. No strap ran from the west to the
+east die edge, where the top is fed. ``flow/hxe_top/pdn.tcl`` now lays the
+TopMetal2 straps in the core grid across the whole die, keeps the TopMetal1
+straps inside the spine (9 pairs at 50 um), and joins the lanes' TopMetal1
+pins to TopMetal2 with a macro grid that has connections only. The feed
+points are listed under ``[power]`` in ``signoff/hxe_top.toml``.
+
+Global routing
+--------------
+
+Global routing first used the lane's layer adjustments (0.65 on Metal2, 0.5
+on Metal3, 0.15 above). It had not converged when it was stopped. After 15
+of its 30 extra iterations, 1,229 global routing cells still overflowed, 94% of them
+vertical and all but 66 between y = 600 and 800 um, which is the result
+queue's band of the spine::
+
+   violation type: Vertical congestion
+   srcs: net:scan_frames_shadow\[12\] net:z0_shadow\[5\] net:u_result_queue/net7215 ...
+   comment: capacity:17 usage:19 overflow:2
+   bbox = (1756.8000, 640.8000) - (1764.0000, 648.0000) on Layer -
+
+The spine's 480 um are the only routing room between the lanes. The queue
+(40 entries, each behind its own clock gate, and a 40-way read multiplexer)
+is its densest band, and the signals between the foot and the middle band
+(shadows, stream, drain data) cross it. With 0.4 on Metal2, 0.3 on Metal3 and
+0.15 above (``flow/hxe_top/fastroute.tcl``), global routing converged
+without overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resource
+     - Demand
+     - Usage
+   * - Metal2
+     - 232,425
+     - 124,966
+     - 53.8%
+   * - Metal3
+     - 338,655
+     - 116,996
+     - 34.6%
+   * - Metal4
+     - 316,768
+     - 98,251
+     - 31.0%
+   * - Metal5
+     - 413,114
+     - 18,189
+     - 4.4%
+
+Each repair that the flow runs after global routing then brought the
+overflow back over the queue. Timing repair at global-route parasitics
+(152 setup endpoints, WNS to +0.023 ns, 210 hold buffers) was followed by an
+incremental global route that had to drop the clock nets' spacing rule and
+was still overflowing after 8 extra iterations. Antenna repair at global
+route (91 violations, 161 diodes) ended the same way. Both repairs are now
+off at global route (``SKIP_INCREMENTAL_REPAIR``, ``SKIP_ANTENNA_REPAIR``):
+timing is repaired after the tree, and antennas after detailed routing.
+
+Before global routing, ``flow/hxe_top/global_route.tcl`` puts an
+``sg13g2_antennanp`` beside each lane input (308) and beside each top gate
+that a lane output drives (653), because the lanes' abstracts carry no
+antenna figures.
+
+Repair margins
+--------------
+
+top-route-2 took the lane's repair margins (0.5 ns setup, 0.15 ns hold, 20%
+slew and capacitance) from the same placement. Repair after the tree met
+them with 28 setup buffers but added 2,367 hold buffers, 974 more than
+top-route-1, most of them on scan inputs of the queue's entries, which the
+flow times at the core clock because it leaves ``scan_en`` free. Global
+routing then kept 1,515 overflowed cells at 0.4 on Metal2 and 555 at 0.25,
+so the run was stopped and the margins went back to 0.1 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-1
+     - top-route-2
+     - top-route-3
+   * - Setup and hold margin (ns)
+     - 0.1, 0.1
+     - 0.5, 0.15
+     - 0.1, 0.1
+   * - Hold buffers after the tree
+     - 1,393
+     - 2,367
+     - 1,393
+   * - Global route overflow
+     - 0, then overflow after repair
+     - 1,515 (0.4 on Metal2), 555 (0.25)
+     - 0
+   * - Stage reached
+     - global route, stopped
+     - global route, stopped
+     - detailed routing, stopped in the antenna round
+
+top-route-3
+-----------
+
+top-route-3 starts from the tree of top-route-1 and routes with both repairs
+off at global route. Global routing converged without overflow (the table
+above). At global-route parasitics, without repair, the flow read setup
+WNS -0.772 ns (TNS -30.9 ns, 112 endpoints) and hold WNS -0.010 ns (3
+endpoints) over both corners. The worst setup paths run from the queue's
+read pointer through the 40-way read multiplexer into the result registers
+at the spine's foot. On the same database with placement parasitics at the
+slow corner::
+
+   Startpoint: u_result_queue/read_pointer[0]$_DFFE_PN0P_
+   Endpoint: u_result_queue/res_quality[6]$_DFFE_PN0P_
+     2    0.047    0.309    0.529    4.353 ^ u_result_queue/read_pointer[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+     4    0.078    0.496    0.548    4.901 ^ u_result_queue/fanout7675/X (sg13g2_buf_1)
+     ...
+     8    0.084    0.535    0.585   10.278 ^ u_result_queue/fanout6704/X (sg13g2_buf_1)
+                                    -0.376   slack (VIOLATED)
+
+Ten of the path's levels are ``sg13g2_buf_1`` fanout buffers that repair
+built on the pointer's decode for the fanout limit of 8, about 5 ns in all.
+
+Detailed routing took 18 minutes for its first pass and converged slowly::
+
+   [INFO DRT-0199]   Number of violations = 22159.
+   [INFO DRT-0199]   Number of violations = 10416.
+   [INFO DRT-0199]   Number of violations = 9849.
+   [INFO DRT-0199]   Number of violations = 469.
+   [INFO DRT-0199]   Number of violations = 77.
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0199]   Number of violations = 28.
+   [INFO DRT-0199]   Number of violations = 28.
+
+The last 28 were Metal2 shorts and spacing faults at four places in the
+spine, (1,645, 795) and (1,796, 651) over the queue, (1,720, 1,820) in the
+middle band and (1,810, 459) at the foot. The stubborn-tile passes took them
+to 2 and then to none, after 81 minutes in all::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 08:05:12, elapsed time = 01:15:07, memory = 3147.52 (MB), peak = 4017.57 (MB)
+
+The routed top has 2,620,440 um of signal wire (Metal2 890,501, Metal3
+850,183, Metal4 748,229, Metal5 131,526) and 338,440 vias. The antenna check
+after routing then found 102 nets over the limit, and repair added 182
+diodes. The detailed route that follows the repair ended its first pass
+with 4,640 violations. The run was stopped there because it could not reach
+the GDS in the time left, so no routed database was written.
+
+An early sign-off run on the globally routed database
+(``--early``, ``build/signoff/top_route3_early``) ended in SIGNOFF PARTIAL.
+It passed lock, exceptions, constrained and sdc, with 30,666 timed endpoints
+and a note that ``rst_n`` and ``aresetn`` are timed by their set_max_delay
+alone. On the same database, with the configuration's paths pointed at this
+run and at the lane views of lane-route-1, the checks that need no wiring
+passed: grid (7 of 7 items, both nets fed at the TopMetal2 strap ends on the
+die's west and east edges), macros (7 of 7) and placement (3 of 3, cell area
+876,720 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top-route-3)
+     - Value
+   * - Setup WNS / TNS at global route, flow, no repair (ns)
+     - -0.772 / -30.9
+   * - Hold WNS at global route, flow (ns)
+     - -0.010
+   * - Global route overflow
+     - 0
+   * - Router violations after detailed routing
+     - 0 (before antenna repair)
+   * - Antenna violations after detailed routing
+     - 102 nets, 182 diodes added
+   * - Standard cells at global route (um2)
+     - 876,724, 66% of the spine's rows
+   * - Die (um)
+     - 3,618.24 x 2,661.12
+
+What is still open
+------------------
+
+* No top run has reached the GDS yet, so the hand-off views, the layout
+  picture and every sign-off check but the early one are still to run.
+  Detailed routing of the top takes about 80 minutes at 8 threads, and
+  each antenna round another detailed route.
+* The result queue's band is too full for the spine's routing. Its entries
+  and read multiplexer need more room (a lower density for that band, which
+  pushes the middle band up the spine) or fewer wires (a read pointer decoded
+  in stages, which would also shorten the setup path above).
+* The flow repairs no timing after global routing, so the slack at the
+  routed stage rests on the margin of the repair after the tree (0.1 ns).
+  The lane's sign-off run found its maximum-RC extraction about 0.4 ns worse
+  than the flow on long paths.
