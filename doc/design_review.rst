@@ -3,7 +3,7 @@ Design review findings
 ======================
 
 The table lists every fault found in the engine's plan with a concrete failing
-case (R1 to R13 before design work, S1 to S8 in a second pass), with its fix
+case (R1 to R13 before design work, S1 to S10 in later passes), with its fix
 and the test or run that covers it. Testbench runs are named by their
 ``+test=`` argument, as runs of the top testbench or of the lane testbench.
 Murphi runs carry their name under ``make model`` and are described in
@@ -223,5 +223,29 @@ or to sign-off and has not been run yet.
        customer. A smaller top needs a smaller refinement unit or result
        queue, which would change the specification.
      - Top placement run top-place-3 (60% of the spine's rows after repair).
-       706 endpoints still carry more than 1,500 um of wire in one cycle, an
-       open item.
+       The wire per cycle is row S9.
+   * - S9
+     - The plan registers every signal to or from the north lanes at mid
+       spine, but not the paths inside the spine. In top-place-3, 706
+       endpoints carry more than 1,500 um of wire in one cycle: 550 from the
+       refinement unit at mid spine into the result queue's 40 entries, 96
+       from the north lanes' status pulses through the counters' adders at
+       the foot, 31 from the shadow registers into the refinement unit.
+     - minor
+     - The result queue registers each result at its input and holds one
+       more credit for the extra cycle in flight. The status pulses are
+       registered at the foot before the counters, and the refinement unit
+       registers its settings, which are static while it computes.
+     - Top ``+test=workload`` and ``+test=backpressure`` (queue credits),
+       ``+test=registers`` (counters). Top placement after the change, in
+       the top's run records.
+   * - S10
+     - The result queue selects its head by a binary read pointer. In
+       top-route-3 each pointer bit fans out through its decode to the
+       40 entries' 1,320 bits, ten fanout buffers deep, and the path into
+       the result registers misses setup by 0.772 ns at global route.
+     - serious
+     - The read pointer is one-hot and rotates on each pop, so each select
+       bit drives one entry's 33 bits.
+     - Top ``+test=workload`` and ``+test=backpressure``, the four-state
+       check. The top's next routing run, to be run.
