@@ -92,6 +92,36 @@ with the tree.
      - 0 router markers, 2 antenna nets
      - not read
      - Lane routing and sign-off
+   * - lane-route-2
+     - ``hxe_lane``
+     - GDS, views, sign-off
+     - -0.650 (sign-off); +0.03 (flow)
+     - -1.47 (sign-off)
+     - -0.046 fast (sign-off, 34 input-port registers)
+     - 0
+     - 0 (sign-off DRC, no marker in the deck's reports)
+     - 573,358 um2 of cells, 60.3% with the SRAMs
+     - Lane routing and sign-off
+   * - lane-eco-1
+     - ``hxe_lane``
+     - closing round, GDS, sign-off
+     - -0.105 (sign-off)
+     - -0.11 (sign-off)
+     - +0.037 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 574,831 um2 of cells, 60.3% with the SRAMs
+     - Lane routing and sign-off
+   * - lane-eco-2
+     - ``hxe_lane``
+     - closing round, GDS, views, sign-off
+     - +0.031 (sign-off)
+     - 0
+     - +0.038 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC), LVS clean
+     - 575,000 um2 of cells, 60.4% with the SRAMs
+     - Lane routing and sign-off
    * - top-floorplan-1
      - ``hxe_top``
      - floorplan and power grid
@@ -112,6 +142,38 @@ with the tree.
      - not run
      - 744,435 um2 of top cells, 60% of the 480 um spine; core 3,577.92 x 2,615.76 um
      - Top placement
+   * - top-route-1
+     - ``hxe_top``
+     - clock tree, repair, global route; stopped in the incremental route
+       after repair
+     - +0.023 (flow, global route, after repair)
+     - not read
+     - +0.100 (flow)
+     - 0, then overflow over the result queue after repair
+     - not run
+     - not read
+     - Top clock trees, Top routing and sign-off trials
+   * - top-route-2
+     - ``hxe_top``
+     - clock tree, repair; global route stopped
+     - +0.503 (flow, after the tree)
+     - 0
+     - +0.150 (flow)
+     - 1,515 at 0.4 on Metal2, 555 at 0.25
+     - not run
+     - not read
+     - Top clock trees, Top routing and sign-off trials
+   * - top-route-3
+     - ``hxe_top``
+     - detailed routing; stopped in the antenna round
+     - -0.772 (flow, global route, no repair)
+     - -30.9
+     - -0.010 (flow)
+     - 0
+     - 0 router violations before the antenna round; sign-off not run
+     - 876,720 um2 of top cells, 66% of the spine's rows; die 3,618.24 x
+       2,661.12 um
+     - Top routing and sign-off trials
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
@@ -119,4 +181,8 @@ fast corners with propagated clocks.
 
 ``make ci-flow`` rebuilds lane-place-2 from a clean folder in about 9 minutes.
 The picture of lane-place-2 is ``hxe_lane_placed.png`` (``make
-picture-lane``).
+picture-lane``), and that of the routed lane-eco-2 is
+``hxe_lane_routed.png`` (``make picture-lane-routed``). The lane's
+sign-off figures of lane-eco-2 stand in ``signoff.csv``. The top runs used
+the lane views of lane-route-1 and 8 threads; their flow figures read both
+corners in one session.
