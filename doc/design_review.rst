@@ -248,4 +248,6 @@ or to sign-off and has not been run yet.
      - The read pointer is one-hot and rotates on each pop, so each select
        bit drives one entry's 33 bits.
      - Top ``+test=workload`` and ``+test=backpressure``, the four-state
-       check. The top's next routing run, to be run.
+       check. Top placement top-place-4 (setup +0.166 ns with ideal clocks,
+       the read pointer no longer on the worst path). The top's next
+       routing run, to be run.

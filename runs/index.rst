@@ -142,6 +142,17 @@ with the tree.
      - not run
      - 744,435 um2 of top cells, 60% of the 480 um spine; core 3,577.92 x 2,615.76 um
      - Top placement
+   * - top-place-4
+     - ``hxe_top``
+     - detailed placement, repair (RTL ``f0f2903``, lane views of
+       lane-eco-2)
+     - +0.17 (ideal clocks)
+     - 0
+     - +0.22
+     - not run
+     - not run
+     - not read
+     - Top routing and sign-off trials
    * - top-route-1
      - ``hxe_top``
      - clock tree, repair, global route; stopped in the incremental route

@@ -194,6 +194,25 @@ die's west and east edges), macros (7 of 7) and placement (3 of 3, cell area
    * - Die (um)
      - 3,618.24 x 2,661.12
 
+top-place-4
+-----------
+
+After the one-hot read pointer of commit ``f0f2903``, the top was
+synthesized and placed again (``make place-top NUM_CORES=5``, lane views of
+lane-eco-2) and timed at the slow corner with ideal clocks and placement
+parasitics (``scripts/report_placed_timing.tcl``). Setup WNS is +0.166 ns
+and TNS 0, against +0.06 ns in top-place-3. The worst path no longer runs
+through the read pointer's decode. It now starts at ``res_ready`` (3.5 ns
+input delay) and runs through the pop decision into the result registers'
+load enable::
+
+   3.582 ^ res_ready (in)
+   ...
+   7.857 v u_result_queue/res_height[0]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+   0.166   slack (MET)
+
+The placement has not been taken through the clock trees or routing.
+
 What is still open
 ------------------
 

@@ -6,6 +6,11 @@ read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach lib [glob -nocomplain $platform/lib/RM_IHPSG13_*_slow_1p08V_125C.lib] {
   read_liberty $lib
 }
+if {[info exists ::env(TIMING_BLOCK_LIBS)]} {
+  foreach lib $::env(TIMING_BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
 read_db $::env(TIMING_DB)
 read_sdc $::env(TIMING_SDC)
 source $platform/setRC.tcl
