@@ -245,9 +245,12 @@ or to sign-off and has not been run yet.
        40 entries' 1,320 bits, ten fanout buffers deep, and the path into
        the result registers misses setup by 0.772 ns at global route.
      - serious
-     - The read pointer is one-hot and rotates on each pop, so each select
-       bit drives one entry's 33 bits.
+     - A one-hot read pointer (placed in top-place-4) was tried and taken
+       back. Its AND-OR selection has no locality, so the queue's nets
+       longer than 150 um grew from 381 to 1,707 and global routing of
+       top-route-4 diverged over the queue (13,337 overflowed cells after
+       5 extra iterations, against 37 in top-route-3). The binary pointer
+       stays, and the path is closed by repair after the tree with 0.4 ns of
+       setup margin and by the closing round against sign-off's parasitics.
      - Top ``+test=workload`` and ``+test=backpressure``, the four-state
-       check. Top placement top-place-4 (setup +0.166 ns with ideal clocks,
-       the read pointer no longer on the worst path). The top's next
-       routing run, to be run.
+       check. Setup of the routed top in top-route-5 and its sign-off run.

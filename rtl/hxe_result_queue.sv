@@ -31,7 +31,7 @@ module hxe_result_queue #(
 
   logic [32:0]              entry [DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [DEPTH-1:0]         read_select;
+  logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
   logic [32:0]              head;
   logic                     pop;
@@ -75,15 +75,7 @@ module hxe_result_queue #(
     assign entry[slot] = value;
   end
 
-  // Select the head by a one-hot read pointer
-  // A binary pointer's decode fanned each bit out to all 1,320 entry bits and
-  // was the top's longest path, so the pointer is kept one-hot.
-  always_comb begin
-    head = '0;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      head = head | (entry[slot] & {33{read_select[slot]}});
-    end
-  end
+  assign head = entry[read_pointer];
 
   // Move the head to the pins when they are empty or taken, with the ready pin acting at this edge
   assign pop = (count != '0) & (~res_valid | res_ready);
@@ -91,14 +83,14 @@ module hxe_result_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_select <= DEPTH'(1);
+      read_pointer <= '0;
       count <= '0;
     end else begin
       if (push_q) begin
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       if (push_q & ~pop) begin
         count <= count + 1'b1;

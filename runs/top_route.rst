@@ -213,6 +213,57 @@ load enable::
 
 The placement has not been taken through the clock trees or routing.
 
+top-route-4
+-----------
+
+top-route-4 took top-place-4 through the clock trees (``make cts-top``,
+8 threads, 5.6 minutes) with the setup margin of repair raised to 0.4 ns,
+because no repair runs after the tree and sign-off's extraction read long
+lane paths about 0.4 ns slower than the flow. Repair met the margin with
+14 buffers and 41 resized cells and added 1,531 hold buffers.
+
+Global routing did not converge. After 5 extra iterations 13,337 global
+routing cells overflowed, against 37 in top-route-3, and the count went on
+rising (9,053 after 10, 14,951 after 15), so the run was stopped::
+
+   violation type: Horizontal congestion
+   srcs: net:net3959 net:net4143
+   comment: capacity:0 usage:2 overflow:2
+   bbox = (2138.4000, 684.0000) - (2145.6000, 691.2000) on Layer -
+
+Most overflow lay between y = 400 and 1,000 um, over the result queue and
+spilling into the lanes beside it. The queue's own nets and its entries'
+outputs were the most frequent sources. The two placements fill the same
+bands (the queue's cells from y = 620 to 937 um in both), but the one-hot
+AND-OR selection of commit ``f0f2903`` has no locality, where the binary
+pointer's multiplexer tree joins neighbouring entries first. Counted on the
+two trees' databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets over 150 um (half perimeter)
+     - top-route-1 (binary pointer)
+     - top-route-4 (one-hot pointer)
+   * - All nets
+     - 3,044, 894,208 um
+     - 4,968, 1,346,520 um
+   * - Driven by the result queue
+     - 381, 88,645 um
+     - 1,707, 381,430 um
+   * - Driven by fanout buffers
+     - 272, 70,631 um
+     - 550, 158,553 um
+   * - Total half perimeter of all nets
+     - 2,387,361 um
+     - 2,824,941 um
+
+The tie cells that hold the queue's unreset scan flops out of reset were
+pushed away from their flops as the band filled (net3959 joins a flop at
+y = 712 um to its tie cell at y = 501 um). The one-hot pointer was taken
+back (review row S10), and the binary pointer's setup path is left to
+repair with the larger margin and to the closing round.
+
 What is still open
 ------------------
 
