@@ -21,6 +21,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 
 LANE_RESULTS = $(BUILD)/results/ihp-sg13g2/hxe_lane/base
 TOP_RESULTS = $(BUILD)/results/ihp-sg13g2/hxe_top/base
+TOP_FINAL = $(BUILD)/results/ihp-sg13g2/hxe_top/eco
 LANE_FINAL = $(BUILD)/results/ihp-sg13g2/hxe_lane/eco2
 LANE_PLACED = $(LANE_RESULTS)/3_place.odb
 LANE_SDC = constraints/hxe_lane_func.sdc constraints/hxe_lane_shift.sdc
@@ -122,35 +123,41 @@ final-lane: route-lane
 # keeps 0.1 ns of setup while it repairs hold, because the first, allowed to
 # spend setup down to zero under estimated wires, left two input-port paths
 # 0.1 ns short once routed.
-LANE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-LANE_FILL = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ECO_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+ECO_FILL = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 LANE_ECO1 = $(BUILD)/results/ihp-sg13g2/hxe_lane/eco
 LANE_ECO1_MARGINS = slew 10 setup 0.05 hold 0.05 hold_setup 0.0
 LANE_ECO2_MARGINS = slew 20 setup 0.1 hold 0.05 hold_setup 0.1
+hxe_lane_FLOW = $(LANE)
+hxe_lane_ECO_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAMS)_slow_1p08V_125C.lib
+hxe_lane_ECO_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAMS)_fast_1p32V_m55C.lib
+hxe_lane_ECO_MAX_UTILIZATION = 70
 
-# Run one round: variant in, variant out, margins
-define lane_eco_round
-	signoff run signoff/hxe_lane.toml -D variant=$(1) --only parasitics -j 2 --out build/signoff/hxe_lane_$(1)_parasitics
-	mkdir -p $(BUILD)/results/ihp-sg13g2/hxe_lane/$(2) $(BUILD)/logs/ihp-sg13g2/hxe_lane/$(2) $(BUILD)/reports/ihp-sg13g2/hxe_lane/$(2)
-	PROJECT_DIR=$(PROJECT_DIR) ECO_IN=$(BUILD)/results/ihp-sg13g2/hxe_lane/$(1)/6_final.odb \
-	  ECO_OUT=$(BUILD)/results/ihp-sg13g2/hxe_lane/$(2)/6_1_fill.odb ECO_MARGINS="$(3)" \
-	  ECO_PARASITICS=build/signoff/hxe_lane_$(1)_parasitics/parasitics ECO_REPORTS=$(BUILD)/reports/ihp-sg13g2/hxe_lane/$(2) \
-	  DONT_USE_CELLS="$(LANE_DONT_USE)" FILL_CELLS="$(LANE_FILL)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  $(OPENROAD_RUN) -threads $(NUM_CORES) flow/hxe_lane/eco.tcl > $(BUILD)/logs/ihp-sg13g2/hxe_lane/$(2)/6_0_eco.log 2>&1 \
-	  || { tail -n 30 $(BUILD)/logs/ihp-sg13g2/hxe_lane/$(2)/6_0_eco.log; exit 1; }
-	cp $(BUILD)/results/ihp-sg13g2/hxe_lane/$(1)/6_final.sdc $(BUILD)/results/ihp-sg13g2/hxe_lane/$(2)/6_1_fill.sdc
-	cp $(BUILD)/results/ihp-sg13g2/hxe_lane/$(1)/6_final.sdc $(BUILD)/results/ihp-sg13g2/hxe_lane/$(2)/6_final.sdc
-	$(LANE) FLOW_VARIANT=$(2) do-6_report do-gds
+# Run one round: level, variant in, variant out, margins
+define eco_round
+	signoff run signoff/$(1).toml -D variant=$(2) --only parasitics -j 2 --out build/signoff/$(1)_$(2)_parasitics
+	mkdir -p $(BUILD)/results/ihp-sg13g2/$(1)/$(3) $(BUILD)/logs/ihp-sg13g2/$(1)/$(3) $(BUILD)/reports/ihp-sg13g2/$(1)/$(3)
+	PROJECT_DIR=$(PROJECT_DIR) ECO_IN=$(BUILD)/results/ihp-sg13g2/$(1)/$(2)/6_final.odb \
+	  ECO_OUT=$(BUILD)/results/ihp-sg13g2/$(1)/$(3)/6_1_fill.odb ECO_MARGINS="$(4)" \
+	  ECO_PARASITICS=build/signoff/$(1)_$(2)_parasitics/parasitics ECO_REPORTS=$(BUILD)/reports/ihp-sg13g2/$(1)/$(3) \
+	  ECO_SDC=constraints/$(1)_func.sdc ECO_FASTROUTE=flow/$(1)/fastroute.tcl \
+	  ECO_SLOW_LIBS="$($(1)_ECO_SLOW_LIBS)" ECO_FAST_LIBS="$($(1)_ECO_FAST_LIBS)" ECO_MAX_UTILIZATION=$($(1)_ECO_MAX_UTILIZATION) \
+	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="$(ECO_FILL)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(OPENROAD_RUN) -threads $(NUM_CORES) flow/common/eco.tcl > $(BUILD)/logs/ihp-sg13g2/$(1)/$(3)/6_0_eco.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/ihp-sg13g2/$(1)/$(3)/6_0_eco.log; exit 1; }
+	cp $(BUILD)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc $(BUILD)/results/ihp-sg13g2/$(1)/$(3)/6_1_fill.sdc
+	cp $(BUILD)/results/ihp-sg13g2/$(1)/$(2)/6_final.sdc $(BUILD)/results/ihp-sg13g2/$(1)/$(3)/6_final.sdc
+	$($(1)_FLOW) FLOW_VARIANT=$(3) do-6_report do-gds
 endef
 
 eco-lane: final-lane
 	$(MAKE) --no-print-directory $(LANE_FINAL)/6_final.gds
 
-$(LANE_ECO1)/6_final.gds: $(LANE_RESULTS)/6_final.odb flow/hxe_lane/eco.tcl constraints/hxe_lane_func.sdc
-	$(call lane_eco_round,base,eco,$(LANE_ECO1_MARGINS))
+$(LANE_ECO1)/6_final.gds: $(LANE_RESULTS)/6_final.odb flow/common/eco.tcl constraints/hxe_lane_func.sdc
+	$(call eco_round,hxe_lane,base,eco,$(LANE_ECO1_MARGINS))
 
 $(LANE_FINAL)/6_final.gds: $(LANE_ECO1)/6_final.gds
-	$(call lane_eco_round,eco,eco2,$(LANE_ECO2_MARGINS))
+	$(call eco_round,hxe_lane,eco,eco2,$(LANE_ECO2_MARGINS))
 
 # Clock insertion, skew and memory offset of the routed lane, one corner a session
 skew-lane:
@@ -202,7 +209,7 @@ check-floorplan:
 check-withdrawn: kit
 	$(PYTHON_EXE) scripts/check_withdrawn_macro $(PLATFORM_DIR) \
 	  $(wildcard $(LANE_RESULTS)/1_2_yosys.v $(LANE_PLACED) $(LANE_FINAL)/hxe_lane.lef $(LANE_FINAL)/6_final.gds \
-	    $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/6_final.gds)
+	    $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/2_floorplan.odb $(TOP_FINAL)/6_final.gds)
 
 early:
 	signoff run signoff/hxe_lane.toml --early $(LANE_PLACED)

@@ -48,7 +48,7 @@ test-scan-shift-top:
 skew-top:
 	status=0; \
 	for corner in slow fast; do \
-	  SKEW_DB=$(TOP_RESULTS)/6_final.odb SKEW_SPEF=$(TOP_RESULTS)/6_final.spef SKEW_CORNER=$$corner \
+	  SKEW_DB=$(TOP_FINAL)/6_final.odb SKEW_SPEF=$(TOP_FINAL)/6_final.spef SKEW_CORNER=$$corner \
 	  SKEW_SDC=constraints/hxe_top_func.sdc SKEW_CROSSING=aclk SKEW_BLOCK_LIBS=$(SKEW_VIEWS)/hxe_lane_$$corner.lib \
 	  $(OPENROAD_RUN) -threads 1 scripts/report_skew.tcl || status=1; \
 	done; \
@@ -72,7 +72,7 @@ signoff-top:
 # shows all that is still open, and the target fails if any step did.
 SIGNOFF_LOGS = build/signoff_build
 SIGNOFF_STEPS = kit lane-handoff skew-lane signoff-lane \
-  cts-top route-top final-top top-handoff signoff-top \
+  cts-top route-top final-top eco-top top-handoff signoff-top \
   check-floorplan check-floorplan-top scan-shift-lane scan-shift-top skew-top \
   four-state check-withdrawn flat-timing check-em check-ir-split
 

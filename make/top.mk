@@ -1,6 +1,6 @@
 # Top clock tree, routing and views
 
-.PHONY: cts-top route-top final-top top-handoff picture-top
+.PHONY: cts-top route-top final-top eco-top top-handoff picture-top
 
 # Lane views that the top is built against
 LANE_VIEWS ?= $(LANE_FINAL)
@@ -18,16 +18,34 @@ route-top: cts-top
 final-top: route-top
 	$(TOP) finish
 
+# Closing round on the routed top, against sign-off's parasitics
+# The flow repairs no timing after the tree (its buffers and diodes overflowed
+# global routing over the result queue), so this round is where the routed
+# top is closed.
+TOP_ECO1_MARGINS = slew 10 setup 0.1 hold 0.05 hold_setup 0.05
+hxe_top_FLOW = $(TOP)
+hxe_top_ECO_SLOW_LIBS = $(LANE_VIEWS)/hxe_lane_slow.lib
+hxe_top_ECO_FAST_LIBS = $(LANE_VIEWS)/hxe_lane_fast.lib
+# The lanes fill 95% of the core, so the bound counts the spine's rows only
+# through detailed placement, which fails if the new cells find no room.
+hxe_top_ECO_MAX_UTILIZATION = 100
+
+eco-top: final-top
+	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
+
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl constraints/hxe_top_func.sdc
+	$(call eco_round,hxe_top,base,eco,$(TOP_ECO1_MARGINS))
+
 # Hand-off views of the routed top, one corner a session
 # The constraints are copied without the input driving cell, which the timing
 # model would otherwise count into every arc from a port.
-top-handoff: final-top
-	sed '/^set_driving_cell/d' constraints/hxe_top_func.sdc > $(TOP_RESULTS)/hxe_top_views.sdc
+top-handoff: eco-top
+	sed '/^set_driving_cell/d' constraints/hxe_top_func.sdc > $(TOP_FINAL)/hxe_top_views.sdc
 	for corner in slow fast typ; do \
-	  VIEW_RESULTS=$(TOP_RESULTS) VIEW_CORNER=$$corner VIEW_SDC=$(TOP_RESULTS)/hxe_top_views.sdc \
+	  VIEW_RESULTS=$(TOP_FINAL) VIEW_CORNER=$$corner VIEW_SDC=$(TOP_FINAL)/hxe_top_views.sdc \
 	  $(OPENROAD_RUN) -threads $(NUM_CORES) flow/hxe_top/write_views.tcl || exit 1; \
 	done
-	ls -l $(addprefix $(TOP_RESULTS)/,hxe_top.lef hxe_top_slow.lib hxe_top_fast.lib hxe_top_typ.lib \
+	ls -l $(addprefix $(TOP_FINAL)/,hxe_top.lef hxe_top_slow.lib hxe_top_fast.lib hxe_top_typ.lib \
 	  6_final.v 6_final.spef 6_final.gds)
 
 # Layout picture of the routed top
@@ -37,7 +55,7 @@ TOP_PICTURE_LEFS = $(BUILD)/pictures/hxe_top_lefs
 picture-top:
 	rm -rf $(TOP_PICTURE_LEFS) && mkdir -p $(TOP_PICTURE_LEFS)/lef
 	ln -s $(PLATFORM_DIR)/lef/*.lef $(LANE_VIEWS)/hxe_lane.lef $(TOP_PICTURE_LEFS)/lef/
-	PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE_DEF=$(BUILD)/pictures/hxe_top_routed.def \
+	PICTURE_DB=$(TOP_FINAL)/6_final.odb PICTURE_DEF=$(BUILD)/pictures/hxe_top_routed.def \
 	  $(OPENROAD_RUN) -threads 1 scripts/write_def.tcl
 	PICTURE_PLATFORM=$(TOP_PICTURE_LEFS) klayout -zz -rd layout_def=$(BUILD)/pictures/hxe_top_routed.def \
 	  -rd png=runs/hxe_top_routed.png -r scripts/layout_picture.py

@@ -156,7 +156,7 @@ over their limits.
 lane-eco-1 and lane-eco-2
 -------------------------
 
-A closing round (``flow/hxe_lane/eco.tcl``, ``make eco-lane``) now follows
+A closing round (``flow/common/eco.tcl``, ``make eco-lane``) now follows
 the flow's finish step. It reads sign-off's extracted parasitics of the
 routed lane at both corners, repairs slew and capacitance, then setup, then
 hold, legalizes, takes the wires off every net whose pins changed or moved,

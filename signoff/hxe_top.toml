@@ -5,10 +5,15 @@ design = "design.json"
 # tool gets three times its usual time.
 patience = 3
 
+# The routed top is judged after its closing round (variant eco), which reads
+# the parasitics of the routed database (variant base).
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/hxe_top/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/hxe_top/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/hxe_top/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/hxe_top/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/hxe_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

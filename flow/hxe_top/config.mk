@@ -87,11 +87,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/hxe_top/clock_tree.tcl
-# The margins stay small: with the lane's 0.5 ns setup and 0.15 ns hold
-# margins, repair after the tree added 2,367 hold buffers, most of them on
-# scan inputs over the result queue, and global routing there no longer
-# converged.
-export SETUP_SLACK_MARGIN = 0.1
+# The setup margin covers the routed parasitics, because no repair runs at
+# global route and sign-off's extraction read long lane paths about 0.4 ns
+# slower than the flow's estimate. The hold margin stays small: at 0.15 ns,
+# repair after the tree added 2,367 hold buffers, most of them on scan inputs
+# over the result queue, and global routing there no longer converged.
+export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
@@ -106,4 +107,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hxe_top/global_route.tcl
 # follows each of them overflowed there.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
+# Antennas left after detailed routing are repaired in the closing round, so
+# that the first detailed route (about 80 minutes) is saved before any repair.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

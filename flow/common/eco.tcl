@@ -1,20 +1,24 @@
-# Lane closing round on the routed database
+# Closing round on a routed database
 
 set platform $::env(PLATFORM_DIR)
 set parasitics $::env(ECO_PARASITICS)
 set reports $::env(ECO_REPORTS)
 
-# Read both corners, the routed lane and sign-off's extracted parasitics
+# Read both corners, the routed block and sign-off's extracted parasitics
 # Sign-off extracts at maximum RC for the slow corner, which the flow's own
 # estimate does not, so this round repairs against its parasitics.
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
 read_db $::env(ECO_IN)
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/hxe_lane_func.sdc
+read_sdc $::env(ECO_SDC)
 source $::env(PROJECT_DIR)/flow/common/free_test_pins.tcl
 source $platform/setRC.tcl
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
@@ -48,10 +52,10 @@ foreach net [$block getNets] {
 # Setup is repaired after the electrical fixes and ahead of hold, because
 # lane-repair-1 lost 0.42 ns of setup to a round without it.
 remove_fillers
-source $::env(PROJECT_DIR)/flow/hxe_lane/fastroute.tcl
+source $::env(ECO_FASTROUTE)
 global_route -start_incremental
 set margins $::env(ECO_MARGINS)
-repair_design -slew_margin [dict get $margins slew] -cap_margin [dict get $margins slew] -max_utilization 70
+repair_design -slew_margin [dict get $margins slew] -cap_margin [dict get $margins slew] -max_utilization $::env(ECO_MAX_UTILIZATION)
 repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
 repair_timing -hold -hold_margin [dict get $margins hold] -setup_margin [dict get $margins hold_setup]
 detailed_placement
