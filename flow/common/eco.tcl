@@ -76,7 +76,10 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $rerouted nets to route again"
-global_route -end_incremental
+# Keep the round going on a few overflowed cells, which the detailed router
+# resolves, because at the top the incremental route after a repair has
+# overflowed over the result queue before.
+global_route -end_incremental -allow_congestion
 
 # Route the changed nets and repair antennas on them
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/eco_drc.rpt]
