@@ -185,6 +185,26 @@ with the tree.
      - 876,720 um2 of top cells, 66% of the spine's rows; die 3,618.24 x
        2,661.12 um
      - Top routing and sign-off trials
+   * - top-route-4
+     - ``hxe_top``
+     - clock tree, repair; global route stopped (RTL ``f0f2903``)
+     - +0.348 (flow, after the tree, 0.4 ns margin)
+     - 0
+     - +0.100 (flow)
+     - 13,337 after 5 extra iterations, rising
+     - not run
+     - not read
+     - Top routing and sign-off trials
+   * - top-place-5
+     - ``hxe_top``
+     - detailed placement, repair (RTL ``811c401``, binary read pointer)
+     - +0.094 (ideal clocks)
+     - 0
+     - +0.22
+     - not run
+     - not run
+     - not read
+     - Top routing and sign-off trials
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and

@@ -139,6 +139,62 @@ The widest pairs end on the clock gate of the shadow registers
 file. A gate's enable has a whole cycle either way, so the finish script
 leaves gates out, but the skew script counts them.
 
+top-route-5 tree
+----------------
+
+The tree of top-route-5 was built on top-place-5 with the same script. Its
+log reads::
+
+   Clock tree: 9 top branches of clk below the lanes' tap, lane hold slack in 0.076 ns, out 0.269 ns
+   Clock tree: 2 stages ahead of the top's clk sinks, lane hold slack in 0.165 ns, out 0.182 ns
+   Clock tree: 718 crossing register pairs, aclk minus clk -2.578 to -2.106 ns slow, -1.298 to -1.036 ns fast
+   Clock tree: one stage on aclk adds 0.099 ns slow, 0.043 ns fast
+   Clock tree: 24 stages on aclk, aclk minus clk -0.176 to 0.277 ns slow, -0.249 to 0.005 ns fast
+
+Each corner was then timed in a session of its own on the same database with
+placement parasitics. At the slow corner 253 of the 718 pairs are over
+150 ps, and at the fast corner 70. All 70 at the fast corner, and 86 of those
+at the slow one, run from one configuration register of the register file
+(``u_regfile/continuous``) into the phase generator's state registers
+(``u_phase_gen/z[*]``). These sit behind the phase generator's clock gate,
+which the tree builder's latency balancing put behind a chain of 14
+``sg13g2_buf_16`` (``u_phase_gen/delaybuf_86_clk`` to ``_99_clk``), and the
+finish script's two stages come on top of that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers at the crossing
+     - Clock arrival, slow (ns)
+     - Clock arrival, fast (ns)
+   * - ``aclk``: register file, AXI slave
+     - 3.645 to 3.711
+     - 1.600 to 1.680
+   * - ``clk``: shadows, counters, frame control
+     - 3.388 to 3.609
+     - 1.609 to 1.768
+   * - ``clk``: phase generator behind its gate
+     - up to 3.880
+     - up to 1.918
+
+Without the gated branch, one stage fewer on ``aclk`` would leave every pair
+within about -0.06 to +0.11 ns at slow and -0.12 to -0.04 ns at fast. The
+tree builder's ``-balance_levels`` option was tried on the same placement and
+gave the same arrivals to the picosecond. A trial on the same placement, with a step (not yet in the flow) that takes
+the balancing buffers next to each clock gate out until the gate's crossing
+registers are no later than the others, took out 4 ahead of the phase
+generator's gate and 1 ahead of the shadow registers' gate. With 23 stages
+on ``aclk`` the pairs then spanned -0.059 to 0.171 ns at slow (2 over
+150 ps, both into one early counter bit, ``u_processed_counter/value[4]``)
+and -0.193 to -0.048 ns at fast (54 over). What is left is mostly the
+corners: ``aclk``'s chain sits at the foot and is made of cells alone, while
+``clk`` runs from its pin up the spine to its root buffer at y = 1,070 um and
+back down to the foot over long wires, whose delay scales less between the
+corners than a cell's, so the two cannot meet at both corners with
+buffers alone. A chain that follows ``clk``'s trunk up the spine and back
+would carry the same share of wire.
+
+
 What is still open
 ------------------
 
