@@ -32,12 +32,15 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Record every net's pins and their places
+# Record every net's pins, their cells and their places
+# A resized cell keeps its name and place, but its pins' shapes move, so its
+# nets must be routed again too.
 set block [ord::get_db_block]
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]]
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]]
   }
   return [lsort $pins]
 }
@@ -53,7 +56,6 @@ foreach net [$block getNets] {
 # lane-repair-1 lost 0.42 ns of setup to a round without it.
 remove_fillers
 source $::env(ECO_FASTROUTE)
-global_route -start_incremental
 set margins $::env(ECO_MARGINS)
 repair_design -slew_margin [dict get $margins slew] -cap_margin [dict get $margins slew] -max_utilization $::env(ECO_MAX_UTILIZATION)
 repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
@@ -76,17 +78,19 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $rerouted nets to route again"
-# Keep the round going on a few overflowed cells, which the detailed router
-# resolves, because at the top the incremental route after a repair has
-# overflowed over the result queue before.
-global_route -end_incremental -allow_congestion
+# Route every net globally again, for the guides of the changed ones
+# An incremental global route counts the detailed wires of every other net,
+# which take more room than their global routes did, and on the top it was
+# still in its maze routing after 25 minutes. The detailed router keeps the
+# wires that are left and routes only the changed nets.
+global_route -allow_congestion -congestion_iterations 30
 
 # Route the changed nets and repair antennas on them
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/eco_drc.rpt]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 4} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
   incr rounds
 }
