@@ -205,6 +205,17 @@ with the tree.
      - not run
      - not read
      - Top routing and sign-off trials
+   * - top-route-5
+     - ``hxe_top``
+     - clock tree, global and detailed routing, fill, GDS (RTL ``811c401``);
+       closing round not yet through
+     - -3.191 (sign-off, maximum RC)
+     - -170.1
+     - +0.016 fast (sign-off)
+     - 0 (5% kept on Metal4)
+     - 0 router violations; LVS clean; 124 antenna nets
+     - 878,532 um2 of top cells; die 3,618.24 x 2,661.12 um
+     - Top routing and sign-off trials
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and

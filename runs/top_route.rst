@@ -264,18 +264,151 @@ y = 712 um to its tie cell at y = 501 um). The one-hot pointer was taken
 back (review row S10), and the binary pointer's setup path is left to
 repair with the larger margin and to the closing round.
 
+top-place-5 and top-route-5
+---------------------------
+
+With the binary read pointer back (commit ``811c401``), the top was
+synthesized and placed again (top-place-5, ``make place-top``, 8 threads).
+With ideal clocks and placement parasitics at the slow corner, setup WNS is
++0.094 ns, TNS 0, on a status counter's adder
+(``u_collision_counter/value[14]``), and hold +0.22 ns. The tree and its
+repair (``make cts-top``) took 6 minutes: repair met the 0.4 ns setup margin
+after resizing 28 cells and adding 12 buffers, and added 1,521 hold buffers.
+
+The first global route of this tree, at 15% kept on Metal4, kept about 430
+overflowed cells after 20 extra iterations, all vertical and all in one row
+along the result queue's lower edge (y = 600 to 650 um, across the spine),
+where the signals between the foot and the middle cross the queue::
+
+   srcs: net:lag_shadow\[0\] net:period_recip_shadow\[4\] net:z0_shadow\[8\] net:u_result_queue/net7266 ...
+   comment: capacity:21 usage:22 overflow:1
+
+Dropping the clock net's spacing rule, which the router does by itself, did
+not clear them. A scratch global route of the same tree with 5% kept on
+Metal4, which carries no pin access, converged without overflow, and
+``flow/hxe_top/fastroute.tcl`` now keeps 5% there. The flow's own global
+route then gave the same result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resource
+     - Demand
+     - Usage
+   * - Metal2
+     - 234,585
+     - 124,612
+     - 53.1%
+   * - Metal3
+     - 342,689
+     - 117,765
+     - 34.4%
+   * - Metal4
+     - 368,805
+     - 102,157
+     - 27.7%
+   * - Metal5
+     - 418,216
+     - 19,853
+     - 4.8%
+
+Detailed routing took 92 minutes at 8 threads and ended with no violation::
+
+   [INFO DRT-0199]   Number of violations = 24365.
+   [INFO DRT-0199]   Number of violations = 1145.
+   [INFO DRT-0199]   Number of violations = 55.
+   [INFO DRT-0199]   Number of violations = 53.
+   [INFO DRT-0199]   Number of violations = 0.
+
+It laid 2,665,994 um of signal wire (Metal2 896,694, Metal3 858,717, Metal4
+768,598, Metal5 141,984) and 344,117 vias. The antenna check that follows
+found 124 nets over the limit, which are left to the closing round.
+
+Sign-off checks on the routed top
+---------------------------------
+
+The routed database of top-route-5, before any closing round (variant
+``base``), was put through sign-off's layout, deck and timing checks in
+runs of their own (``signoff run signoff/hxe_top.toml -D variant=base
+--only ...``), and through the project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result (top-route-5, routed, no closing round)
+   * - routing
+     - 0 router violations, no opens, shorts or wires outside the die;
+       2,665,995 um of wire, 344,117 vias
+   * - lvs
+     - clean (the lanes as black boxes, passed in their own run)
+   * - drc
+     - main rules 0 markers (front end, back end, wells); the extra rules
+       had not finished when this record was written
+   * - grid, macros, placement
+     - pass; 46,479 placed cells, 878,532 um2 of cells
+   * - power, ir
+     - 287.5 mW (235.4 mW of it the four lanes' own runs); drop 0.301% on
+       VDD and 0.279% on VSS, at most 1.5%
+   * - antenna
+     - 124 nets over the limit (``beats_shadow[3]``: ratio 280.2 on Metal4,
+       at most 200)
+   * - slack, setup at slow
+     - -3.191 ns, 225 of 14,684 endpoints, TNS -170.1 ns
+   * - slack, hold
+     - +0.016 ns at fast; shift mode +17.0 ns setup
+   * - flat timing (``make flat-timing``)
+     - func slow setup -3.191 ns (222 endpoints); hold +0.0099 ns at fast;
+       shift passes
+   * - electromigration (``make check-em``)
+     - worst Metal1 segment at 0.251 of its limit, TopMetal2 at 0.060
+   * - IR split (``make check-ir-split``)
+     - top 0.301%, lane 0.583%, 0.884% together against 3%
+
+The setup misses are the result queue's read path. The worst one runs from
+``read_pointer[0]`` through ten fanout buffers, most of them
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` driving 60 to 160 fF each, and the
+40-way multiplexer into ``res_height[9]``::
+
+     2   52.9846    0.3441    0.5567    4.1128 ^ u_result_queue/read_pointer[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+     4  161.6254    0.5188    0.5876    4.7003 ^ u_result_queue/fanout7672/X (sg13g2_buf_2)
+     4   95.1593    0.6062    0.7153    5.4156 ^ u_result_queue/fanout7671/X (sg13g2_buf_1)
+     ...
+     1   18.8806    0.3671    0.4733   14.7085 ^ u_result_queue/_3708_/Y (sg13g2_a22oi_1)
+
+Repair after the tree saw this path met with 0.4 ns of margin, because its
+placement estimate of these wires is a fraction of the extracted load.
+
+Closing round
+-------------
+
+The closing round (``make eco-top``, ``flow/common/eco.tcl``) reads the
+routed database and sign-off's extracted parasitics. Its setup repair
+resized 141 cells and reached +0.104 ns on its own figures, and hold repair
+added 13 buffers. Its first two tries did not reach a routed database:
+
+* The incremental global route of the changed nets was still in its maze
+  routing after 25 minutes. It counts the detailed wires of every other
+  net, which take more room than their global routes, so it could not clear
+  its overflow. The round now routes every net globally again (3 minutes)
+  and the detailed router keeps the wires that are left.
+* The detailed route then stopped in its fourth iteration on a connectivity
+  error (``checkConnectivity break, net test_mode``). The round had kept
+  the wires of nets whose cells were only resized, because it compared pin
+  names and cell places, and a resized cell's pins have other shapes. The
+  round now compares the cells' masters too.
+
 What is still open
 ------------------
 
-* No top run has reached the GDS yet, so the hand-off views, the layout
-  picture and every sign-off check but the early one are still to run.
-  Detailed routing of the top takes about 80 minutes at 8 threads, and
-  each antenna round another detailed route.
-* The result queue's band is too full for the spine's routing. Its entries
-  and read multiplexer need more room (a lower density for that band, which
-  pushes the middle band up the spine) or fewer wires (a read pointer decoded
-  in stages, which would also shorten the setup path above).
-* The flow repairs no timing after global routing, so the slack at the
-  routed stage rests on the margin of the repair after the tree (0.1 ns).
-  The lane's sign-off run found its maximum-RC extraction about 0.4 ns worse
-  than the flow on long paths.
+* The closing round on top-route-5 has not yet written a routed database,
+  so the top's DRC on its final layout, its whole sign-off run, hand-off
+  views and ``levels`` verdict are still to run. Detailed routing of the
+  top takes about 90 minutes at 8 threads.
+* The read path of the result queue misses setup by 3.191 ns once routed.
+  If resizing against extracted parasitics cannot close it, the path needs
+  a register stage in the RTL (the head selected a cycle ahead), or a read
+  pointer decoded in stages.
+* The result queue's band stays the spine's most congested place. Global
+  routing converges only with 5% kept on Metal4.
