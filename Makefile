@@ -132,6 +132,7 @@ hxe_lane_FLOW = $(LANE)
 hxe_lane_ECO_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAMS)_slow_1p08V_125C.lib
 hxe_lane_ECO_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAMS)_fast_1p32V_m55C.lib
 hxe_lane_ECO_MAX_UTILIZATION = 70
+hxe_lane_ECO_GLOBAL_ROUTE = incremental
 
 # Run one round: level, variant in, variant out, margins
 define eco_round
@@ -142,6 +143,7 @@ define eco_round
 	  ECO_PARASITICS=build/signoff/$(1)_$(2)_parasitics/parasitics ECO_REPORTS=$(BUILD)/reports/ihp-sg13g2/$(1)/$(3) \
 	  ECO_SDC=constraints/$(1)_func.sdc ECO_FASTROUTE=flow/$(1)/fastroute.tcl \
 	  ECO_SLOW_LIBS="$($(1)_ECO_SLOW_LIBS)" ECO_FAST_LIBS="$($(1)_ECO_FAST_LIBS)" ECO_MAX_UTILIZATION=$($(1)_ECO_MAX_UTILIZATION) \
+	  ECO_GLOBAL_ROUTE=$($(1)_ECO_GLOBAL_ROUTE) \
 	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="$(ECO_FILL)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  $(OPENROAD_RUN) -threads $(NUM_CORES) flow/common/eco.tcl > $(BUILD)/logs/ihp-sg13g2/$(1)/$(3)/6_0_eco.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/logs/ihp-sg13g2/$(1)/$(3)/6_0_eco.log; exit 1; }

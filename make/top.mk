@@ -29,6 +29,7 @@ hxe_top_ECO_FAST_LIBS = $(LANE_VIEWS)/hxe_lane_fast.lib
 # The lanes fill 95% of the core, so the bound counts the spine's rows only
 # through detailed placement, which fails if the new cells find no room.
 hxe_top_ECO_MAX_UTILIZATION = 100
+hxe_top_ECO_GLOBAL_ROUTE = full
 
 eco-top: final-top
 	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds

@@ -56,6 +56,10 @@ foreach net [$block getNets] {
 # lane-repair-1 lost 0.42 ns of setup to a round without it.
 remove_fillers
 source $::env(ECO_FASTROUTE)
+set incremental [expr {$::env(ECO_GLOBAL_ROUTE) eq "incremental"}]
+if {$incremental} {
+  global_route -start_incremental
+}
 set margins $::env(ECO_MARGINS)
 repair_design -slew_margin [dict get $margins slew] -cap_margin [dict get $margins slew] -max_utilization $::env(ECO_MAX_UTILIZATION)
 repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
@@ -78,12 +82,16 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $rerouted nets to route again"
-# Route every net globally again, for the guides of the changed ones
-# An incremental global route counts the detailed wires of every other net,
-# which take more room than their global routes did, and on the top it was
-# still in its maze routing after 25 minutes. The detailed router keeps the
-# wires that are left and routes only the changed nets.
-global_route -allow_congestion -congestion_iterations 30
+# Route the changed nets globally, or every net where the level asks for it
+# At the top an incremental global route counts the detailed wires of every
+# other net, which take more room than their global routes did, and it was
+# still in its maze routing after 25 minutes, so the top routes every net
+# globally again.
+if {$incremental} {
+  global_route -end_incremental
+} else {
+  global_route -allow_congestion -congestion_iterations 30
+}
 
 # Route the changed nets and repair antennas on them
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/eco_drc.rpt]
