@@ -344,8 +344,7 @@ runs of their own (``signoff run signoff/hxe_top.toml -D variant=base
    * - lvs
      - clean (the lanes as black boxes, passed in their own run)
    * - drc
-     - main rules 0 markers (front end, back end, wells); the extra rules
-       had not finished when this record was written
+     - clean, main and extra rules (106 minutes)
    * - grid, macros, placement
      - pass; 46,479 placed cells, 878,532 um2 of cells
    * - power, ir
@@ -398,17 +397,33 @@ added 13 buffers. Its first two tries did not reach a routed database:
   the wires of nets whose cells were only resized, because it compared pin
   names and cell places, and a resized cell's pins have other shapes. The
   round now compares the cells' masters too.
+* With both fixes, 2,501 nets lost their wires, and the detailed route
+  after the full global route did not keep to them. Its first pass ended
+  with 19,661 violations, and after 14 passes 559 were left, almost all
+  Metal2 and Metal3 shorts, falling by about 30 a pass. The wire had grown
+  from 2,665,994 to 3,625,408 um (Metal5 from 141,984 to 412,006 um), so the
+  round rerouted most of the top rather than the changed nets. It was
+  stopped, and the lane's rounds keep their incremental global route
+  (``ECO_GLOBAL_ROUTE``).
+* A fourth try, not in the flow, kept the incremental global route but let
+  it count every track (layer adjustment 0), since the detailed wires have
+  already spent the reserve for pin access. It was still in its maze
+  routing after 11 minutes and was stopped.
+
+The routed top therefore stands at top-route-5 before any closing round.
+Closing it needs either a round that changes few enough nets for the
+incremental route to finish, or a read path that meets setup without one.
 
 What is still open
 ------------------
 
-* The closing round on top-route-5 has not yet written a routed database,
-  so the top's DRC on its final layout, its whole sign-off run, hand-off
-  views and ``levels`` verdict are still to run. Detailed routing of the
-  top takes about 90 minutes at 8 threads.
+* The closing round has given no routed database on the top, so the top's
+  whole sign-off run, hand-off views and ``levels`` verdict are still to
+  run. Detailed routing of the top takes about 90 minutes at 8 threads.
 * The read path of the result queue misses setup by 3.191 ns once routed.
-  If resizing against extracted parasitics cannot close it, the path needs
-  a register stage in the RTL (the head selected a cycle ahead), or a read
-  pointer decoded in stages.
+  Resizing against extracted parasitics reached +0.104 ns on the round's own
+  figures, but it changes 2,501 nets. A register stage in the RTL (the head
+  selected a cycle ahead), or a read pointer decoded in stages, would take
+  the path off the table without a large round.
 * The result queue's band stays the spine's most congested place. Global
   routing converges only with 5% kept on Metal4.

@@ -15,6 +15,12 @@ synth = "build/flow/results/ihp-sg13g2/hxe_top/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/hxe_top/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/hxe_top/$variant/6_final.gds"
 
+# The extra rules of the kit's deck took 106 minutes on the top's 9.6 mm2
+# (clean on top-route-5), and a release leaves them out above 10,000 cells.
+# The lanes' own runs check their layout with them.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hxe_top_func.sdc"]
