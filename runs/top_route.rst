@@ -385,13 +385,13 @@ Closing round
 The closing round (``make eco-top``, ``flow/common/eco.tcl``) reads the
 routed database and sign-off's extracted parasitics. Its setup repair
 resized 141 cells and reached +0.104 ns on its own figures, and hold repair
-added 13 buffers. Its first two tries did not reach a routed database:
+added 13 buffers. None of its tries reached a routed database:
 
 * The incremental global route of the changed nets was still in its maze
-  routing after 25 minutes. It counts the detailed wires of every other
-  net, which take more room than their global routes, so it could not clear
-  its overflow. The round now routes every net globally again (3 minutes)
-  and the detailed router keeps the wires that are left.
+  routing after 25 minutes. A likely cause is that it counts the detailed
+  wires of every other net, which take more room than their global routes
+  did. The second try routed every net globally again (3 minutes), in the
+  expectation that the detailed router would keep the wires that were left.
 * The detailed route then stopped in its fourth iteration on a connectivity
   error (``checkConnectivity break, net test_mode``). The round had kept
   the wires of nets whose cells were only resized, because it compared pin

@@ -83,10 +83,8 @@ foreach net [$block getNets] {
 }
 puts "ECO: $rerouted nets to route again"
 # Route the changed nets globally, or every net where the level asks for it
-# At the top an incremental global route counts the detailed wires of every
-# other net, which take more room than their global routes did, and it was
-# still in its maze routing after 25 minutes, so the top routes every net
-# globally again.
+# At the top an incremental global route was still in its maze routing after
+# 25 minutes, so the top tries a global route of every net.
 if {$incremental} {
   global_route -end_incremental
 } else {
