@@ -208,12 +208,12 @@ with the tree.
    * - top-route-5
      - ``hxe_top``
      - clock tree, global and detailed routing, fill, GDS (RTL ``811c401``);
-       closing round not yet through
+       four closing-round tries, none routed
      - -3.191 (sign-off, maximum RC)
      - -170.1
      - +0.016 fast (sign-off)
      - 0 (5% kept on Metal4)
-     - 0 router violations; LVS clean; 124 antenna nets
+     - 0 router violations; DRC and LVS clean; 124 antenna nets
      - 878,532 um2 of top cells; die 3,618.24 x 2,661.12 um
      - Top routing and sign-off trials
 
