@@ -250,7 +250,10 @@ or to sign-off and has not been run yet.
        longer than 150 um grew from 381 to 1,707 and global routing of
        top-route-4 diverged over the queue (13,337 overflowed cells after
        5 extra iterations, against 37 in top-route-3). The binary pointer
-       stays, and the path is closed by repair after the tree with 0.4 ns of
-       setup margin and by the closing round against sign-off's parasitics.
+       stays. Repair after the tree with 0.4 ns of setup margin did not
+       close the path: routed, it misses by 3.191 ns, and the closing round
+       that resizes it has not routed its changes yet. Open: a register
+       stage ahead of the multiplexer, or a pointer decoded in stages.
      - Top ``+test=workload`` and ``+test=backpressure``, the four-state
-       check. Setup of the routed top in top-route-5 and its sign-off run.
+       check. Sign-off timing of the routed top-route-5 (setup -3.191 ns at
+       slow, open).
