@@ -3,7 +3,7 @@ Design review findings
 ======================
 
 The table lists every fault found in the engine's plan with a concrete failing
-case (R1 to R13 before design work, S1 to S10 in later passes), with its fix
+case (R1 to R13 before design work, S1 to S11 in later passes), with its fix
 and the test or run that covers it. Testbench runs are named by their
 ``+test=`` argument, as runs of the top testbench or of the lane testbench.
 Murphi runs carry their name under ``make model`` and are described in
@@ -249,11 +249,36 @@ or to sign-off and has not been run yet.
        back. Its AND-OR selection has no locality, so the queue's nets
        longer than 150 um grew from 381 to 1,707 and global routing of
        top-route-4 diverged over the queue (13,337 overflowed cells after
-       5 extra iterations, against 37 in top-route-3). The binary pointer
-       stays. Repair after the tree with 0.4 ns of setup margin did not
-       close the path: routed, it misses by 3.191 ns, and the closing round
-       that resizes it has not routed its changes yet. Open: a register
-       stage ahead of the multiplexer, or a pointer decoded in stages.
+       5 extra iterations, against 37 in top-route-3). Repair after the tree
+       with 0.4 ns of setup margin did not close the binary pointer's path
+       either: routed in top-route-5, it misses by 3.191 ns. The queue now
+       shifts its entries toward slot 0 on each pop and writes behind the
+       last one, so the head is always slot 0 and no multiplexer spans the
+       queue. A spare output register takes the one result popped while the
+       pins stall, so the pop decision reads registers only and the ready
+       pin reaches the output stage alone.
      - Top ``+test=workload`` and ``+test=backpressure``, the four-state
-       check. Sign-off timing of the routed top-route-5 (setup -3.191 ns at
-       slow, open).
+       check. Sign-off timing of the routed top (top-route-5 before the
+       change, the next top run after it).
+   * - S11
+     - Routed, top-route-5 also misses setup off the result queue. The
+       scan's last-frame compare subtracts one from the shadowed frame count
+       and compares it with the frame index in the same cycle, and the frame
+       logic and the phase generator follow it (-1.340 ns at slow). The
+       frame's beat count and idle timeout are compared the same way, as an
+       increment and a compare (+0.147 ns already at placement once the
+       frame count was registered). The
+       status counters add the lanes' pulses and carry across 32 bits in one
+       cycle (-1.032 ns). The refinement unit subtracts the lag and the phase
+       reference from the centroid in one three-input adder (-0.189 ns).
+     - minor
+     - The last frame index, last beat and last idle cycle are registered
+       from the shadowed settings, which change only at an arm, two cycles
+       or more before a scan's first frame can end. The counters register their increment ahead of the
+       adder. The refinement unit adds the static lag and phase reference
+       once, into a register.
+     - Assertions in the frame control compare each registered limit with
+       its setting in every scanning cycle, in every top bench run (seen to
+       fail on a last beat taken two below the count). Top
+       ``+test=registers`` (counters) and the reference cases (heights).
+       Sign-off timing of the next top run.

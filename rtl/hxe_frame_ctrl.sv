@@ -64,6 +64,10 @@ module hxe_frame_ctrl #(
   logic        lanes_busy;
   logic [10:0] pending_min_beats;
   logic [1:0]  unfinished_scans;
+  logic [10:0] last_beat;
+  logic [15:0] last_idle;
+  logic        timeout_on;
+  logic [12:0] last_index;
 
   logic        marker;
   logic        plain_beat;
@@ -96,9 +100,28 @@ module hxe_frame_ctrl #(
   assign plain_beat = beat_valid & ~beat_frame_start;
   assign scanning = state == SCAN;
 
+  // Register the limits taken from the settings
+  // The subtractions and compares left no time for the frame logic and the
+  // phase generator behind them. The settings change only at an arm, which
+  // comes at least two cycles before a scan's frame can end, so these
+  // registers are current whenever the scan runs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_beat <= 11'd15;
+      last_idle <= 16'd1023;
+      timeout_on <= 1'b1;
+      last_index <= 13'd63;
+    end else begin
+      last_beat <= beats - 11'd1;
+      last_idle <= timeout - 16'd1;
+      timeout_on <= timeout != 16'd0;
+      last_index <= scan_frames - 13'd1;
+    end
+  end
+
   // Find the end of the open frame: N beats, the next marker or the timeout
-  assign timeout_hit = scanning & frame_open & ~beat_valid & (timeout != 16'd0) & ({1'b0, idle_cycles} + 17'd1 == {1'b0, timeout});
-  assign end_by_count = scanning & frame_open & plain_beat & (beat_count + 11'd1 == beats);
+  assign timeout_hit = scanning & frame_open & ~beat_valid & timeout_on & (idle_cycles == last_idle);
+  assign end_by_count = scanning & frame_open & plain_beat & (beat_count == last_beat);
   assign end_by_marker = scanning & frame_open & marker;
   assign frame_end = end_by_count | end_by_marker | timeout_hit;
   assign late_beat = scanning & ~frame_open & plain_beat;
@@ -117,7 +140,7 @@ module hxe_frame_ctrl #(
   assign scan_min_at_end = (frame_processed < scan_min_beats) ? frame_processed : scan_min_beats;
 
   // Close the scan after its last frame
-  assign last_frame = {1'b0, frame_index} == scan_frames - 13'd1;
+  assign last_frame = {1'b0, frame_index} == last_index;
   assign scan_end = frame_end & last_frame;
   assign drain_busy = drain_pending | drain_queued | lanes_busy;
   assign lanes_blocked = drain_busy | scan_end;
@@ -313,6 +336,12 @@ module hxe_frame_ctrl #(
       overrun <= marker & (frame_opens ? lanes_blocked : arm_pending);
     end
   end
+
+  // Check the registered limits against the settings
+  assert property (@(posedge clk) disable iff (!rst_n) !(scanning && (last_beat != beats - 11'd1)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(scanning && (last_idle != timeout - 16'd1)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(scanning && (timeout_on != (timeout != 16'd0))));
+  assert property (@(posedge clk) disable iff (!rst_n) !(scanning && (last_index != scan_frames - 13'd1)));
 
   // Check the bounds that the queue and the counters rely on
   assert property (@(posedge clk) disable iff (!rst_n) !(scan_end & drain_queued));

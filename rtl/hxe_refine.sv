@@ -45,6 +45,7 @@ module hxe_refine #(
   logic [7:0]              edge_frames_q;
   logic [7:0]              order_margin_q;
   logic [12:0]             scan_frames_q;
+  logic signed [25:0]      reference_q;
 
   always_ff @(posedge clk) begin
     period_q <= period;
@@ -55,6 +56,11 @@ module hxe_refine #(
     edge_frames_q <= edge_frames;
     order_margin_q <= order_margin;
     scan_frames_q <= scan_frames;
+  end
+
+  // Add the lag and the phase reference once, since both are static
+  always_ff @(posedge clk) begin
+    reference_q <= $signed({10'd0, lag_q, 4'd0}) + $signed({{2{z0_q[19]}}, z0_q, 4'd0});
   end
 
   // The divider and the vectoring CORDIC both finish BITS + 1 stages after the input
@@ -210,7 +216,7 @@ module hxe_refine #(
 
   // Correct the centroid for the lag and subtract the phase reference
   always_ff @(posedge clk) begin
-    centroid_base <= $signed({2'b00, peak_frame_delay[ALIGN], 12'd0}) - $signed({10'd0, lag_q, 4'd0}) - $signed({{2{z0_q[19]}}, z0_q, 4'd0});
+    centroid_base <= $signed({2'b00, peak_frame_delay[ALIGN], 12'd0}) - reference_q;
     offset_held <= offset;
     centroid <= centroid_base + (26'(offset_held) <<< OFFSET_SHIFT);
     distance <= centroid - 26'(phase_frames);

@@ -26,20 +26,19 @@ module hxe_result_queue #(
   output logic        last_result_taken
 );
 
-  localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
-  logic [32:0]              entry [DEPTH];
-  logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [COUNT_WIDTH-1:0]   count;
-  logic [32:0]              head;
-  logic                     pop;
-  logic                     ready_q;
-  logic                     valid_q;
-  logic                     last_q;
-  logic                     push_q;
-  logic [32:0]              push_value_q;
+  logic [32:0]            entry [DEPTH + 1];
+  logic [COUNT_WIDTH-1:0] count;
+  logic                   pop;
+  logic                   output_free;
+  logic                   spare_valid;
+  logic [32:0]            spare;
+  logic                   ready_q;
+  logic                   valid_q;
+  logic                   last_q;
+  logic                   push_q;
+  logic [32:0]            push_value_q;
 
   // Register each result at the queue's input
   // The refinement unit sits at mid spine, so the result crosses the spine
@@ -56,64 +55,85 @@ module hxe_result_queue #(
     push_value_q <= {push_last, push_quality, push_height};
   end
 
-  // Store each result in its own gated entry
+  // Take the head into the output stage while its spare register is empty
+  // The decision uses registers only, so the ready pin never reaches the
+  // entries. The spare holds the one result taken while the pins stall.
+  assign pop = (count != '0) & ~spare_valid;
+
+  // Shift the entries toward slot 0 on each pop and write behind the last one
+  // Slot 0 is the head, so no read multiplexer spans the queue.
+  assign entry[DEPTH] = push_value_q;
+
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic        slot_clock;
+    logic        shift;
+    logic        write;
     logic [32:0] value;
+
+    assign shift = pop & (count > COUNT_WIDTH'(slot));
+    assign write = push_q & (pop ? (count == COUNT_WIDTH'(slot + 1)) : (count == COUNT_WIDTH'(slot)));
 
     hxe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push_q & (write_pointer == POINTER_WIDTH'(slot))),
+      .enable    (shift | write),
       .test_mode (test_mode),
       .gated_clk (slot_clock)
     );
 
     always_ff @(posedge slot_clock) begin
-      value <= push_value_q;
+      value <= write ? push_value_q : entry[slot + 1];
     end
 
     assign entry[slot] = value;
   end
 
-  assign head = entry[read_pointer];
-
-  // Move the head to the pins when they are empty or taken, with the ready pin acting at this edge
-  assign pop = (count != '0) & (~res_valid | res_ready);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
       count <= '0;
-    end else begin
-      if (push_q) begin
-        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      if (push_q & ~pop) begin
-        count <= count + 1'b1;
-      end else if (pop & ~push_q) begin
-        count <= count - 1'b1;
-      end
+    end else if (push_q & ~pop) begin
+      count <= count + 1'b1;
+    end else if (pop & ~push_q) begin
+      count <= count - 1'b1;
     end
   end
 
-  // Drive the result pins from registers
+  // Drive the result pins from registers, with the ready pin acting at this edge
+  assign output_free = ~res_valid | res_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
       res_height <= 24'd0;
       res_quality <= 8'd0;
       res_last <= 1'b0;
-    end else if (~res_valid | res_ready) begin
-      res_valid <= count != '0;
-      if (count != '0) begin
-        res_height <= head[23:0];
-        res_quality <= head[31:24];
-        res_last <= head[32];
+    end else if (output_free) begin
+      res_valid <= spare_valid | pop;
+      if (spare_valid) begin
+        res_height <= spare[23:0];
+        res_quality <= spare[31:24];
+        res_last <= spare[32];
+      end else if (pop) begin
+        res_height <= entry[0][23:0];
+        res_quality <= entry[0][31:24];
+        res_last <= entry[0][32];
       end
+    end
+  end
+
+  // Park a popped result in the spare while the pins hold the last one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else if (output_free) begin
+      spare_valid <= 1'b0;
+    end else if (pop) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop & ~output_free) begin
+      spare <= entry[0];
     end
   end
 
