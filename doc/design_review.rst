@@ -265,20 +265,32 @@ or to sign-off and has not been run yet.
        scan's last-frame compare subtracts one from the shadowed frame count
        and compares it with the frame index in the same cycle, and the frame
        logic and the phase generator follow it (-1.340 ns at slow). The
-       frame's beat count and idle timeout are compared the same way, as an
-       increment and a compare (+0.147 ns already at placement once the
-       frame count was registered). The
        status counters add the lanes' pulses and carry across 32 bits in one
        cycle (-1.032 ns). The refinement unit subtracts the lag and the phase
        reference from the centroid in one three-input adder (-0.189 ns).
+       Placed again after the first fixes, the frame's beat count and idle
+       timeout, compared as an increment and a compare, left +0.147 ns; the
+       decision that a kept frame opens, which passes the scan's end and
+       next state before the phase generator's selects, +0.263 ns from the
+       beat's valid bit; and the envelope at the peak, one 15-row square
+       tree after the wire from the drain gather, +0.187 ns.
      - minor
      - The last frame index, last beat and last idle cycle are registered
        from the shadowed settings, which change only at an arm, two cycles
-       or more before a scan's first frame can end. The counters register their increment ahead of the
-       adder. The refinement unit adds the static lag and phase reference
-       once, into a register.
+       or more before a scan's first frame can end. The counters register
+       their increment ahead of the adder. The refinement unit adds the
+       static lag and phase reference once, into a register. The phase
+       generator is told of a kept frame by a short form of the decision (a
+       marker while no frame is open, no drain is busy and the scan is armed
+       or running). It equals the long form, because no end condition holds
+       while no frame is open, and the generator takes its start value from
+       the same state. The envelope sums the low and high rows of each
+       square in separate registers and adds the four halves in its second
+       stage, with the same latency.
      - Assertions in the frame control compare each registered limit with
-       its setting in every scanning cycle, in every top bench run (seen to
-       fail on a last beat taken two below the count). Top
-       ``+test=registers`` (counters) and the reference cases (heights).
-       Sign-off timing of the next top run.
+       its setting in every scanning cycle, and the short form of a kept
+       frame's opening with the long one in every cycle, in every top bench
+       run (seen to fail on a last beat taken two below the count and on a
+       short form without the drain term). Top ``+test=registers``
+       (counters) and the reference cases (heights and quality). Sign-off
+       timing of the next top run.

@@ -7,42 +7,46 @@ module hxe_envelope (
   output logic [15:0]        envelope
 );
 
-  logic [30:0] square_i;
-  logic [30:0] square_q;
-  logic [21:0] sum_high;
-  logic        sum_carry;
-  logic [22:0] envelope_full;
+  logic [30:0] square_i_low;
+  logic [30:0] square_i_high;
+  logic [30:0] square_q_low;
+  logic [30:0] square_q_high;
+  logic [31:0] sum;
+  logic [21:0] envelope_full;
 
   // Square a value by rows of partial products, added without conditions so that synthesis builds
-  // one carry-save tree. A negative value is complemented and corrected by 2w + 1.
-  function automatic logic [30:0] square(input logic signed [15:0] value);
+  // one carry-save tree. A negative value is complemented and corrected by 2w + 1. The rows are
+  // summed in two halves, the correction going with the low half, because the whole tree and the
+  // wire from the drain gather did not fit one cycle.
+  function automatic logic [30:0] square_rows(input logic signed [15:0] value, input int first, input int last);
     logic [14:0] magnitude;
     logic [30:0] total;
     magnitude = value[15] ? ~value[14:0] : value[14:0];
-    total = value[15] ? {15'd0, magnitude, 1'b1} : 31'd0;
-    for (int row = 0; row < 15; row++) begin
+    total = (value[15] && first == 0) ? {15'd0, magnitude, 1'b1} : 31'd0;
+    for (int row = first; row <= last; row++) begin
       total = total + (({14'd0, magnitude >> (row + 1), 2'b01} << (2 * row)) & {31{magnitude[row]}});
     end
     return total;
   endfunction
 
-  // Square I and Q
+  // Sum the low and high rows of each square
   always_ff @(posedge clk) begin
-    square_i <= square(in_i);
-    square_q <= square(in_q);
+    square_i_low <= square_rows(in_i, 0, 7);
+    square_i_high <= square_rows(in_i, 8, 14);
+    square_q_low <= square_rows(in_q, 0, 7);
+    square_q_high <= square_rows(in_q, 8, 14);
   end
 
-  // Add the squares above bit 10 and keep only the carry of the bits below
+  // Add the four halves
   always_ff @(posedge clk) begin
-    sum_high <= {1'b0, square_i[30:10]} + {1'b0, square_q[30:10]};
-    sum_carry <= ({1'b0, square_i[9:0]} + {1'b0, square_q[9:0]}) > 11'd1023;
+    sum <= {1'b0, square_i_low} + {1'b0, square_i_high} + {1'b0, square_q_low} + {1'b0, square_q_high};
   end
 
   // Shift out ten bits and limit to 16 bits
-  assign envelope_full = {1'b0, sum_high} + {22'd0, sum_carry};
+  assign envelope_full = sum[31:10];
 
   always_ff @(posedge clk) begin
-    envelope <= (envelope_full > 23'd65535) ? 16'hFFFF : envelope_full[15:0];
+    envelope <= (envelope_full > 22'd65535) ? 16'hFFFF : envelope_full[15:0];
   end
 
 endmodule

@@ -27,6 +27,7 @@ module hxe_frame_ctrl #(
   output logic        phase_restart,
   output logic        phase_advance,
   output logic        phase_compute,
+  output logic        phase_compute_restart,
   output logic [11:0] kept_frame,
   output logic        kept_first,
 
@@ -94,6 +95,8 @@ module hxe_frame_ctrl #(
   logic        arm_takes_effect;
   logic        start_drain;
   logic [12:0] dropped_now;
+  logic        armed;
+  logic        compute_now;
 
   // Classify the beat
   assign marker = beat_valid & beat_frame_start;
@@ -260,12 +263,19 @@ module hxe_frame_ctrl #(
   end
 
   // Give the index and first-frame flag of a kept frame to the phase generator, which carries them
-  assign kept_frame = scan_restart ? 12'd0 : frame_index + 12'd1;
-  assign kept_first = scan_restart | first_pending;
+  // Tell the phase generator about a kept frame from registers and the marker only
+  // No frame is open when one opens kept, so no end condition holds and the
+  // state stays as it is. The long decision above is then off the generator's
+  // selects, and the assertions below compare the two forms.
+  assign armed = state == ARMED;
+  assign compute_now = marker & ~frame_open & ~drain_busy & (armed | scanning);
+  assign kept_frame = armed ? 12'd0 : frame_index + 12'd1;
+  assign kept_first = armed | first_pending;
+  assign phase_compute_restart = armed;
 
   assign phase_restart = scan_restart;
   assign phase_advance = next_frame;
-  assign phase_compute = opens_kept;
+  assign phase_compute = compute_now;
 
   // Start the drain once the lanes have written back. A scan that ends during a drain queues its own.
   assign start_drain = drain_pending & (drain_wait == '0) & ~lanes_busy;
@@ -342,6 +352,10 @@ module hxe_frame_ctrl #(
   assert property (@(posedge clk) disable iff (!rst_n) !(scanning && (last_idle != timeout - 16'd1)));
   assert property (@(posedge clk) disable iff (!rst_n) !(scanning && (timeout_on != (timeout != 16'd0))));
   assert property (@(posedge clk) disable iff (!rst_n) !(scanning && (last_index != scan_frames - 13'd1)));
+
+  // Check the short form of a kept frame's opening against the decision
+  assert property (@(posedge clk) disable iff (!rst_n) compute_now == opens_kept);
+  assert property (@(posedge clk) disable iff (!rst_n) !(opens_kept && (armed != scan_restart)));
 
   // Check the bounds that the queue and the counters rely on
   assert property (@(posedge clk) disable iff (!rst_n) !(scan_end & drain_queued));

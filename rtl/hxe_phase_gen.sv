@@ -9,6 +9,7 @@ module hxe_phase_gen (
   input  logic               restart,
   input  logic               advance,
   input  logic               compute,
+  input  logic               compute_restart,
   input  logic [11:0]        frame,
   input  logic               first,
   output logic signed [15:0] cosine,
@@ -25,6 +26,7 @@ module hxe_phase_gen (
 
   logic [15:0]        phase;
   logic [15:0]        frame_phase;
+  logic [15:0]        start_phase;
   logic signed [16:0] x;
   logic signed [16:0] y;
   logic signed [15:0] z;
@@ -52,6 +54,11 @@ module hxe_phase_gen (
     end
   end
 
+  // Start a computed frame from registers only
+  // compute_restart equals restart whenever compute is set, and it is decoded
+  // from the frame control's state, so the start value is ready early.
+  assign start_phase = compute_restart ? phase0 : phase + phase_step;
+
   // Build the angle table for 16-bit precision
   for (genvar index = 0; index < 16; index++) begin : g_angle
     assign angle[index] = 16'(atan_angle(16, index));
@@ -78,8 +85,8 @@ module hxe_phase_gen (
     end else if (compute) begin
       x <= START_XY;
       y <= START_XY;
-      z <= $signed({2'b00, frame_phase[13:0]}) - angle[0];
-      quadrant <= frame_phase[15:14];
+      z <= $signed({2'b00, start_phase[13:0]}) - angle[0];
+      quadrant <= start_phase[15:14];
       frame_held <= frame;
       first_held <= first;
       step <= 4'd1;
@@ -153,6 +160,7 @@ module hxe_phase_gen (
   end
 
   // A kept frame starts at least 16 cycles after the previous one, so the iteration is free
+  assert property (@(posedge clk) disable iff (!rst_n) !(compute && (compute_restart != restart)));
   assert property (@(posedge clk) disable iff (!rst_n) !(compute & running));
 
 endmodule

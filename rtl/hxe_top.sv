@@ -129,6 +129,7 @@ module hxe_top #(
   logic         phase_restart;
   logic         phase_advance;
   logic         phase_compute;
+  logic         phase_compute_restart;
   logic         drain_start;
   logic [10:0]  drain_min_beats;
   logic         drain_done;
@@ -391,53 +392,55 @@ module hxe_top #(
 
   // Count beats, frames and scans
   hxe_frame_ctrl #(.DRAIN_WAIT(DRAIN_WAIT)) u_frame_ctrl (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .beat_valid          (beat_valid),
-    .beat_frame_start    (beat_frame_start),
-    .beat_line_start     (beat_line_start),
-    .beats               (beats_shadow),
-    .scan_frames         (scan_frames_shadow),
-    .timeout             (timeout_shadow),
-    .continuous          (continuous),
-    .arm                 (arm),
-    .forward_valid       (forward_valid),
-    .forward_frame_start (forward_frame_start),
-    .forward_line_start  (forward_line_start),
-    .phase_restart       (phase_restart),
-    .phase_advance       (phase_advance),
-    .phase_compute       (phase_compute),
-    .kept_frame          (kept_frame),
-    .kept_first          (kept_first),
-    .drain_start         (drain_start),
-    .drain_min_beats     (drain_min_beats),
-    .drain_done          (drain_done),
-    .last_result_taken   (last_result_taken),
-    .shadow_load         (shadow_load),
-    .engine_active       (engine_active),
-    .draining            (draining),
-    .arm_pending         (arm_pending),
-    .frame_index         (frame_index),
-    .dropped_increment   (dropped_increment),
-    .overrun             (overrun)
+    .clk                   (clk),
+    .rst_n                 (core_rst_n),
+    .beat_valid            (beat_valid),
+    .beat_frame_start      (beat_frame_start),
+    .beat_line_start       (beat_line_start),
+    .beats                 (beats_shadow),
+    .scan_frames           (scan_frames_shadow),
+    .timeout               (timeout_shadow),
+    .continuous            (continuous),
+    .arm                   (arm),
+    .forward_valid         (forward_valid),
+    .forward_frame_start   (forward_frame_start),
+    .forward_line_start    (forward_line_start),
+    .phase_restart         (phase_restart),
+    .phase_advance         (phase_advance),
+    .phase_compute         (phase_compute),
+    .phase_compute_restart (phase_compute_restart),
+    .kept_frame            (kept_frame),
+    .kept_first            (kept_first),
+    .drain_start           (drain_start),
+    .drain_min_beats       (drain_min_beats),
+    .drain_done            (drain_done),
+    .last_result_taken     (last_result_taken),
+    .shadow_load           (shadow_load),
+    .engine_active         (engine_active),
+    .draining              (draining),
+    .arm_pending           (arm_pending),
+    .frame_index           (frame_index),
+    .dropped_increment     (dropped_increment),
+    .overrun               (overrun)
   );
 
   // Compute the cosine and sine of each kept frame's phase
   hxe_phase_gen u_phase_gen (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
-    .phase0       (phase0_shadow),
-    .phase_step   (phase_step_shadow),
-    .restart      (phase_restart),
-    .advance      (phase_advance),
-    .compute      (phase_compute),
-    .frame        (kept_frame),
-    .first        (kept_first),
-    .cosine       (cosine),
-    .sine         (sine),
-    .result_frame (result_frame),
-    .result_first (result_first)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .phase0          (phase0_shadow),
+    .phase_step      (phase_step_shadow),
+    .restart         (phase_restart),
+    .advance         (phase_advance),
+    .compute         (phase_compute),
+    .compute_restart (phase_compute_restart),
+    .frame           (kept_frame),
+    .first           (kept_first),
+    .cosine          (cosine),
+    .sine            (sine),
+    .result_frame    (result_frame),
+    .result_first    (result_first)
   );
 
   // Delay the kept beats to meet their cosine and sine
