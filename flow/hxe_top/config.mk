@@ -107,7 +107,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hxe_top/global_route.tcl
 # follows each of them overflowed there.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
-# Antennas left after detailed routing are repaired in the closing round, so
-# that the first detailed route (about 80 minutes) is saved before any repair.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antennas left after detailed routing get diodes and an incremental detailed
+# route, at most twice. A closing round on the routed top could not route its
+# changed nets in time, so the repair stays inside the routing step.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
