@@ -283,10 +283,12 @@ or to sign-off and has not been run yet.
        generator is told of a kept frame by a short form of the decision (a
        marker while no frame is open, no drain is busy and the scan is armed
        or running). It equals the long form, because no end condition holds
-       while no frame is open, and the generator takes its start value from
-       the same state. The envelope sums the low and high rows of each
-       square in separate registers and adds the four halves in its second
-       stage, with the same latency.
+       while no frame is open. The generator ANDs the marker with that state
+       itself, since synthesis merged the two forms inside the frame
+       control, and takes its start value from the same state. The envelope
+       registers the magnitudes of I and Q, sums the low and high rows of
+       each square in separate registers and adds the four halves, one stage
+       longer, and the quality grade is taken one stage later to match.
      - Assertions in the frame control compare each registered limit with
        its setting in every scanning cycle, and the short form of a kept
        frame's opening with the long one in every cycle, in every top bench

@@ -26,7 +26,8 @@ module hxe_frame_ctrl #(
   // phase generator
   output logic        phase_restart,
   output logic        phase_advance,
-  output logic        phase_compute,
+  output logic        phase_marker,
+  output logic        phase_open_ready,
   output logic        phase_compute_restart,
   output logic [11:0] kept_frame,
   output logic        kept_first,
@@ -96,7 +97,7 @@ module hxe_frame_ctrl #(
   logic        start_drain;
   logic [12:0] dropped_now;
   logic        armed;
-  logic        compute_now;
+  logic        open_ready;
 
   // Classify the beat
   assign marker = beat_valid & beat_frame_start;
@@ -265,17 +266,19 @@ module hxe_frame_ctrl #(
   // Give the index and first-frame flag of a kept frame to the phase generator, which carries them
   // Tell the phase generator about a kept frame from registers and the marker only
   // No frame is open when one opens kept, so no end condition holds and the
-  // state stays as it is. The long decision above is then off the generator's
-  // selects, and the assertions below compare the two forms.
+  // state stays as it is. The generator ANDs the marker with the ready state
+  // itself, because within this module synthesis merged the short form with
+  // the long decision above. The assertions below compare the two forms.
   assign armed = state == ARMED;
-  assign compute_now = marker & ~frame_open & ~drain_busy & (armed | scanning);
+  assign open_ready = ~frame_open & ~drain_busy & (armed | scanning);
   assign kept_frame = armed ? 12'd0 : frame_index + 12'd1;
   assign kept_first = armed | first_pending;
+  assign phase_marker = marker;
+  assign phase_open_ready = open_ready;
   assign phase_compute_restart = armed;
 
   assign phase_restart = scan_restart;
   assign phase_advance = next_frame;
-  assign phase_compute = compute_now;
 
   // Start the drain once the lanes have written back. A scan that ends during a drain queues its own.
   assign start_drain = drain_pending & (drain_wait == '0) & ~lanes_busy;
@@ -354,7 +357,7 @@ module hxe_frame_ctrl #(
   assert property (@(posedge clk) disable iff (!rst_n) !(scanning && (last_index != scan_frames - 13'd1)));
 
   // Check the short form of a kept frame's opening against the decision
-  assert property (@(posedge clk) disable iff (!rst_n) compute_now == opens_kept);
+  assert property (@(posedge clk) disable iff (!rst_n) (marker & open_ready) == opens_kept);
   assert property (@(posedge clk) disable iff (!rst_n) !(opens_kept && (armed != scan_restart)));
 
   // Check the bounds that the queue and the counters rely on

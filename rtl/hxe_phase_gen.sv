@@ -8,7 +8,8 @@ module hxe_phase_gen (
   input  logic [15:0]        phase_step,
   input  logic               restart,
   input  logic               advance,
-  input  logic               compute,
+  input  logic               marker,
+  input  logic               open_ready,
   input  logic               compute_restart,
   input  logic [11:0]        frame,
   input  logic               first,
@@ -27,6 +28,7 @@ module hxe_phase_gen (
   logic [15:0]        phase;
   logic [15:0]        frame_phase;
   logic [15:0]        start_phase;
+  logic               compute;
   logic signed [16:0] x;
   logic signed [16:0] y;
   logic signed [15:0] z;
@@ -53,6 +55,9 @@ module hxe_phase_gen (
       phase <= frame_phase;
     end
   end
+
+  // Compute a kept frame's phase from its marker
+  assign compute = marker & open_ready;
 
   // Start a computed frame from registers only
   // compute_restart equals restart whenever compute is set, and it is decoded

@@ -66,7 +66,7 @@ module hxe_refine #(
   // The divider and the vectoring CORDIC both finish BITS + 1 stages after the input
   localparam int ALIGN = BITS + 1;
   localparam int LATENCY = BITS + 10;
-  localparam int GRADE_STAGE = 4;
+  localparam int GRADE_STAGE = 5;
   localparam int PHASE_SHIFT = BITS - 4;
   localparam int OFFSET_SHIFT = 18 - BITS;
 

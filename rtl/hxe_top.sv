@@ -128,7 +128,8 @@ module hxe_top #(
   logic         kept_first;
   logic         phase_restart;
   logic         phase_advance;
-  logic         phase_compute;
+  logic         phase_marker;
+  logic         phase_open_ready;
   logic         phase_compute_restart;
   logic         drain_start;
   logic [10:0]  drain_min_beats;
@@ -407,7 +408,8 @@ module hxe_top #(
     .forward_line_start    (forward_line_start),
     .phase_restart         (phase_restart),
     .phase_advance         (phase_advance),
-    .phase_compute         (phase_compute),
+    .phase_marker          (phase_marker),
+    .phase_open_ready      (phase_open_ready),
     .phase_compute_restart (phase_compute_restart),
     .kept_frame            (kept_frame),
     .kept_first            (kept_first),
@@ -433,7 +435,8 @@ module hxe_top #(
     .phase_step      (phase_step_shadow),
     .restart         (phase_restart),
     .advance         (phase_advance),
-    .compute         (phase_compute),
+    .marker          (phase_marker),
+    .open_ready      (phase_open_ready),
     .compute_restart (phase_compute_restart),
     .frame           (kept_frame),
     .first           (kept_first),
