@@ -658,7 +658,9 @@ inactive and every clock gate open.
 A core reset alone returns the engine to idle. It cancels the running scan,
 the drain and any pending arm, clears the lanes' pipelines and collision
 buffers, discards the results inside the engine and clears the counters. The
-sticky status bits are kept. ``res_valid`` stays low and beats are ignored while the
+sticky status bits are kept, but an overrun whose frame marker arrives less
+than two cycles before ``rst_n`` is asserted may be lost with the rest of the
+engine's contents. ``res_valid`` stays low and beats are ignored while the
 core is in reset. The SRAM contents are kept, but the first-frame rule
 restarts every pixel at the next scan. The register file keeps its values. The
 AXI port accepts no new transfer while the core is in reset, but it completes
@@ -927,3 +929,50 @@ buffer depth of two, the allocation, retirement, replacement and compare rules
 under Collision buffer, the hold of the lanes from the end of a scan's last
 frame and the refused ``TIMEOUT`` values. The document State-store models of
 the engine gives their runs and the test that carries each counterexample.
+
+Surviving mutants
+-----------------
+
+Sign-off draws 30 mutants of the top's RTL and 20 of its control logic, and
+the top testbench catches 27 and 16 of them. Each survivor was run again
+outside sign-off, with every result, AXI read and the lane-port phase of
+every frame recorded, on the 11 bench runs and three more random seeds. Those
+runs and the reasons are in the table. The top bench may only watch the
+top's ports, so a change that shows only at a lane port is listed as not
+visible at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - ``hxe_cordic_vector.sv``, step 10 of x, ``y >= 0`` stuck at 0
+     - Equivalent. x changes at that step only if y shifted right by 10 is
+       not 0, and an exhaustive run of the arithmetic over every I and Q
+       gives at most 596 there.
+   * - ``hxe_shadow.sv``, overrun history never reset
+     - Differs only for a frame marker less than two cycles before
+       ``rst_n`` is asserted, which this document leaves open (see Resets).
+   * - ``hxe_counter.sv``, increment test stuck at 1
+     - Equivalent. With an increment of 0 the counter writes its own value
+       back, so the test is a clock enable only.
+   * - ``hxe_lane_drain.sv``, ``drain_valid`` never reset
+     - Not visible at the top. The stale pulse lasts one cycle inside the
+       core reset, and its receivers are in reset at that edge. The lane
+       port's rule that the output is 0 in reset is broken.
+   * - ``hxe_phase_gen.sv``, ``finishing`` stuck at 1
+     - Equivalent. The extra loads of the result registers are overwritten
+       before the stream split samples them.
+   * - ``hxe_lane_store.sv``, bank read stuck at 1
+     - Equivalent. The extra reads refill the read register outside the
+       edge that takes a real read's data.
+   * - ``hxe_phase_gen.sv``, state clock gate held open
+     - Equivalent at every port. The iteration keeps running, but each kept
+       frame restarts it before its result is sampled. The generator's own
+       assertion fires on it when assertions are compiled.
+
+A probe that starts every scan from the stepped phase instead of the
+configured start phase also passes the top bench. Only the first frame of a
+scan uses that phase, and its demodulated sample is 0 under the first-frame
+rule, so the results do not change. It breaks the lane port's phase rule for
+that frame.
