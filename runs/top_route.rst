@@ -427,3 +427,86 @@ What is still open
   the path off the table without a large round.
 * The result queue's band stays the spine's most congested place. Global
   routing converges only with 5% kept on Metal4.
+
+top-place-6 to top-place-9
+--------------------------
+
+Sign-off timing of top-route-5 missed setup on more than the result queue.
+Its 225 failing endpoints group as follows (slow corner, extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints
+     - Worst (ns)
+   * - queue's read pointer to the result registers
+     - 36
+     - -3.191
+   * - shadowed frame count through the frame control to the phase
+       generator and the frame registers
+     - 112
+     - -1.340
+   * - lanes' status pulses through the counters' adders
+     - 65
+     - -1.032
+   * - lag and phase reference to the refinement unit's centroid
+     - 3
+     - -0.189
+   * - drain gather's peak I to the envelope
+     - 6
+     - -0.083
+   * - ``res_ready`` to the result queue
+     - 1
+     - -0.058
+   * - reciprocal period to the refinement unit's product
+     - 2
+     - -0.030
+
+All of these had met setup at placement with ideal clocks. Each loses about
+1 ns once routed, to longer wires on weak fanout buffers in the spine's foot
+and to 0.1 to 0.4 ns of clock skew between the top's own registers. The RTL
+was changed so that each of these paths has logic to spare at placement
+(review rows S10 and S11), and the top was synthesized and placed again
+after each change (``make place-top``, 8 threads, about 12 minutes). The
+worst paths with ideal clocks and placement parasitics at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Worst path
+     - Slack (ns)
+   * - top-place-6
+     - commit ``0b36ff0`` with the last frame index registered only
+     - frame's idle count to the phase generator
+     - +0.147
+   * - top-place-7
+     - commit ``0b36ff0``
+     - drain gather's peak Q to the envelope's square; beat's valid bit to
+       the phase generator
+     - +0.187; +0.263
+   * - top-place-8
+     - commit ``2787a00``
+     - beat's valid bit to the phase generator; peak I to the envelope
+     - +0.242; +0.274
+   * - top-place-9
+     - commit ``cd8e4bd``
+     - reciprocal period to the refinement unit's product
+     - +0.110
+
+In top-place-8 the phase generator's path still passed the whole kept-frame
+decision, although the RTL gave it a short form. Synthesis had merged the
+two equal functions inside the frame control and kept the long structure,
+so the generator now ANDs the marker with the ready state itself. With the
+shift queue, the result queue's longest path is the push register's fanout
+to the entries (+0.425 ns in top-place-8). top-place-6 to top-place-8 were
+stopped before their trees.
+
+In top-place-9 the reciprocal multiply (26 x 9 bits in one cycle, its
+static operand fanned out by three ``sg13g2_buf_1``) is the worst path. It
+was left to repair, since splitting it adds a stage to the refinement
+pipeline. The tree and its repair (``make cts-top``, 8 threads, 4.7
+minutes) met the 0.4 ns setup margin by resizing 27 cells and adding 27
+buffers, and added 1,226 hold buffers (1,521 in top-route-5).
