@@ -216,6 +216,57 @@ with the tree.
      - 0 router violations; DRC and LVS clean; 124 antenna nets
      - 878,532 um2 of top cells; die 3,618.24 x 2,661.12 um
      - Top routing and sign-off trials
+   * - top-place-6
+     - ``hxe_top``
+     - detailed placement, repair (RTL ``0b36ff0`` with the last frame index registered only)
+     - +0.147 (ideal clocks)
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - Top routing and sign-off trials
+   * - top-place-7
+     - ``hxe_top``
+     - detailed placement, repair (RTL ``0b36ff0``, shift result queue)
+     - +0.187 (ideal clocks)
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - Top routing and sign-off trials
+   * - top-place-8
+     - ``hxe_top``
+     - detailed placement, repair (RTL ``2787a00``)
+     - +0.242 (ideal clocks)
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - Top routing and sign-off trials
+   * - top-place-9
+     - ``hxe_top``
+     - detailed placement, repair (RTL ``cd8e4bd``)
+     - +0.110 (ideal clocks)
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - Top routing and sign-off trials
+   * - top-route-6
+     - ``hxe_top``
+     - clock tree, global and detailed routing of top-place-9; lost with
+       its machine during the antenna repair
+     - not read
+     - not read
+     - not read
+     - 0 (5% kept on Metal4)
+     - 0 router violations
+     - not read
+     - Top routing and sign-off trials
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and

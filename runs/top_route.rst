@@ -510,3 +510,30 @@ was left to repair, since splitting it adds a stage to the refinement
 pipeline. The tree and its repair (``make cts-top``, 8 threads, 4.7
 minutes) met the 0.4 ns setup margin by resizing 27 cells and adding 27
 buffers, and added 1,226 hold buffers (1,521 in top-route-5).
+
+top-route-6
+-----------
+
+top-place-9 was routed with antenna repair inside the routing step
+(``make route-top``, 8 threads, flow of commit ``d1f615f``). Global routing
+took 3.7 minutes and ended without overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+   * - Metal2
+     - 52.93%
+   * - Metal3
+     - 33.61%
+   * - Metal4
+     - 26.21%
+   * - Metal5
+     - 1.27%
+
+Detailed routing ended with no violation after about 56 minutes, against
+92 minutes for top-route-5. The machine was replaced while the antenna
+repair that follows was running, and the build folder went with it, so the
+run has no timing, antenna or sign-off figures. The top was built again
+from the same commits as top-route-7.
