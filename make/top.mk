@@ -29,7 +29,9 @@ hxe_top_ECO_FAST_LIBS = $(LANE_VIEWS)/hxe_lane_fast.lib
 # The lanes fill 95% of the core, so the bound counts the spine's rows only
 # through detailed placement, which fails if the new cells find no room.
 hxe_top_ECO_MAX_UTILIZATION = 100
-hxe_top_ECO_GLOBAL_ROUTE = full
+# Only new and resized cells move, and only their nets are routed again.
+hxe_top_ECO_GLOBAL_ROUTE = incremental
+hxe_top_ECO_KEEP_PLACED = 1
 
 eco-top: final-top
 	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds

@@ -64,7 +64,15 @@ set margins $::env(ECO_MARGINS)
 repair_design -slew_margin [dict get $margins slew] -cap_margin [dict get $margins slew] -max_utilization $::env(ECO_MAX_UTILIZATION)
 repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
 repair_timing -hold -hold_margin [dict get $margins hold] -setup_margin [dict get $margins hold_setup]
-detailed_placement
+# Legalize only the cells that are not legal where the level asks for it
+# Cells left in place keep their wires. At the top, a round that let every
+# cell move took the wires off 2,501 nets, and their global route did not
+# finish.
+if {[info exists ::env(ECO_KEEP_PLACED)] && $::env(ECO_KEEP_PLACED) eq "1"} {
+  detailed_placement -incremental
+} else {
+  detailed_placement
+}
 check_placement
 
 # Take the wires off every net whose pins changed or moved
@@ -83,8 +91,6 @@ foreach net [$block getNets] {
 }
 puts "ECO: $rerouted nets to route again"
 # Route the changed nets globally, or every net where the level asks for it
-# At the top an incremental global route was still in its maze routing after
-# 25 minutes, so the top tries a global route of every net.
 if {$incremental} {
   global_route -end_incremental
 } else {
