@@ -122,6 +122,36 @@ with the tree.
      - 0 (sign-off DRC), LVS clean
      - 575,000 um2 of cells, 60.4% with the SRAMs
      - Lane routing and sign-off
+   * - lane-route-3
+     - ``hxe_lane``
+     - rebuilt from a clean folder to GDS; same database as lane-route-2
+     - -0.65 (closing round, before its edits)
+     - -1.47
+     - -0.07 fast
+     - 0
+     - 0 router violations
+     - not read
+     - Lane routing and sign-off
+   * - lane-eco-3
+     - ``hxe_lane``
+     - first closing round of lane-route-3
+     - +0.05 (round's own figures)
+     - 0
+     - +0.04
+     - 0
+     - 0 router violations, 0 antenna nets
+     - not read
+     - Lane routing and sign-off
+   * - lane-eco-4
+     - ``hxe_lane``
+     - second closing round, GDS, views, whole sign-off (SIGNOFF PASS)
+     - +0.027 (sign-off)
+     - 0
+     - +0.039 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC), LVS clean
+     - 575,005 um2 of cells
+     - Lane routing and sign-off
    * - top-floorplan-1
      - ``hxe_top``
      - floorplan and power grid

@@ -228,3 +228,56 @@ and hold +0.038 ns at the fast corner. Its figures are recorded in
      - 0, clean (no marker)
      - 0, clean
      - 0, clean
+
+lane-route-3, lane-eco-3 and lane-eco-4
+---------------------------------------
+
+The build folder was lost with its machine, so the lane was built again
+from a clean folder with ``make lane-handoff NUM_CORES=8`` (RTL of commit
+``5cc217c``, flow of commit ``a189efe``, whose lane steps equal those of
+lane-eco-2). Synthesis, placement, the tree and routing (lane-route-3)
+gave the same database as lane-route-2: the closing round read setup
+-0.65 ns and TNS -1.47 ns before its edits, as it did then. Synthesis to the
+routed lane and its final report took 37 minutes.
+
+The rounds differ a little from lane-eco-1 and lane-eco-2, because the round
+now also routes again the nets of resized cells (``runs/top_route.rst``,
+closing round). The first try of lane-eco-3 was lost: the round's script
+was edited while it ran, and OpenROAD reads a script line by line, so it
+stopped at its end with a Tcl error. The second try and lane-eco-4 ran on
+the committed script::
+
+   lane-eco-3  [INFO RSZ-0038] Inserted 12 buffers in 29 nets.
+               [INFO RSZ-0032] Inserted 76 hold buffers.
+               ECO: 332 nets to route again
+   lane-eco-4  [INFO RSZ-0038] Inserted 15 buffers in 28 nets.
+               [INFO RSZ-0032] Inserted 1 hold buffers.
+               ECO: 97 nets to route again
+
+The whole sign-off run of lane-eco-4 (``signoff run signoff/hxe_lane.toml
+-j 4 --record``, 37 minutes, alongside the top's flow) ended in SIGNOFF
+PASS with 28 checks passed, and wrote its figures to ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - lane-eco-2
+     - lane-eco-4
+   * - Setup WNS, slow (ns)
+     - +0.031
+     - +0.027
+   * - Hold WNS, fast (ns)
+     - +0.038
+     - +0.039
+   * - Power (mW)
+     - 58.84
+     - 58.85
+   * - Cell area (um2)
+     - 575,000
+     - 575,005
+   * - Wire (um)
+     - 1,991,370
+     - 1,991,350
+
+The top of top-route-7 is built on the views of lane-eco-4.
