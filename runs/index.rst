@@ -124,7 +124,7 @@ with the tree.
      - Lane routing and sign-off
    * - lane-route-3
      - ``hxe_lane``
-     - rebuilt from a clean folder to GDS; same database as lane-route-2
+     - rebuilt from a clean folder to GDS; same timing as lane-route-2
      - -0.65 (closing round, before its edits)
      - -1.47
      - -0.07 fast

@@ -236,8 +236,9 @@ The build folder was lost with its machine, so the lane was built again
 from a clean folder with ``make lane-handoff NUM_CORES=8`` (RTL of commit
 ``5cc217c``, flow of commit ``a189efe``, whose lane steps equal those of
 lane-eco-2). Synthesis, placement, the tree and routing (lane-route-3)
-gave the same database as lane-route-2: the closing round read setup
--0.65 ns and TNS -1.47 ns before its edits, as it did then. Synthesis to the
+gave the same timing as lane-route-2, as far as it was read: the closing
+round read setup -0.65 ns and TNS -1.47 ns before its edits, as it did then,
+and made the same first repairs. Synthesis to the
 routed lane and its final report took 37 minutes.
 
 The rounds differ a little from lane-eco-1 and lane-eco-2, because the round
