@@ -48,8 +48,15 @@ module hxe_lane_request (
   assign read_address = valid_q ? pixel_index : drain_index;
 
   // Check that beats and drain requests never meet
+  // The check starts after the first reset, because at the top this reset
+  // comes from a synchronizer that a simulation can start released.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(valid_q && drain_ready_q));
     end
   end

@@ -307,9 +307,14 @@ module hxe_lane_store #(
     end
   end
 
-  // Check schedule invariants
+  // Check schedule invariants after the first reset
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(read_valid && writeback_valid && read_address == writeback_address));
       assert ((forward_match & (forward_match - 1'b1)) == '0);
       assert ((writeback_match & (writeback_match - 1'b1)) == '0);
