@@ -91,11 +91,21 @@ lef = "build/flow/results/ihp-sg13g2/hxe_lane/eco2/hxe_lane.lef"
 gds = "build/flow/results/ihp-sg13g2/hxe_lane/eco2/6_final.gds"
 lib = { slow = "build/flow/results/ihp-sg13g2/hxe_lane/eco2/hxe_lane_slow.lib", typical = "build/flow/results/ihp-sg13g2/hxe_lane/eco2/hxe_lane_typ.lib", fast = "build/flow/results/ihp-sg13g2/hxe_lane/eco2/hxe_lane_fast.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot*", "s_axi_arprot*"]
+reason = "the register file grants every access whatever its protection type, as the interface table states"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane0/scan_in[0]" = 0, "u_lane0/scan_in[1]" = 0, "u_lane1/scan_in[0]" = 0, "u_lane1/scan_in[1]" = 0, "u_lane2/scan_in[0]" = 0, "u_lane2/scan_in[1]" = 0, "u_lane3/scan_in[0]" = 0, "u_lane3/scan_in[1]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, through each lane's own chains"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, through each lane's own chains. The stitch joins each lane's scan inputs to the end of a top segment, and with scan_en low a lane ignores them, so they are held at 0 in both netlists; the scan shift simulation covers the chains"
 
 [[crossing]]
 scheme = "reset"
@@ -103,11 +113,6 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "each reset is asynchronous at its pin and reaches only its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "test_mode holds both synchronized resets inactive, so in shift the raw resets reach only the synchronizers' scan muxes"
 
 # Port budgets of the scan shift mode and of the ports that the specification's
 # table leaves out. The functional budgets hold in shift too; scan data keeps
