@@ -21,7 +21,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 
 LANE_RESULTS = $(BUILD)/results/ihp-sg13g2/hxe_lane/base
 TOP_RESULTS = $(BUILD)/results/ihp-sg13g2/hxe_top/base
-TOP_FINAL = $(BUILD)/results/ihp-sg13g2/hxe_top/eco
+TOP_FINAL = $(BUILD)/results/ihp-sg13g2/hxe_top/eco2
 LANE_FINAL = $(BUILD)/results/ihp-sg13g2/hxe_lane/eco2
 LANE_PLACED = $(LANE_RESULTS)/3_place.odb
 LANE_SDC = constraints/hxe_lane_func.sdc constraints/hxe_lane_shift.sdc
@@ -134,7 +134,7 @@ hxe_lane_ECO_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAMS)_fast_1p32V_m55C.lib
 hxe_lane_ECO_MAX_UTILIZATION = 70
 hxe_lane_ECO_GLOBAL_ROUTE = incremental
 
-# Run one round: level, variant in, variant out, margins
+# Run one round: level, variant in, variant out, margins, other settings
 define eco_round
 	signoff run signoff/$(1).toml -D variant=$(2) --only parasitics -j 2 --out build/signoff/$(1)_$(2)_parasitics
 	mkdir -p $(BUILD)/results/ihp-sg13g2/$(1)/$(3) $(BUILD)/logs/ihp-sg13g2/$(1)/$(3) $(BUILD)/reports/ihp-sg13g2/$(1)/$(3)
@@ -143,7 +143,7 @@ define eco_round
 	  ECO_PARASITICS=build/signoff/$(1)_$(2)_parasitics/parasitics ECO_REPORTS=$(BUILD)/reports/ihp-sg13g2/$(1)/$(3) \
 	  ECO_SDC=constraints/$(1)_func.sdc ECO_FASTROUTE=flow/$(1)/fastroute.tcl \
 	  ECO_SLOW_LIBS="$($(1)_ECO_SLOW_LIBS)" ECO_FAST_LIBS="$($(1)_ECO_FAST_LIBS)" ECO_MAX_UTILIZATION=$($(1)_ECO_MAX_UTILIZATION) \
-	  ECO_GLOBAL_ROUTE=$($(1)_ECO_GLOBAL_ROUTE) ECO_KEEP_PLACED=$($(1)_ECO_KEEP_PLACED) \
+	  ECO_GLOBAL_ROUTE=$($(1)_ECO_GLOBAL_ROUTE) ECO_KEEP_PLACED=$($(1)_ECO_KEEP_PLACED) $(5) \
 	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="$(ECO_FILL)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  $(OPENROAD_RUN) -threads $(NUM_CORES) flow/common/eco.tcl > $(BUILD)/logs/ihp-sg13g2/$(1)/$(3)/6_0_eco.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/logs/ihp-sg13g2/$(1)/$(3)/6_0_eco.log; exit 1; }

@@ -22,7 +22,9 @@ final-top: route-top
 # The flow repairs no timing after the tree (its buffers and diodes overflowed
 # global routing over the result queue), so this round is where the routed
 # top is closed.
+TOP_ECO1 = $(BUILD)/results/ihp-sg13g2/hxe_top/eco
 TOP_ECO1_MARGINS = slew 10 setup 0.1 hold 0.05 hold_setup 0.05
+TOP_ECO2_MARGINS = slew 20 setup 0.1 hold 0.05 hold_setup 0.1
 hxe_top_FLOW = $(TOP)
 hxe_top_ECO_SLOW_LIBS = $(LANE_VIEWS)/hxe_lane_slow.lib
 hxe_top_ECO_FAST_LIBS = $(LANE_VIEWS)/hxe_lane_fast.lib
@@ -36,8 +38,13 @@ hxe_top_ECO_KEEP_PLACED = 1
 eco-top: final-top
 	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
 
-$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl constraints/hxe_top_func.sdc
+$(TOP_ECO1)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl constraints/hxe_top_func.sdc
 	$(call eco_round,hxe_top,base,eco,$(TOP_ECO1_MARGINS))
+
+# The second round also buffers the scan ports that the stitch joined
+# directly, which sign-off's electrical check requires at every port.
+$(TOP_FINAL)/6_final.gds: $(TOP_ECO1)/6_final.gds
+	$(call eco_round,hxe_top,eco,eco2,$(TOP_ECO2_MARGINS),ECO_BUFFER_PORTS=1)
 
 # Hand-off views of the routed top, one corner a session
 # The constraints are copied without the input driving cell, which the timing

@@ -51,6 +51,50 @@ foreach net [$block getNets] {
   }
 }
 
+# Buffer every switching port that meets logic directly, where the round asks for it
+# The scan stitch joins the scan ports after the port buffers are made, so
+# their nets reach a flop or a lane with no buffer between. Each such port
+# gets a buffer of its own beside its pin, which alone joins the port.
+if {[info exists ::env(ECO_BUFFER_PORTS)] && $::env(ECO_BUFFER_PORTS) eq "1"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set port_master [[ord::get_db] findMaster sg13g2_buf_2]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^sg13g2_(buf_|dlygate|antenna|tiehi|tielo)} [$master getName]]} {
+        set direct 1
+      }
+    }
+    if {!$direct} {
+      continue
+    }
+    set name [$bterm getName]
+    set buffer [odb::dbInst_create $block $port_master "port_buffer_$port_buffers"]
+    set port_net [odb::dbNet_create $block "port_net_$port_buffers"]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm X] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $port_net
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x [expr {$y + 5 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    puts "ECO: port buffer on $name"
+    incr port_buffers
+  }
+  puts "ECO: $port_buffers port buffers"
+}
+
 # Repair slew and capacitance, then setup, then hold
 # Setup is repaired after the electrical fixes and ahead of hold, because
 # lane-repair-1 lost 0.42 ns of setup to a round without it.
