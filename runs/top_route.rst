@@ -537,3 +537,133 @@ Detailed routing ended with no violation after about 56 minutes, against
 repair that follows was running, and the build folder went with it, so the
 run has no timing, antenna or sign-off figures. The top was built again
 from the same commits as top-route-7.
+
+top-place-10 and top-route-7
+----------------------------
+
+The top was built again from a clean folder on the views of lane-eco-4
+(``make final-top NUM_CORES=8``, RTL of commit ``cd8e4bd``, flow of commit
+``a189efe``, whose top steps equal top-route-6's). Placement (top-place-10)
+ended at +0.079 ns with ideal clocks and placement parasitics, and the
+tree's repair, hold buffers and global route gave exactly the figures of
+top-route-6 (27 cells resized, 27 buffers, 1,226 hold buffers, Metal2 at
+52.93%, no overflow).
+
+A timing report of the global route (estimated parasitics, slow corner,
+propagated clocks) read -0.61 ns on 26 endpoints, TNS -4.21 ns, all in the
+refinement unit's products (``product_low``, ``product_high``), the frame
+control's ``scan_min_beats`` and three phase bits. Detailed routing took
+52 minutes and ended with no violation. Antenna repair then added 101 and
+14 diodes in two rounds, each followed by a detailed route of about 10
+minutes, and one net was left over the limit. The routing step took 81
+minutes in all. The flow's own final report reads setup +0.10 ns, TNS 0.
+
+It laid 2,503,839 um of signal wire (Metal2 886,945, Metal3 843,809, Metal4
+730,910, Metal5 42,174) and 335,505 vias, against 2,665,994 um in
+top-route-5.
+
+The first whole sign-off run of the top (``signoff run signoff/hxe_top.toml
+-D variant=base -j 6``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result (top-route-7, routed, no closing round)
+   * - slack
+     - setup -0.249 ns at slow on 17 of 14,974 endpoints (TNS -1.683 ns),
+       from ``beat_valid`` to ``scan_min_beats[6]``; hold -0.024 ns at fast
+       on 3 endpoints, from ``scan_in[2]`` to a scan input
+   * - antenna
+     - 1 net over the limit (ratio 209.78 on Metal4, at most 200)
+   * - structure
+     - failed on two constant AXI response bits and six unread protection
+       inputs; passes with them listed (commit ``ac59d97``)
+   * - crossings
+     - failed on a shift-mode reset entry that this version of signoff no
+       longer searches; passes without it
+   * - equiv
+     - failed on the lanes' scan inputs, which the stitch rewires; passes
+       with them held at 0
+   * - gatesim
+     - 0 of 22: the lane's schedule assertions fired before the first reset
+       from random starts; 22 of 22 with the assertions waiting for a reset
+       (commit ``9916844``)
+   * - electrical
+     - 15 ports meet logic with no buffer: ``scan_in[2]`` to ``scan_in[7]``
+       go straight to a flop's scan input, and ``scan_out[0]`` to
+       ``scan_out[8]`` straight from a lane or a flop, because the stitch
+       joins them after the port buffers are made
+   * - placement, grid, routing, power, ir, macros, clocks, sdc,
+       constrained, exceptions, corners, bench, coverage
+     - pass
+
+Against top-route-5 the routed setup miss fell from -3.191 ns on 225
+endpoints to -0.249 ns on 17, and the antenna nets from 124 to 1.
+
+top-eco-1
+---------
+
+The closing round now legalizes with ``detailed_placement -incremental``,
+which moves only the cells that overlap after the repairs, so only the nets
+of new, resized or moved cells lose their wires. A first version that
+locked every unchanged cell instead was tried on the routed lane and left a
+resized flop over the locked tie cell beside it (``DPL-0005 Overlap check
+failed``). On the routed lane the incremental legalization routed 215 nets
+again in place of 332, and ended at the same slack.
+
+On top-route-7, with sign-off's parasitics of the routed database (``make
+eco-top``, 8 threads, 35 minutes with the parasitics, final report and
+GDS)::
+
+   ECO: before
+   worst slack max -0.33
+   worst slack min -0.01
+   [INFO RSZ-0035] Found 10 fanout violations.
+   [INFO RSZ-0038] Inserted 13 buffers in 12 nets.
+   [INFO RSZ-0051] Resized 8 instances: 8 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 28 hold buffers.
+   ECO: 136 nets to route again
+   [INFO ANT-0002] Found 8 net violations.
+   [INFO GRT-0015] Inserted 8 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+   ECO: after
+   worst slack max 0.09
+   worst slack min 0.05
+
+The incremental global route of the 136 nets finished, where that of the
+2,501 nets had not ended in 25 minutes, and the detailed route with its
+antenna round took most of the round. Sign-off of top-eco-1
+(``-D variant=eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - top-route-7
+     - top-eco-1
+   * - Setup WNS, slow (ns)
+     - -0.249 (17 endpoints, TNS -1.683)
+     - -0.089 (8 endpoints, TNS -0.233)
+   * - Hold WNS, fast (ns)
+     - -0.024 (3 endpoints)
+     - met
+   * - Antenna nets
+     - 1
+     - 0
+   * - Slew / capacitance pins over, slow
+     - 0 / 0
+     - 28 / 7
+   * - Ports with no buffer
+     - 15
+     - 12
+
+The round made the electrical check worse. OpenROAD's repair counts the
+antenna diodes beside each lane pin as fanout, which sign-off does not, so
+it found 10 fanout violations and inserted buffers on those nets
+(``fanout11141`` drives 431.9 fF, at most 300). These buffers and the
+remaining setup misses are what a second round has to mend. The first
+sign-off run of top-eco-1 lost its equivalence, size, mutants and one
+synthesized-netlist gate-level run, because the Yosys processes of a
+mistaken rebuild were stopped while it ran; those checks were run again on
+their own.

@@ -5,10 +5,11 @@ design = "design.json"
 # tool gets three times its usual time.
 patience = 3
 
-# The routed top is judged after its closing round (variant eco), which reads
-# the parasitics of the routed database (variant base).
+# The routed top is judged after its second closing round (variant eco2).
+# Each round reads the parasitics of the database before it (variants base
+# and eco).
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/hxe_top/base/1_2_yosys.v"
