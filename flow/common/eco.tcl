@@ -75,18 +75,24 @@ if {[info exists ::env(ECO_BUFFER_PORTS)] && $::env(ECO_BUFFER_PORTS) eq "1"} {
       continue
     }
     set name [$bterm getName]
+    lassign [$bterm getFirstPinLocation] found x y
+    # Buffer an input with the resizer, which keeps the port on its own net
+    # and moves the loads. An input rewired by hand left the port on a new
+    # net and its old net, named after it, inside, so the written netlist
+    # joined the port to that net as well.
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell [$port_master getName] -net [$net getName] -buffer_name "port_buffer_$port_buffers" \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 5.0}]]
+      puts "ECO: port buffer on $name"
+      incr port_buffers
+      continue
+    }
     set buffer [odb::dbInst_create $block $port_master "port_buffer_$port_buffers"]
     set port_net [odb::dbNet_create $block "port_net_$port_buffers"]
     $bterm disconnect
     $bterm connect $port_net
-    if {[$bterm getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm X] connect $net
-    } else {
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $port_net
-    }
-    lassign [$bterm getFirstPinLocation] found x y
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
     $buffer setLocation $x [expr {$y + 5 * $dbu}]
     $buffer setPlacementStatus PLACED
     puts "ECO: port buffer on $name"
