@@ -297,6 +297,37 @@ with the tree.
      - 0 router violations
      - not read
      - Top routing and sign-off trials
+   * - top-route-7
+     - ``hxe_top``
+     - rebuilt from a clean folder to GDS (top-place-10, +0.079 ns with
+       ideal clocks); whole sign-off of the routed database
+     - -0.249 (sign-off)
+     - -1.683
+     - -0.024 fast (sign-off)
+     - 0 (5% kept on Metal4)
+     - 0 router violations, DRC and LVS clean, 1 antenna net
+     - 886,720 um2 of top cells
+     - Top routing and sign-off trials
+   * - top-eco-1
+     - ``hxe_top``
+     - first closing round, incremental legalization, 136 nets routed again
+     - -0.089 (sign-off)
+     - -0.233
+     - met (sign-off)
+     - not run
+     - 0 router violations, 0 antenna nets
+     - not read
+     - Top routing and sign-off trials
+   * - top-eco-2
+     - ``hxe_top``
+     - second closing round with scan port buffers, 117 nets routed again
+     - -0.054 (sign-off)
+     - -0.054
+     - met (sign-off)
+     - not run
+     - 0 antenna nets
+     - not read
+     - Top routing and sign-off trials
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and

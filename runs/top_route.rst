@@ -667,3 +667,63 @@ sign-off run of top-eco-1 lost its equivalence, size, mutants and one
 synthesized-netlist gate-level run, because the Yosys processes of a
 mistaken rebuild were stopped while it ran; those checks were run again on
 their own.
+
+top-eco-2
+---------
+
+The second round (variant ``eco2``, 51 minutes with the parasitics, final
+report and GDS) read sign-off's parasitics of top-eco-1, buffered the 12
+scan ports that were still joined directly to logic, and kept 20% of slew
+and capacitance margin::
+
+   ECO: before
+   worst slack max -0.09
+   worst slack min 0.03
+   ECO: 12 port buffers
+   [INFO RSZ-0034] Found 11 slew violations.
+   [INFO RSZ-0036] Found 6 capacitance violations.
+   [INFO RSZ-0038] Inserted 16 buffers in 14 nets.
+   [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 15 hold buffers.
+   ECO: 117 nets to route again
+   [INFO ANT-0002] Found 14 net violations.
+   [INFO GRT-0015] Inserted 19 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+   ECO: after
+   worst slack max 0.09
+   worst slack min 0.05
+
+Its whole sign-off run (``build/signoff/hxe_top``, ``-j 12``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - top-eco-1
+     - top-eco-2
+   * - Setup WNS, slow (ns)
+     - -0.089 (8 endpoints)
+     - -0.054 (1 endpoint, ``state[0]`` to ``scan_min_beats[6]``)
+   * - Hold, every corner
+     - met
+     - met
+   * - Slew / capacitance pins over, slow
+     - 28 / 7
+     - 0 / 2 (``wire11180`` 328.3 fF, ``load_slew11186`` 310.2 fF)
+   * - Ports with no buffer
+     - 12
+     - 0
+   * - Structure
+     - pass
+     - 3 undriven hold-buffer inputs, 3 ports with two drivers
+
+The structure failure is in the written netlist, not in the database. The
+round moved each scan input port to a new net and left the old net, which
+carries the port's name, inside between the port buffer and the flop. The
+hold repair then put a buffer between the port and its port buffer, and
+the netlist writer joined the port to the old net of the same name as
+well (``scan_in[7]``: port, ``hold11197``, ``port_buffer_2``, net
+``scan_in[7]``, flop). Commit ``774b497`` buffers inputs with
+``insert_buffer``, which keeps the port on its own net. A trial of it on
+top-eco-1 with hold repair after it left no net with two drivers or none,
+but the round has not been run again, so top-eco-2 keeps this fault.
