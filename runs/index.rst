@@ -325,7 +325,7 @@ with the tree.
      - -0.054
      - met (sign-off)
      - not run
-     - 0 antenna nets
+     - 0 antenna nets, LVS clean, DRC not read
      - not read
      - Top routing and sign-off trials
 

@@ -727,3 +727,9 @@ well (``scan_in[7]``: port, ``hold11197``, ``port_buffer_2``, net
 ``insert_buffer``, which keeps the port on its own net. A trial of it on
 top-eco-1 with hold repair after it left no net with two drivers or none,
 but the round has not been run again, so top-eco-2 keeps this fault.
+
+The same run passed routing, antenna, LVS (the lanes as black boxes, passed
+in their own run), power, IR drop (3.75 mV on VDD, 3.60 mV on VSS), grid,
+placement, macros, equivalence, gate-level simulation, mutants, clocks and
+the constraint checks. Its ``rtl`` check reports the same 129 registers as
+top-route-7. Its DRC had not ended when these records were written.
