@@ -21,6 +21,12 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PROJECT_DIR)/flow/common/free_test_pins.tcl
 source $platform/setRC.tcl
+
+# Estimate every net from placement before the extracted parasitics replace them
+# The resizer then estimates the nets that it makes or changes. Without an
+# estimate it saw no wire on them, and top-eco-2 left two new buffers over
+# the capacitance limit once they were routed.
+estimate_parasitics -placement
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 set_dont_use $::env(DONT_USE_CELLS)
