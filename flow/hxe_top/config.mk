@@ -31,6 +31,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # The lane is a hardened block: the top reads its RTL for the ports only.
 # ABC maps against the slow corner with its area script, as for the lane.
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/hxe_top/synth_arrays.tcl
 export SYNTH_BLACKBOXES = hxe_lane
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
