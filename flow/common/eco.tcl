@@ -107,6 +107,50 @@ if {[info exists ::env(ECO_BUFFER_PORTS)] && $::env(ECO_BUFFER_PORTS) eq "1"} {
   puts "ECO: $port_buffers port buffers"
 }
 
+# Take out runs of three or more resizer buffers strung in series
+# Earlier setup repairs left such runs in front of single loads, which cost
+# far more delay than they save once routed. On top-eco-2, 21 in a row held
+# the refinement unit's product path at -0.013 ns; without them its
+# placement estimate had 2.5 ns to spare. The setup repair below buffers
+# the paths again where they need it.
+set next_buffer [dict create]
+set has_previous [dict create]
+foreach inst [$block getInsts] {
+  if {![string match *rebuffer* [$inst getName]] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [llength [$output getITerms]] != 2 || [llength [$output getBTerms]] != 0} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst && [string match *rebuffer* [$load getName]] && [regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+      dict set next_buffer [$inst getName] [$load getName]
+      dict set has_previous [$load getName] 1
+    }
+  }
+}
+set chained {}
+dict for {head next} $next_buffer {
+  if {[dict exists $has_previous $head]} {
+    continue
+  }
+  set run [list $head]
+  while {[dict exists $next_buffer [lindex $run end]]} {
+    lappend run [dict get $next_buffer [lindex $run end]]
+  }
+  if {[llength $run] >= 3} {
+    puts "ECO: [llength $run] buffers in series from [lindex $run 0]"
+    lappend chained {*}$run
+  }
+}
+# Call remove_buffers only with names, since with none it removes every buffer
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+puts "ECO: [llength $chained] buffers in series removed"
+
 # Repair slew and capacitance, then setup, then hold
 # Setup is repaired after the electrical fixes and ahead of hold, because
 # lane-repair-1 lost 0.42 ns of setup to a round without it.
