@@ -22,6 +22,11 @@ read_sdc $::env(ECO_SDC)
 source $::env(PROJECT_DIR)/flow/common/free_test_pins.tcl
 source $platform/setRC.tcl
 
+# Take the fill out before any parasitics are set
+# Removed once they stood, the fillers left the estimator with changed nets
+# that it had not updated, and the first repair stopped (EST-0104).
+remove_fillers
+
 # Estimate every net from placement before the extracted parasitics replace them
 # The resizer then estimates the nets that it makes or changes. Without an
 # estimate it saw no wire on them, and top-eco-2 left two new buffers over
@@ -154,7 +159,6 @@ puts "ECO: [llength $chained] buffers in series removed"
 # Repair slew and capacitance, then setup, then hold
 # Setup is repaired after the electrical fixes and ahead of hold, because
 # lane-repair-1 lost 0.42 ns of setup to a round without it.
-remove_fillers
 source $::env(ECO_FASTROUTE)
 set incremental [expr {$::env(ECO_GLOBAL_ROUTE) eq "incremental"}]
 if {$incremental} {
