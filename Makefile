@@ -158,8 +158,11 @@ eco-lane: final-lane
 $(LANE_ECO1)/6_final.gds: $(LANE_RESULTS)/6_final.odb flow/common/eco.tcl constraints/hxe_lane_func.sdc
 	$(call eco_round,hxe_lane,base,eco,$(LANE_ECO1_MARGINS))
 
+# The second round estimates the nets that it changes with 1.4 times the
+# platform's wire capacitance, the 90th percentile of sign-off's extraction
+# over the estimate on the first round's nets above 10 fF.
 $(LANE_FINAL)/6_final.gds: $(LANE_ECO1)/6_final.gds
-	$(call eco_round,hxe_lane,eco,eco2,$(LANE_ECO2_MARGINS))
+	$(call eco_round,hxe_lane,eco,eco2,$(LANE_ECO2_MARGINS),ECO_WIRE_SCALE=1.4)
 
 # Clock insertion, skew and memory offset of the routed lane, one corner a session
 skew-lane:

@@ -22,6 +22,19 @@ read_sdc $::env(ECO_SDC)
 source $::env(PROJECT_DIR)/flow/common/free_test_pins.tcl
 source $platform/setRC.tcl
 
+# Scale the signal wire capacitance of the estimate, where the round asks for it
+# A net that the resizer changes loses its extracted parasitics and is
+# estimated from placement. On lane-eco-5 that estimate lay below sign-off's
+# extraction by 13% over all nets above 10 fF and by 43% at the 90th
+# percentile, so a pin swap made a 567 um net read 40 fF lighter and the
+# round took a -0.195 ns path for met that routed at -0.263 ns.
+if {[info exists ::env(ECO_WIRE_SCALE)] && $::env(ECO_WIRE_SCALE) ne ""} {
+  set scene [sta::find_scene slow]
+  set_wire_rc -signal -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9}] \
+    -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $::env(ECO_WIRE_SCALE)}]
+  puts "ECO: signal wire capacitance scaled by $::env(ECO_WIRE_SCALE)"
+}
+
 # Take the fill out before any parasitics are set
 # Removed once they stood, the fillers left the estimator with changed nets
 # that it had not updated, and the first repair stopped (EST-0104).
