@@ -152,6 +152,48 @@ with the tree.
      - 0 (sign-off DRC), LVS clean
      - 575,005 um2 of cells
      - Lane routing and sign-off
+   * - lane-route-4
+     - ``hxe_lane``
+     - rebuilt from a clean folder on the frozen RTL to GDS
+     - -0.08 (flow, routed); -0.76 (closing round, before its edits)
+     - -0.08 (flow)
+     - not read
+     - 0
+     - 0 router violations, 0 antenna nets
+     - not read
+     - Lane routing and sign-off
+   * - lane-eco-5
+     - ``hxe_lane``
+     - first closing round of lane-route-4, 395 nets routed again
+     - +0.08 (round's own figures); -0.195 (sign-off parasitics)
+     - not read
+     - +0.04
+     - 0
+     - 0 router violations, 0 antenna nets
+     - not read
+     - Lane routing and sign-off
+   * - lane-eco-6
+     - ``hxe_lane``
+     - second closing round, GDS, views, sign-off stopped before DRC;
+       not adopted
+     - -0.263 (sign-off, 1 endpoint)
+     - -0.263
+     - not read
+     - 0
+     - 0 router violations, LVS clean
+     - not read
+     - Lane routing and sign-off
+   * - lane-eco-7
+     - ``hxe_lane``
+     - second closing round again with the wire estimate scaled by 1.4,
+       GDS, views, whole sign-off (SIGNOFF PASS)
+     - +0.202 (sign-off)
+     - 0
+     - +0.040 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC), LVS clean
+     - 579,991 um2 of cells
+     - Lane routing and sign-off
    * - top-floorplan-1
      - ``hxe_top``
      - floorplan and power grid
@@ -328,6 +370,39 @@ with the tree.
      - 0 antenna nets, LVS clean, DRC not read
      - not read
      - Top routing and sign-off trials
+   * - top-eco-3
+     - ``hxe_top``
+     - second closing round of top-route-7 run again with estimated new
+       nets and resizer port buffers, 139 nets routed again
+     - -0.013 (sign-off)
+     - -0.013
+     - +0.046 fast (sign-off)
+     - not run
+     - 0 router violations, 0 antenna nets
+     - not read
+     - Top rebuild with word-mapped register arrays
+   * - top-route-8
+     - ``hxe_top``
+     - rebuilt from synthesis with word-mapped register arrays, to GDS
+       (top-place-11, +0.26 ns with ideal clocks); the machine was
+       replaced during its second closing round
+     - -0.27 (global route); +0.19 (flow, routed)
+     - -0.70 (global route)
+     - not read
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 8,933,102 um2 with the lanes, 95% of the core
+     - Top rebuild with word-mapped register arrays
+   * - top-eco-4
+     - ``hxe_top``
+     - first closing round of top-route-8, 26 nets routed again
+     - +0.09 (round's own figures)
+     - 0
+     - +0.05
+     - not run
+     - 0 router violations, 0 antenna nets
+     - not read
+     - Top rebuild with word-mapped register arrays
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and

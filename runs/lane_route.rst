@@ -282,3 +282,99 @@ PASS with 28 checks passed, and wrote its figures to ``runs/signoff.csv``:
      - 1,991,350
 
 The top of top-route-7 is built on the views of lane-eco-4.
+
+lane-route-4, lane-eco-5, lane-eco-6 and lane-eco-7
+---------------------------------------------------
+
+The build folder was lost again with its machine, so the lane was built
+once more from a clean folder with ``make lane-handoff NUM_CORES=8``, on
+the frozen RTL and the flow of commit ``8826fb4``. Synthesis now gives
+21,969 cells where it gave 21,931 on the RTL of commit ``5cc217c``, and
+the outline follows the netlist, so the die is one site wider (1,549.44 x
+1,296.54 um). Synthesis to the routed lane (lane-route-4) took 22 minutes
+and its final report read -0.08 ns.
+
+The closing rounds now estimate the nets that they change from placement
+and remove runs of resizer buffers in series (``runs/top_rebuild.rst``).
+The first round, lane-eco-5, read -0.76 ns before its edits and +0.08 ns
+after them, with 20 buffers, 10 resized cells, 58 hold buffers and 395
+nets routed again. The second round, lane-eco-6, read -0.195 ns before its
+edits on sign-off's parasitics and +0.21 ns after them, but sign-off
+failed it::
+
+   fail setup/func/slow_1p08V_125C: -0.26313 ns (at least 0),
+     u_store/read_bank_r1$_DFF_P_/Q to u_store/word_r2[0]$_DFF_P_/D;
+     1 of 8332 endpoints miss, by 0.2631 ns in all
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst
+     u_store/g_bank[0].u_high/u_macro/A_DIN[59] 0.6129 ns (at most 0.5952)
+
+The path ends in two gates that drive long nets, an ``sg13g2_a21oi_1`` at
+y = 839 um into an ``sg13g2_a22oi_1`` at y = 272 um. The round's report of
+that path right after its setup repair showed the cause::
+
+                        Cap     Slew    Delay     Time
+   before the repair  0.145    1.427    1.171    7.869 v u_store/_3024_/Y (sg13g2_a21oi_1)
+   after the repair   0.105    1.088    0.886    7.617 v u_store/_3024_/Y (sg13g2_a21oi_1)
+
+The resizer swapped the inputs of the second gate, which took the net off
+sign-off's parasitics and onto the placement estimate, 40 fF lighter, so
+the path read +0.208 ns with no real gain. On lane-eco-5's database the
+placement estimate of the nets above 10 fF lay 13% below sign-off's
+extraction in total and 43% below at the 90th percentile. Part of that is
+sign-off's maximum RC, the kit's nominal capacitance times 1.12.
+
+The second round now scales the estimate's signal wire capacitance by 1.4
+(``ECO_WIRE_SCALE``, commit ``b42dd2e``) and was run again from lane-eco-5
+as lane-eco-7. It sized the first gate up to ``sg13g2_a21oi_2``, added 28
+buffers for slew and capacitance, and routed 194 nets again. The first
+round is unchanged, since its own figures had agreed with sign-off's.
+The whole sign-off run of lane-eco-7 (``signoff run signoff/hxe_lane.toml
+-j 4 --record``, 19 minutes) ended in SIGNOFF PASS with 28 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - lane-eco-4
+     - lane-eco-6
+     - lane-eco-7
+   * - Setup WNS, slow (ns)
+     - +0.027
+     - -0.263
+     - +0.202
+   * - Hold WNS, fast (ns)
+     - +0.039
+     - not read
+     - +0.040
+   * - Slew pins over the limit
+     - 0
+     - 1
+     - 0
+   * - Power (mW)
+     - 58.85
+     - not read
+     - 59.33
+   * - Static IR drop
+     - 0.58%
+     - not read
+     - 0.55% (6.66 mV)
+   * - Cell area (um2)
+     - 575,005
+     - not read
+     - 579,991
+   * - Wire (um)
+     - 1,991,350
+     - not read
+     - 1,961,982
+
+The run of lane-eco-6 was stopped once the round was to be run again,
+before its DRC and mutants had ended. The lane's own checks on lane-eco-7
+passed: ``make skew-lane`` (SRAM clock 0.66 and 0.65 ns ahead of the
+registers' mean at slow, 0.31 ns at fast, register skew 0.48 ns at slow),
+``make flat-timing-lane`` (setup +0.202 ns at slow, hold +0.040 ns at fast,
+both modes) and ``make check-em-lane`` (worst segment at 0.306 of its
+limit, on Metal1).
+
+The top's synthesis reads the lane's timing views, so the new views of
+lane-eco-7 rebuilt the top from synthesis, which had then reached detailed
+routing on those of lane-eco-6.

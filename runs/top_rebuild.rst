@@ -1,0 +1,120 @@
+Top rebuild with word-mapped register arrays
+============================================
+
+Sign-off's comparison of the routed top with its RTL (check ``rtl``) had
+failed on every top run so far, with 129 of 6,907 registers of the
+refinement unit reported different or unmatched. This record covers the
+cause and its fix in synthesis, three changes to the closing round found on
+the way, and the top rebuilt from synthesis with them. Every run below was
+made at 8 threads on the views of lane-eco-4; the rebuilt top used the flow
+of commit ``8826fb4`` from a clean top folder.
+
+Register names of the refinement unit
+-------------------------------------
+
+The check pairs the netlist's registers with the RTL's by name. It reported
+on top-eco-2::
+
+   registers: 129 of 6906 registers' next states differ from the RTL:
+     u_refine.u_divider.dividend_bits[1][4], u_refine.u_divider.remainder[1][0], ...
+   662 registers of the RTL have no partner: u_refine.u_cordic.y[13][18], ...
+   594 registers of the final netlist have no partner: u_refine.grade_delay[0][10], ...
+
+Every name involved belongs to an unpacked register array (the CORDIC's
+``x``, ``y`` and ``z``, the divider's ``remainder`` and ``dividend_bits``,
+the grade delay). Synthesis treats such an array as a memory and merges
+its words into wide ports before it maps them to flip-flops, so the
+netlist named the flip-flops after the merged words: ``grade_delay[0][19]``
+is bit 19 of four 5-bit words taken together, and ``x[0]`` holds 160 bits.
+Where such a name also exists in the RTL (``remainder[1][0]``), the check
+paired two different registers and found their next states unequal. The
+gate-level simulation and the equivalence of the synthesized and final
+netlists passed throughout, which fits a naming fault and not a logic one.
+
+``flow/hxe_top/synth_arrays.tcl`` now maps every register array to
+flip-flops one word at a time (``memory_collect``, ``memory_map``) right
+after the RTL is read, before the memory passes of synthesis. A trial
+synthesis named them as the RTL does (``x[10][13]``, ``remainder[10][14]``,
+``grade_delay[10][4]``) with the same count of flip-flop lines in the
+netlist (7,420). The option ``--no-implicit-memories`` of the SystemVerilog
+reader was tried first: it names the flip-flops after one flat vector
+(``grade_delay[37]``), which matches the RTL no better. The lane's netlist
+already passed this check and was not changed.
+
+Closing round
+-------------
+
+Before the rebuild, the second closing round of top-route-7 was run again
+as top-eco-3, with the port buffering of commit ``774b497`` and one more
+change. The round's resizer had worked on sign-off's parasitics alone and
+estimated no wire on the nets that it made or changed::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+This is how top-eco-2 left two new buffers over the 300 fF limit once they
+were routed. The round now estimates every net from placement and then
+reads sign-off's parasitics over the estimate, so that existing nets keep
+the extracted figures and new ones are estimated. On top-eco-1 the worst
+slack read -0.09 ns and the TNS -0.23 ns both ways.
+
+top-eco-3 routed 139 nets again (56 minutes for the round, with its
+parasitics, report and GDS). A sign-off run of the groups that it changes
+(structure, slack, electrical, antenna, routing) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - top-eco-2
+     - top-eco-3
+   * - Setup WNS, slow (ns)
+     - -0.054 (1 endpoint)
+     - -0.013 (1 endpoint, ``period_recip_q[2]`` to ``product_low[18]``)
+   * - Hold, every corner
+     - met
+     - met (+0.046 ns fast)
+   * - Capacitance pins over, slow
+     - 2 (328.3 fF)
+     - 0 (worst 256.2 fF)
+   * - Structure
+     - 3 ports with two drivers, 3 undriven pins
+     - pass
+
+The one remaining path ran through 21 buffers in series, each with a
+single load (``u_refine/rebuffer9891`` to ``rebuffer9911``), left by the
+setup repairs after the clock tree, and five more added by the round
+itself::
+
+     1    5.2565    0.0485    0.1211    9.1196 ^ u_refine/rebuffer9911/X (sg13g2_buf_1)
+     1    5.9945    0.0526    0.1186    9.2382 ^ u_refine/rebuffer9910/X (sg13g2_buf_1)
+     1    5.0722    0.0474    0.1169    9.3551 ^ u_refine/rebuffer9909/X (sg13g2_buf_1)
+
+The round now removes every run of three or more such buffers before it
+repairs (commit ``2a53b44``). On top-eco-3's database that took out 29
+buffers in three runs and raised the placement estimate of the worst slack
+from +0.10 to +0.40 ns, with ``product_low[18]`` at +2.47 ns.
+
+The first round of the rebuilt top then stopped at its first repair::
+
+   ECO: 0 buffers in series removed
+   [ERROR EST-0104] inconsistent parasitics state
+
+The round removed the fill after the placement estimate, so the estimator
+held nets changed behind its back. The fill is now removed right after the
+database is read (commit ``8826fb4``), and the round went through.
+
+Rebuilt top, first try (top-route-8)
+------------------------------------
+
+The top was then built again from synthesis with ``make eco-top
+NUM_CORES=8`` on the views of lane-eco-4, with the flow of commit
+``8826fb4``. Placement (top-place-11) read +0.26 ns with ideal clocks.
+Global routing ended without overflow at -0.27 ns (TNS -0.70 ns), detailed
+routing with no violation after 101 minutes, and the flow's final report
+read +0.19 ns. Sign-off's comparison with the RTL on this database passed
+every item, in 197 s where the earlier runs took 1,700 s. The first closing
+round, top-eco-4, read -0.21 ns before its edits and +0.09 ns after them
+(hold +0.05 ns), with 9 buffers, 2 resized cells, 3 hold buffers and 26
+nets routed again. The machine was replaced while the second round was
+routing, and its build folder was lost with it, so none of these databases
+reached a whole sign-off run.
