@@ -403,15 +403,47 @@ with the tree.
      - 0 router violations, 0 antenna nets
      - not read
      - Top rebuild with word-mapped register arrays
-
+   * - top-route-9
+     - ``hxe_top``
+     - rebuilt from a clean folder on the frozen RTL and the views of
+       lane-eco-7, to GDS (top-place-12, +0.38 ns with ideal clocks)
+     - -0.18 (global route); +0.07 (flow, routed)
+     - -0.83 (global route)
+     - not read
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 8,933,318 um2 with the lanes, 95% of the core
+     - Top rebuild with word-mapped register arrays
+   * - top-eco-6
+     - ``hxe_top``
+     - first closing round of top-route-9, 63 nets routed again
+     - +0.15 (round's own figures); -0.33 (sign-off parasitics)
+     - not read
+     - +0.05
+     - not run
+     - 0 router violations, 0 antenna nets
+     - not read
+     - Top rebuild with word-mapped register arrays
+   * - top-eco-7
+     - ``hxe_top``
+     - second closing round with 13 scan port buffers, GDS, views, whole
+       sign-off (SIGNOFF PASS)
+     - +0.101 (sign-off)
+     - 0
+     - +0.054 fast (sign-off)
+     - not run
+     - 0 (sign-off DRC), LVS clean
+     - 898,460 um2 of top cells
+     - Top rebuild with word-mapped register arrays
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
 fast corners with propagated clocks.
 
 ``make ci-flow`` rebuilds lane-place-2 from a clean folder in about 9 minutes.
 The picture of lane-place-2 is ``hxe_lane_placed.png`` (``make
-picture-lane``), and that of the routed lane-eco-2 is
-``hxe_lane_routed.png`` (``make picture-lane-routed``). The lane's
-sign-off figures of lane-eco-2 stand in ``signoff.csv``. The top runs used
-the lane views of lane-route-1 and 8 threads; their flow figures read both
-corners in one session.
+picture-lane``), that of the routed lane-eco-7 is ``hxe_lane_routed.png``
+(``make picture-lane-routed``), and that of the routed top-eco-7 is
+``hxe_top_routed.png`` (``make picture-top``). The sign-off figures of
+lane-eco-7 and top-eco-7 stand in ``signoff.csv``. The earlier top runs
+used the lane views and thread counts that their records name.
+top-route-9 and its rounds ran at 11 threads on the views of lane-eco-7.

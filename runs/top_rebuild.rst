@@ -118,3 +118,102 @@ round, top-eco-4, read -0.21 ns before its edits and +0.09 ns after them
 nets routed again. The machine was replaced while the second round was
 routing, and its build folder was lost with it, so none of these databases
 reached a whole sign-off run.
+
+Rebuilt top (top-route-9, top-eco-6 and top-eco-7)
+--------------------------------------------------
+
+On the new machine the top was built again from synthesis with ``make
+eco-top NUM_CORES=11``, on the views of lane-eco-7 and with the flow of
+commit ``b42dd2e``. The closing rounds of the top do not scale the wire
+estimate. Synthesis to the routed top's final report took 37 minutes, 25 of
+them in detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Placement
+     - +0.38 ns with ideal clocks, 94% of the core with the lanes
+   * - Clock trees
+     - 23 stages on ``aclk``, ``aclk`` minus ``clk`` -0.168 to 0.240 ns
+       slow and -0.251 to -0.024 ns fast over 648 crossing pairs; 1,021
+       hold buffers
+   * - Global routing
+     - no overflow, -0.18 ns, TNS -0.83 ns
+   * - Detailed routing
+     - 213, 15, 7 and 0 violations; 3 antenna nets mended with 6 diodes;
+       2,513,938 um of wire, 346,297 vias
+   * - Final report (flow)
+     - +0.07 ns, 8,933,318 um2 with the lanes, 95% of the core
+
+The first closing round, top-eco-6, read -0.31 ns and hold -0.04 ns on
+sign-off's parasitics before its edits. It added 18 buffers and 7 hold
+buffers, sized 9 cells, routed 63 nets again and read +0.15 ns after. The
+second, top-eco-7, read -0.33 ns before its edits, the same kind of gap
+between the round's own estimate and sign-off's extraction that lane-eco-6
+showed. It buffered 13 scan ports, added 11 buffers, sized 5 cells, routed
+51 nets again and read +0.12 ns after. Sign-off read +0.101 ns.
+
+The whole ``signoff run signoff/hxe_top.toml`` on top-eco-7 (12 minutes at
+11 jobs) passed every check. It failed only because ``signoff/pending``
+still listed six top items (slack, electrical, structure, rtl, levels,
+record) under which nothing failed. Those rows were removed and the run was
+repeated with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - top-eco-3
+     - top-eco-7
+   * - Setup WNS, slow (ns)
+     - -0.013 (1 endpoint)
+     - +0.101
+   * - Hold WNS, fast (ns)
+     - +0.046
+     - +0.054
+   * - Check ``rtl``
+     - fail (129 registers)
+     - pass
+   * - Static IR drop, top's own
+     - not run
+     - 0.304% (3.65 mV on VDD)
+   * - DRC, LVS
+     - not run
+     - 0, clean
+   * - Power (mW), lanes included
+     - not run
+     - 290.8
+   * - Wire (um), vias
+     - not read
+     - 2,526,577, 347,159
+
+The project's own checks on top-eco-7 gave these results:
+
+* ``make flat-timing``: setup +0.1008 ns at slow and hold +0.0526 ns at
+  fast, both modes, with the four lanes' own netlists and parasitics.
+* ``make check-em``: worst segment at 0.247 of its limit (Metal1),
+  TopMetal2 at 0.060.
+* ``make check-ir-split``: 0.5547% for the lane and 0.3044% for the top,
+  0.8592% together, against 1.5% each and 3% together.
+* ``make scan-shift-top``: 8 ``clk`` chains of 2,867 or 2,868 flops and
+  the ``aclk`` chain of 341 shift.
+* ``make skew-top`` fails. At slow, 259 of 436 ``aclk`` to ``clk`` pairs
+  and all 214 ``clk`` to ``aclk`` pairs are over 150 ps, and at fast 2 of
+  436 are.
+
+The crossing skew at slow reads::
+
+   crossing aclk to clk: 436 pairs, 180 launch clock pins at 3.514 to 3.596 ns,
+     432 capture clock pins at 2.735 to 3.528 ns, skew -0.861 to 0.006 ns
+   crossing clk to aclk: 214 pairs, 214 launch clock pins at 3.176 to 3.351 ns,
+     35 capture clock pins at 3.579 to 3.591 ns, skew 0.239 to 0.404 ns
+
+The routed ``aclk`` chain of 23 stages arrives about 0.2 ns later against
+``clk`` than the tree step's placement estimate gave. Taking stages off
+would bring the ``clk`` to ``aclk`` pairs within the target, but no shift
+of ``aclk`` can meet both directions, because the ``clk`` side's crossing
+registers spread over 0.8 ns (from the shadow registers' clock gate at
+2.735 ns to 3.528 ns). Meeting the target needs those registers balanced
+by the tree of ``clk``, which remains open.
