@@ -5,9 +5,10 @@ Sign-off's comparison of the routed top with its RTL (check ``rtl``) had
 failed on every top run so far, with 129 of 6,907 registers of the
 refinement unit reported different or unmatched. This record covers the
 cause and its fix in synthesis, three changes to the closing round found on
-the way, and the top rebuilt from synthesis with them. Every run below was
-made at 8 threads on the views of lane-eco-4; the rebuilt top used the flow
-of commit ``8826fb4`` from a clean top folder.
+the way, and the top rebuilt from synthesis with them, twice. top-eco-3 and
+top-route-8 ran at 8 threads on the views of lane-eco-4, and top-route-9 at
+11 threads on those of lane-eco-7. The rebuilt top passes its whole sign-off
+run on top-eco-7.
 
 Register names of the refinement unit
 -------------------------------------
