@@ -325,7 +325,8 @@ sign-off's maximum RC, the kit's nominal capacitance times 1.12.
 
 The second round now scales the estimate's signal wire capacitance by 1.4
 (``ECO_WIRE_SCALE``, commit ``b42dd2e``) and was run again from lane-eco-5
-as lane-eco-7. It sized the first gate up to ``sg13g2_a21oi_2``, added 28
+as lane-eco-7, with the flow of commit ``b42dd2e``, whose steps before the
+second round equal those of ``8826fb4``. It sized the first gate up to ``sg13g2_a21oi_2``, added 28
 buffers for slew and capacitance, and routed 194 nets again. The first
 round is unchanged, since its own figures had agreed with sign-off's.
 The whole sign-off run of lane-eco-7 (``signoff run signoff/hxe_lane.toml
