@@ -218,3 +218,45 @@ of ``aclk`` can meet both directions, because the ``clk`` side's crossing
 registers spread over 0.8 ns (from the shadow registers' clock gate at
 2.735 ns to 3.528 ns). Meeting the target needs those registers balanced
 by the tree of ``clk``, which remains open.
+
+Antennas across the lane edge
+-----------------------------
+
+Sign-off's ``antenna`` check does not judge the lanes' inputs, because the
+lane's abstract carries no gate areas. The kit's KLayout antenna deck was
+therefore run on top-eco-7's merged GDS in the stricter copy that
+``signoff help closing`` gives for this kit, which credits a diode or a
+driver only once the metal up to the layer being checked joins it (the copy
+is made with ``sed`` from the kit's ``antenna.drc`` under ``build/`` and is
+not part of the repository; 21 minutes at 4 threads). It reported six
+gates over the ratio of 200 for cumulative metal (rule ``Ant.b``), each with
+two gate shapes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate shapes at (um)
+     - Cumulative ratio
+     - Layer that brings most of it
+   * - 1,993.6, 503.5
+     - 203.3
+     - Metal2
+   * - 510.5, 194.8
+     - 202.7
+     - Metal3
+   * - 144.8, 454.7
+     - 202.0
+     - Metal2
+   * - 1,702.4, 1,161.2
+     - 201.1
+     - Metal4
+   * - 1,706.7, 541.3
+     - 200.5
+     - Metal4
+   * - 1,906.3, 1,089.2
+     - 200.1
+     - Metal4
+
+The same notes say that a ratio up to 220 may stand against this limit.
+The worst gate is 1.6% over 200. The gates were not traced to their nets,
+and no repair was tried.
