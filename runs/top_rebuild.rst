@@ -211,13 +211,32 @@ The crossing skew at slow reads::
    crossing clk to aclk: 214 pairs, 214 launch clock pins at 3.176 to 3.351 ns,
      35 capture clock pins at 3.579 to 3.591 ns, skew 0.239 to 0.404 ns
 
-The routed ``aclk`` chain of 23 stages arrives about 0.2 ns later against
-``clk`` than the tree step's placement estimate gave. Taking stages off
-would bring the ``clk`` to ``aclk`` pairs within the target, but no shift
-of ``aclk`` can meet both directions, because the ``clk`` side's crossing
-registers spread over 0.8 ns (from the shadow registers' clock gate at
-2.735 ns to 3.528 ns). Meeting the target needs those registers balanced
-by the tree of ``clk``, which remains open.
+A copy of the skew script that also printed each unit's range gave, at
+slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Arrival (ns)
+   * - ``aclk`` registers (``u_regfile``, ``u_axi_slave``)
+     - 3.514 to 3.596
+   * - ``clk`` counters, frame control and phase generator
+     - 3.176 to 3.342
+   * - ``clk`` shadow registers, behind their clock gate
+     - up to 3.528
+   * - ``clk`` shadow clock gate
+     - 2.735
+
+The routed ``aclk`` chain of 23 stages arrives about 0.25 ns after most of
+the ``clk`` crossing registers, where the tree step's placement estimate
+had put the pairs at -0.168 to 0.240 ns. Taking two or three stages off
+``aclk`` would bring the counters' pairs within the target. It would not
+bring all of them, because the ``clk`` side alone spreads over 0.35 ns
+without the gate, and the gate, 0.8 ns early, fails at any delay of
+``aclk``. Meeting the target needs the ``clk`` tree to balance the
+crossing registers, the gated shadow branch included, and the ``aclk``
+stages to be chosen on routed parasitics. That remains open.
 
 Antennas across the lane edge
 -----------------------------
