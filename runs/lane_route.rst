@@ -379,3 +379,35 @@ limit, on Metal1).
 The top's synthesis reads the lane's timing views, so the new views of
 lane-eco-7 rebuilt the top from synthesis, which had then reached detailed
 routing on those of lane-eco-6.
+
+``make signoff`` was then started from a clean clone of commit ``b124dd9``
+with a build folder of its own, at the default 8 threads. Its lane steps
+gave files equal to those of lane-route-4 and lane-eco-7, byte for byte,
+as their SHA-1 sums show: every stage database from synthesis to the routed
+lane except that of global routing, the first round's database, and the
+second round's database, netlist and slow timing view. Its sign-off of the
+lane ended in SIGNOFF PASS, with 29 checks passed (``record`` compared its
+figures with ``runs/signoff.csv``). The build was stopped in the top's
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of ``make signoff``
+     - Outcome
+     - Time
+   * - ``kit``
+     - pass
+     - 1 s
+   * - ``lane-handoff``
+     - pass
+     - 67 min
+   * - ``skew-lane``
+     - pass
+     - 32 s
+   * - ``signoff-lane``
+     - pass
+     - 17 min
+   * - ``cts-top``
+     - stopped in placement
+     - not measured
