@@ -5,7 +5,7 @@ TOP_SCAN_DB ?= $(TOP_PLACED)
 SKEW_VIEWS = $(or $(LANE_VIEWS),$(LANE_FINAL))
 
 .PHONY: check-floorplan-top test-floorplan-top scan-shift-top test-scan-shift-top skew-top test-skew-top \
-  signoff signoff-lane signoff-top
+  signoff signoff-steps signoff-lane signoff-top
 
 # Top floorplan, lane array, pins, grid layers and chains
 check-floorplan-top:
@@ -60,41 +60,72 @@ test-skew-top:
 	  SKEW_BLOCK_LIBS=$(SKEW_VIEWS)/hxe_lane_slow.lib $(OPENROAD_RUN) -threads 1 scripts/report_skew.tcl
 
 # Sign-off runs of each level
+SIGNOFF_JOBS ?= 4
+
 signoff-lane:
-	signoff run signoff/hxe_lane.toml -j 4 --out build/signoff/hxe_lane
+	signoff run signoff/hxe_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/hxe_lane
 
 signoff-top:
-	signoff run signoff/hxe_top.toml -j 4 --out build/signoff/hxe_top
+	signoff run signoff/hxe_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/hxe_top
 
 # Full sign-off build
 # Run it in a clean checkout. In a working tree make rebuilds only what is out
 # of date. Every step runs even after an earlier one failed, so that one run
 # shows all that is still open, and the target fails if any step did.
+# After the lane's hand-off views two streams run side by side: the lane's
+# checks at 4 threads and the top's build at 11. The lane is built at 8
+# threads and the top at 11, as in the step-by-step runs, because detailed
+# routing gives the same result only at the same thread count.
 SIGNOFF_LOGS = build/signoff_build
-SIGNOFF_STEPS = kit lane-handoff skew-lane signoff-lane \
-  cts-top route-top final-top eco-top top-handoff signoff-top \
-  check-floorplan check-floorplan-top scan-shift-lane scan-shift-top skew-top \
-  four-state check-withdrawn flat-timing check-em check-ir-split
+LANE_CORES ?= 8
+TOP_CORES ?= 11
+SIGNOFF_LANE_STEPS = kit lane-handoff
+SIGNOFF_LANE_CHECKS = skew-lane signoff-lane scan-shift-lane check-floorplan four-state
+SIGNOFF_TOP_STEPS = cts-top route-top final-top eco-top top-handoff signoff-top \
+  check-floorplan-top scan-shift-top skew-top
+SIGNOFF_LAST_STEPS = check-withdrawn flat-timing check-em check-ir-split
+SIGNOFF_STEPS = $(SIGNOFF_LANE_STEPS) $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_LAST_STEPS)
+
+# Settings of each step: threads, and sign-off jobs for the top's run, which
+# starts after the lane's checks have ended
+signoff_settings = $(if $(filter $(1),$(SIGNOFF_TOP_STEPS)),NUM_CORES=$(TOP_CORES) SIGNOFF_JOBS=8,\
+  $(if $(filter $(1),$(SIGNOFF_LANE_STEPS)),NUM_CORES=$(LANE_CORES),NUM_CORES=4))
 
 # A dry run (make -n signoff) still walks the steps, since each is a make of
 # its own, and prints their commands into the step logs.
 DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))), (dry run),)
 
+# Run one step in a make of its own, log it and keep its outcome
+$(SIGNOFF_LOGS)/%.done:
+	@echo "== signoff build: $* started"; \
+	started=$$(date +%s); \
+	rm -f $(SIGNOFF_LOGS)/$*.status; \
+	{ $(MAKE) --no-print-directory -j1 $* $(call signoff_settings,$*); echo $$? > $(SIGNOFF_LOGS)/$*.status; } \
+	  > $(SIGNOFF_LOGS)/$*.log 2>&1; \
+	if [ "$$(cat $(SIGNOFF_LOGS)/$*.status 2>/dev/null)" = 0 ]; then outcome=$(if $(DRY_RUN),dry,pass); else outcome=FAIL; fi; \
+	elapsed=$$(( $$(date +%s) - started )); \
+	printf '%-20s %-5s %4d min %02d s  %s\n' $* $$outcome $$((elapsed / 60)) $$((elapsed % 60)) \
+	  $(SIGNOFF_LOGS)/$*.log > $(SIGNOFF_LOGS)/$*.line; \
+	echo "== signoff build: $* $$outcome"; \
+	touch $@
+
+# Order of the steps: each stream in sequence, the last steps after both
+signoff_after = $(eval $(SIGNOFF_LOGS)/$(2).done: $(SIGNOFF_LOGS)/$(1).done)
+signoff_chain = $(if $(word 2,$(1)),$(call signoff_after,$(word 1,$(1)),$(word 2,$(1)))$(call signoff_chain,$(wordlist 2,$(words $(1)),$(1))))
+$(call signoff_chain,$(SIGNOFF_LANE_STEPS) $(SIGNOFF_LANE_CHECKS))
+$(call signoff_chain,lane-handoff $(SIGNOFF_TOP_STEPS) $(SIGNOFF_LAST_STEPS))
+$(call signoff_after,$(lastword $(SIGNOFF_LANE_CHECKS)),$(firstword $(SIGNOFF_LAST_STEPS)))
+
+signoff-steps: $(SIGNOFF_LOGS)/$(lastword $(SIGNOFF_LAST_STEPS)).done $(SIGNOFF_LOGS)/$(lastword $(SIGNOFF_LANE_CHECKS)).done
+
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/steps.txt; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.done $(SIGNOFF_LOGS)/*.line $(SIGNOFF_LOGS)/*.status; \
+	$(MAKE) --no-print-directory -j2 signoff-steps; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "== signoff build: $$step"; \
-	  started=$$(date +%s); \
-	  rm -f $(SIGNOFF_LOGS)/$$step.status; \
-	  { $(MAKE) --no-print-directory $$step; echo $$? > $(SIGNOFF_LOGS)/$$step.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; \
-	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then outcome=$(if $(DRY_RUN),dry,pass); else outcome=FAIL; fi; \
-	  elapsed=$$(( $$(date +%s) - started )); \
-	  printf '%-20s %-5s %4d min %02d s  %s\n' $$step $$outcome $$((elapsed / 60)) $$((elapsed % 60)) \
-	    $(SIGNOFF_LOGS)/$$step.log >> $(SIGNOFF_LOGS)/steps.txt; \
-	  echo "== signoff build: $$step $$outcome"; \
-	done; \
+	  cat $(SIGNOFF_LOGS)/$$step.line 2>/dev/null || printf '%-20s %-5s\n' $$step FAIL; \
+	done > $(SIGNOFF_LOGS)/steps.txt; \
 	echo "Sign-off build steps$(DRY_RUN):"; \
 	cat $(SIGNOFF_LOGS)/steps.txt; \
-	failed=$$(grep -c ' FAIL ' $(SIGNOFF_LOGS)/steps.txt); \
+	failed=$$(grep -c ' FAIL' $(SIGNOFF_LOGS)/steps.txt); \
 	if [ "$$failed" -gt 0 ]; then echo "SIGNOFF BUILD FAIL$(DRY_RUN): $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; exit 1; fi; \
 	echo "SIGNOFF BUILD PASS$(DRY_RUN): $(words $(SIGNOFF_STEPS)) steps"

@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline frozen at RTL freeze: die 1,549.44 x 1,296.54 um
+[[goal]]
+figure = "die_area_um2"
+max = 2008911

@@ -61,3 +61,8 @@ max = 0
 [[goal]]
 figure = "bench_buffer_overflows"
 max = 0
+
+# Outline frozen at RTL freeze: die 3,619.20 x 2,661.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 9631126
