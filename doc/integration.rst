@@ -1,0 +1,535 @@
+==========================================
+Height extraction engine integration notes
+==========================================
+
+``hxe_top`` is one height extraction engine as a hard block on IHP SG13G2. It
+takes the camera's fringe stream, four 12-bit pixels per ``clk`` cycle at
+115 MHz, and after each scan returns one 24-bit height and one 8-bit quality
+code per pixel on a valid/ready stream. It is configured over an AXI4-Lite
+slave on ``aclk``, which runs at half the core rate. Inside, four copies of the
+hardened lane ``hxe_lane`` stand in a 2 x 2 array around a central spine that
+holds the top's own logic, and every signal pin sits at the foot of the spine
+on the south edge.
+
+The views in this document come from runs lane-eco-7 and top-eco-7. Both runs
+pass their own sign-off (SIGNOFF PASS), but the block is not signed off as a
+whole, because the ``aclk``/``clk`` crossing skew misses the project's own
+target (see Open items). The ports, registers and protocols are specified in
+the Height extraction engine interface, and the function in the Height
+extraction engine specification.
+
+Hand-off views
+==============
+
+You build the hand-off with ``make handoff``. It builds the views of both
+levels and collects them in ``build/handoff/`` with a manifest of their
+checksums. The views are written into each level's flow results by ``make
+lane-handoff`` and ``make top-handoff`` under the names below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 30 16
+
+   * - View
+     - ``hxe_top``
+     - ``hxe_lane``
+     - Note
+   * - Layout
+     - ``6_final.gds``
+     - ``6_final.gds``
+     - The top's GDS has the four lanes merged in.
+   * - Abstract
+     - ``hxe_top.lef``
+     - ``hxe_lane.lef``
+     - Supply pins on TopMetal2 (top) and TopMetal1 (lane)
+   * - Timing models
+     - ``hxe_top_slow.lib``, ``hxe_top_typ.lib``, ``hxe_top_fast.lib``
+     - ``hxe_lane_slow.lib``, ``hxe_lane_typ.lib``, ``hxe_lane_fast.lib``
+     - One corner each
+   * - Netlist
+     - ``6_final.v``
+     - ``6_final.v``
+     -
+   * - Parasitics
+     - ``6_final.spef``
+     - ``6_final.spef``
+     - The flow's extraction
+   * - Constraints
+     - ``constraints/hxe_top_func.sdc``, ``constraints/hxe_top_shift.sdc``,
+       ``hxe_top_views.sdc``
+     - ``constraints/hxe_lane_func.sdc``, ``constraints/hxe_lane_shift.sdc``,
+       ``hxe_lane_views.sdc``
+     - One file for each mode, and the copy that the models were written with
+   * - Pin order
+     - ``flow/pin_order.txt``
+     -
+     - West to east on the south edge
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C for the cells and -55 C for the SRAM macros). Each Liberty view
+is a timing model of the routed block at one corner, written from its database,
+the flow's parasitics and the functional constraints without the input driving
+cell. It holds the ports' arcs and the clock tree paths, and no path inside the
+block. Sign-off extracts each corner again (``slow_1p08V_125C.spef``,
+``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef`` in its run's
+``parasitics`` folder) and times the flat layout. Its figures therefore
+differ from what a run on the views gives. The lane's views are included for a
+run that looks inside the lanes.
+
+The constraints source ``/opt/signoff/sdc.tcl``, the sign-off command's Tcl
+file that sets each port delay against the mean clock arrival at the block's
+registers. You need that file, or its procedure ``at_mean_arrival``, to read
+them elsewhere.
+
+Compare the layouts that you receive with the ones that sign-off judged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - File
+     - Run
+     - SHA-256 read by sign-off
+   * - ``hxe_top`` ``6_final.gds``
+     - top-eco-7
+     - ``540cb4ab3c917111bbc08147aa2b0244e601541d784b314851a47fc4816a9b94``
+   * - ``hxe_lane`` ``6_final.gds``
+     - lane-eco-7
+     - ``6d1d122e533448e8eec665156e004e2eb7508b2659a336f935bdfd41da8ef03a``
+
+Outline, pins and layers
+========================
+
+The top's die is 3,619.20 x 2,661.12 um with a core of 3,578.88 x 2,615.76 um
+(top-eco-7). The abstract obstructs every layer from Metal1 to TopMetal2 over
+the die up to y = 2,639.07 um, and your routing and grid must go around the
+block. Signals are routed on Metal1 to Metal5 at both levels. The top carries
+power on TopMetal1 and TopMetal2, and the lane on Metal5 and TopMetal1.
+Sign-off of top-eco-7 found no net above Metal5.
+
+All 222 signal pins are on the south edge, on Metal2, 0.20 um wide and 1.00 um
+deep, at a pitch of 1.44 um (``hxe_top.lef`` of top-eco-7). They follow
+``flow/pin_order.txt`` from west to east, and both streams are in the pixel
+receiver's order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Group
+     - Pins
+     - x on the south edge (um)
+   * - ``clk``, ``aclk``, ``rst_n``, ``aresetn``
+     - 4
+     - 1,650.14 to 1,654.66
+   * - Fringe input
+     - 51
+     - 1,655.90 to 1,728.10
+   * - Result stream
+     - 35
+     - 1,729.34 to 1,778.50
+   * - AXI4-Lite write address, data and response
+     - 59
+     - 1,779.74 to 1,863.46
+   * - AXI4-Lite read address and data
+     - 53
+     - 1,864.70 to 1,939.78
+   * - Scan
+     - 20
+     - 1,941.02 to 1,968.58
+
+Each lane has 211 signal pins on Metal3 on its own east edge
+(``hxe_lane.lef`` of lane-eco-7). The east column is mirrored, so all four
+lanes face the spine. The lane pins are joined inside the top and you do not
+connect them.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 13 9 24 15 15 15
+
+   * - Clock
+     - Functional
+     - Shift
+     - Source
+     - Liberty insertion, slow (min, max)
+     - Liberty insertion, fast (min, max)
+     - Mean arrival at registers, slow and fast
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - 40 ns
+     - Your core clock
+     - 0.985, 3.285 ns
+     - 0.559, 1.566 ns
+     - 3.274, 1.446 ns
+   * - ``aclk``
+     - 17.39 ns
+     - 40 ns
+     - ``clk`` divided by 2 outside the block, rising with every other rising
+       edge of ``clk`` at the pins
+     - 3.293, 3.371 ns
+     - 1.450, 1.492 ns
+     - 3.427, 1.474 ns
+
+The insertion delays are the rising-edge ``min_clock_tree_path`` and
+``max_clock_tree_path`` of the clock pins in ``hxe_top_slow.lib`` and
+``hxe_top_fast.lib`` of top-eco-7. The mean arrivals are the sign-off figures
+of top-eco-7, and every port budget counts from them.
+
+The short ``min_clock_tree_path`` of ``clk`` ends at the lanes' clock pins,
+which the top taps early to make up for the lanes' own trees
+(``report_clock_latency`` in OpenSTA on top-eco-7's slow view with its netlist
+and parasitics). Balance the registers that talk to the block's ports against
+``max_clock_tree_path`` or the mean arrival. A tree builder that balances on
+the middle of the min and max paths (2.135 ns at slow) would clock the block's
+registers about 1.1 ns after yours. The top met the same effect with the
+lane views (record Top clock trees, section Stock tree).
+
+The functional constraints declare ``aclk`` at its pin as ``clk`` divided by 2.
+Sign-off therefore timed every crossing with the rising edges of both clocks
+together at the pins. The Liberty views carry no path between the clocks, and
+a chip-level run on them cannot see a phase error. Make the rising edge of
+``aclk`` reach its pin together with that of ``clk``. Any lag of ``aclk``
+comes straight off the block's worst hold path, a ``clk`` to ``aclk`` crossing
+(``u_shadow/overrun_history[0]`` to ``u_regfile/overrun_sticky``) with
++0.054 ns at the fast corner in the sign-off of top-eco-7.
+
+Port timing
+===========
+
+The budgets are the specification's. A budget is the time outside the block,
+counted from the mean clock arrival at the block's registers for the port's
+clock. If your registers are balanced to the block's, your launch register and
+wires may take up to the budget before an input pin, and your wires and capture
+register get the budget after an output pin. A minimum of 0 means that data
+launched on the same edge meets hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 10 32
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside the block (max, min)
+   * - Fringe input
+     - ``pix_valid``, ``pix_frame_start``, ``pix_line_start``,
+       ``pix_data[47:0]``
+     - ``clk``
+     - 3.5 ns, 0 ns
+   * - Result stream
+     - ``res_valid``, ``res_height[23:0]``, ``res_quality[7:0]``,
+       ``res_last`` out, ``res_ready`` in
+     - ``clk``
+     - 3.5 ns, 0 ns both ways
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - ``aclk``
+     - 8.7 ns, 0 ns both ways
+   * - Scan data
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - Half the period (4.35 ns functional, 20 ns in shift), 0 ns
+   * - Scan data
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``aclk``
+     - Half the period (8.695 ns functional, 20 ns in shift), 0 ns
+   * - Test mode
+     - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 0 ns, 0 ns
+   * - Resets
+     - ``rst_n``, ``aresetn``
+     - none
+     - Asynchronous, with at most 8.695 ns from the pin to the synchronizer
+
+``scan_en`` and ``test_mode`` get the whole period inside because they change
+only between shift and capture, with idle tester cycles around the change.
+
+Every ``pix_*``, ``res_*`` and ``s_axi_*`` input goes through a buffer or a
+delay cell into its first flip-flop, and every such output comes from a
+flip-flop through a buffer. The exceptions are ``res_ready``, ``s_axi_bready``
+and ``s_axi_rready``, which steer their output registers in the same cycle. The
+fringe input has no ready and cannot be stalled. Sign-off assumed an
+``sg13g2_buf_4`` driving each input and 10 fF on each output. The largest input
+loads in ``hxe_top_slow.lib`` are ``scan_in[4]`` (286.3 fF) and ``clk`` (185.2
+fF). ``s_axi_awprot`` and ``s_axi_arprot`` are not connected inside, and
+``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are tied to 0.
+
+The Liberty views give these arcs. They count from the clock at the pin and
+include the insertion delay. Ranges cover every pin of the group and both
+edges of the data. Clock-to-output is read from the delay tables at 10 fF,
+interpolated linearly between their 1.0 and 23.4 fF points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Ports
+     - Arc
+     - Slow (ns)
+     - Fast (ns)
+   * - ``pix_*``
+     - Setup to ``clk``
+     - -1.825 to -1.568
+     - -0.906 to -0.816
+   * - ``pix_*``
+     - Hold to ``clk``
+     - 1.672 to 1.903
+     - 0.846 to 0.939
+   * - ``res_ready``
+     - Setup to ``clk``
+     - -0.376 to -0.353
+     - -0.323 to -0.319
+   * - ``res_ready``
+     - Hold to ``clk``
+     - 2.102 to 2.188
+     - 1.043 to 1.077
+   * - ``res_valid``, ``res_height``, ``res_quality``, ``res_last``
+     - ``clk`` to output
+     - 3.628 to 3.902
+     - 1.659 to 1.774
+   * - ``s_axi_*`` inputs
+     - Setup to ``aclk``
+     - -2.372 to -2.093
+     - -1.061 to -0.957
+   * - ``s_axi_*`` inputs
+     - Hold to ``aclk``
+     - 2.188 to 2.450
+     - 0.992 to 1.093
+   * - ``s_axi_*`` outputs
+     - ``aclk`` to output
+     - 3.923 to 4.071
+     - 1.709 to 1.771
+
+Resets
+======
+
+``rst_n`` resets the core (``clk``) domain and ``aresetn`` the AXI (``aclk``)
+domain. Both are active low and asynchronous at the pin. Each passes through
+its own two-flip-flop synchronizer on its own clock, and that clock must keep
+running while the reset is asserted. The assertion and the release reach the
+logic at the second edge of that clock after the pin changes. The lanes get the
+synchronized core reset from the top. Either reset can be asserted alone, also
+in mid-traffic. The top testbench covers both cases (``+test=core_reset`` and
+``+test=axi_reset``, which pass in the sign-off of top-eco-7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Port
+     - ``rst_n`` low alone
+     - ``aresetn`` low alone
+   * - Fringe input
+     - Beats are ignored and not counted.
+     - Not affected
+   * - Result stream
+     - ``res_valid`` is low. Results inside the engine are lost.
+     - Not affected
+   * - AXI port
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low.
+       Transfers already accepted complete, and their responses are held until
+       taken.
+     - Every ready and valid output is low, and transfers in progress are
+       abandoned.
+   * - Register file
+     - Keeps its values
+     - Returns to its reset values
+   * - Engine
+     - Returns to idle. The scan, the drain and a pending arm are cancelled
+       and the counters are cleared. The sticky status bits are kept.
+     - Keeps running on its shadow registers. ``CONTROL.continuous`` returns
+       to 0, and the sticky status bits are cleared.
+
+No port accepts a transfer while the logic behind it is in reset. After either
+reset ends, an access that you present in the first cycle is accepted once the
+ready outputs rise, and it completes normally. The Height extraction engine
+interface, section Resets, gives the details, and the Height extraction engine
+specification, section Resets, the reasons.
+
+Power
+=====
+
+The supply pins of the abstract are TopMetal2 straps. They run horizontally
+across the whole die, 6.0 um wide, with VSS and VDD alternating every 30 um.
+The first VSS strap is centred at y = 52.68 um and the first VDD strap at 82.68
+um, and each net repeats every 60 um, up to 2,602.68 um for VDD and 2,632.68 um
+for VSS. That gives 43 VDD and 44 VSS straps (``hxe_top.lef`` of top-eco-7,
+``flow/hxe_top/pdn.tcl``). Below them, TopMetal1 straps 4.0 um wide at a 50 um
+pitch stand in the spine only. Over the lanes the TopMetal2 straps join the
+lanes' own TopMetal1 supply pins, which are also 4.0 um wide at a 50 um pitch.
+
+Feed both ends of every TopMetal2 strap, at the west and the east die edge.
+Your grid cannot cross the block, because the abstract obstructs TopMetal2 over
+the die. Sign-off's static IR analysis placed ideal supplies on every strap at
+x = 3.0 um and x = 3,615.24 um (86 VDD and 88 VSS points). A strap fed at one
+end only will drop more than the figures below, and the drop of your own grid
+up to those points is not in them.
+
+The 3% static drop of each rail is split into 1.5% for the top and 1.5% for
+each lane, because the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - VDD
+     - VSS
+     - Run
+   * - ``hxe_lane``, fed over its TopMetal1 pins
+     - 0.043% (0.514 mV)
+     - 0.555% (6.66 mV)
+     - lane-eco-7, sign-off ``ir``
+   * - ``hxe_top``, lanes as blocks
+     - 0.304% (3.65 mV)
+     - 0.284% (3.41 mV)
+     - top-eco-7, sign-off ``ir``
+
+``make check-ir-split`` adds the worst drop of each level, 0.555% and 0.304%,
+to 0.859% against 3%.
+
+The workload run draws 290.8 mW at the typical corner for the whole block,
+lanes included (top-eco-7, sign-off ``power``), and 59.3 mW for one lane
+(lane-eco-7). The worst segment carries 0.247 of its DCCURRENTDENSITY limit in
+the top (Metal1) and 0.060 on TopMetal2, and 0.306 in the lane (Metal1), by
+``make check-em`` on top-eco-7 and lane-eco-7.
+
+Scan
+====
+
+Every flip-flop is a mux-D scan flip-flop. For shift, hold ``test_mode`` and
+``scan_en`` at 1 and drive ``clk`` and ``aclk`` at 25 MHz (40 ns).
+``test_mode`` forces every synchronized reset inactive and every clock gate
+open. No chain mixes the two clocks, and no chain ends on a synchronizer's
+first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 46 20
+
+   * - Ports
+     - Clock
+     - Content, from ``scan_in``
+     - Flip-flops
+   * - ``scan_in[0]`` to ``scan_out[0]``
+     - ``clk``
+     - Top segment, then ``u_lane0`` chain 0
+     - 2,867
+   * - ``scan_in[1]`` to ``scan_out[1]``
+     - ``clk``
+     - Top segment, then ``u_lane0`` chain 1
+     - 2,867
+   * - ``scan_in[2]`` to ``scan_out[2]``
+     - ``clk``
+     - Top segment, then ``u_lane1`` chain 0
+     - 2,867
+   * - ``scan_in[3]`` to ``scan_out[3]``
+     - ``clk``
+     - Top segment, then ``u_lane1`` chain 1
+     - 2,868
+   * - ``scan_in[4]`` to ``scan_out[4]``
+     - ``clk``
+     - Top segment, then ``u_lane2`` chain 0
+     - 2,867
+   * - ``scan_in[5]`` to ``scan_out[5]``
+     - ``clk``
+     - Top segment, then ``u_lane2`` chain 1
+     - 2,867
+   * - ``scan_in[6]`` to ``scan_out[6]``
+     - ``clk``
+     - Top segment, then ``u_lane3`` chain 0
+     - 2,867
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - ``clk``
+     - Top segment, then ``u_lane3`` chain 1
+     - 2,868
+   * - ``scan_in[8]`` to ``scan_out[8]``
+     - ``aclk``
+     - AXI slave and register file
+     - 341
+
+The lengths are those of ``make scan-shift-top`` on top-eco-7, which shifted
+every chain. Each lane chain holds 1,996 flip-flops (``make scan-shift-lane``),
+which leaves 871 or 872 in a top segment. Sign-off of top-eco-7 met shift
+timing with 16.682 ns of setup slack at the slow corner and 0.054 ns of hold at
+the fast one. The constraints time no capture mode (``test_mode`` = 1 with
+``scan_en`` = 0), and capture timing has not been checked.
+
+Antennas
+========
+
+Neither abstract carries antenna figures (no ``ANTENNAGATEAREA`` or
+``ANTENNADIFFAREA``). Your router and antenna checker cannot see the gate
+behind an input pin, and the wire that you bring to the pin counts against the
+ratio of that gate. They also cannot credit the block's output drivers on an
+output net. Put an ``sg13g2_antennanp`` beside each input pin outside the
+block, or check the merged chip GDS with the kit's antenna deck, which sees the
+gates and drivers.
+
+Inside the block each connected input pin reaches a buffer or a delay cell. The
+flow's antenna repair added a diode on four input nets (``res_ready``,
+``scan_in[0]``, ``scan_in[3]`` and ``scan_in[4]``), and no other pin has one.
+Each output is driven by a buffer or a tie cell. These facts come from an
+OpenROAD query that lists the cells on every port net of top-eco-7's database.
+
+The top meets the same gap at the lane edges. Before global routing
+``flow/hxe_top/global_route.tcl`` places a diode beside each lane input and
+beside each top gate that a lane output drives. top-eco-7 holds 308 and 678 of
+them, and 108 more from the flow's antenna repair (same query). Sign-off's
+antenna check of top-eco-7 found no violation, but it could not judge the
+lanes' inputs.
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Item
+     - Figure and cause
+     - Run or source
+   * - ``aclk``/``clk`` crossing skew
+     - -0.861 to 0.006 ns from ``aclk`` to ``clk`` (259 of 436 pairs over)
+       and 0.239 to 0.404 ns from ``clk`` to ``aclk`` (214 of 214 over) at
+       slow, 2 of 436 over at fast, against 150 ps. The ``clk`` side's
+       crossing registers spread over 0.8 ns, and no delay on ``aclk`` meets
+       both directions. Sign-off timing passes with the crossings timed.
+       This miss is why the block is not signed off as a whole.
+     - top-eco-7, ``make skew-top``
+   * - Top aspect
+     - Core 3,578.88 x 2,615.76 um, 1.37 : 1 against the specification's
+       about 1.3 : 1. The top's own cells (about 719,000 um\ :sup:`2` after
+       synthesis) need a spine of 480 um instead of the planned 320 um.
+     - top-eco-7, Design review findings, row S8
+   * - Aspect reading
+     - The ratios are read as width to height for the top and height to
+       width for the lane (1 : 1.2). Under one convention for both, one
+       outline leaves about 40% more die area empty. This is an open question
+       for the customer. An answer that changes the lane's outline changes
+       the top's outline and pins too.
+     - Height extraction engine specification, section Aspect ratio reading
+   * - Clean rebuild
+     - ``make signoff`` from a clean clone passed ``kit``, ``lane-handoff``,
+       ``skew-lane`` and ``signoff-lane`` and was stopped in ``cts-top``. The
+       views of top-eco-7 were made step by step in one build folder.
+     - README, section Open items
+   * - Closing-round estimate
+     - The closing rounds judge the nets they change by a placement estimate,
+       which lies below sign-off's extraction. The top's first round read
+       +0.15 ns where sign-off read -0.33 ns. Only the second round's
+       +0.12 ns agreed with sign-off's +0.101 ns.
+     - top-eco-6, top-eco-7
+   * - Antennas across the lane edge
+     - A stricter copy of the kit's antenna deck on top-eco-7's merged GDS
+       finds six gates at cumulative ratios of 200.1 to 203.3 against 200
+       (rule ``Ant.b``). They have not been traced or repaired.
+     - top-eco-7, record Top rebuild with word-mapped register arrays
+   * - Views not yet read by a consumer
+     - The top's views are written by ``make top-handoff``, and no consumer
+       has read them yet.
+     - README, section Open items
