@@ -125,6 +125,7 @@ final-lane: route-lane
 # 0.1 ns short once routed.
 ECO_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 ECO_FILL = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 LANE_ECO1 = $(BUILD)/results/ihp-sg13g2/hxe_lane/eco
 LANE_ECO1_MARGINS = slew 10 setup 0.05 hold 0.05 hold_setup 0.0
 LANE_ECO2_MARGINS = slew 20 setup 0.1 hold 0.05 hold_setup 0.1
@@ -133,6 +134,30 @@ hxe_lane_ECO_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAMS)_slow_1p08V_125C.lib
 hxe_lane_ECO_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAMS)_fast_1p32V_m55C.lib
 hxe_lane_ECO_MAX_UTILIZATION = 70
 hxe_lane_ECO_GLOBAL_ROUTE = incremental
+
+# Strict antenna deck
+# The kit's antenna deck credits a gate's driver even where only a higher
+# metal joins it. This copy credits a diode or a driver only once the metal up
+# to the layer being checked joins it, as the sign-off notes for this kit give
+# it. It is made at run time under build/ from the installed kit.
+KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA = build/antenna
+STRICT_DECK = $(ANTENNA)/strict.drc
+ANTENNA_THREADS ?= $(NUM_CORES)
+
+$(STRICT_DECK): $(KIT_DECKS)/antenna.drc
+	mkdir -p $(ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@
+	grep -q '"d" => diode' $@
+
+# Run the strict deck: cell, layout, report
+define strict_antenna
+	mkdir -p $(dir $(3))
+	klayout -b -r $(STRICT_DECK) -rd input=$(2) -rd topcell=$(1) -rd report=$(abspath $(3)) -rd threads=$(ANTENNA_THREADS) \
+	  > $(3:.lyrdb=.log) 2>&1 || { tail -n 20 $(3:.lyrdb=.log); exit 1; }
+	test -s $(3)
+endef
 
 # Run one round: level, variant in, variant out, margins, other settings
 define eco_round
@@ -143,7 +168,8 @@ define eco_round
 	  ECO_PARASITICS=build/signoff/$(1)_$(2)_parasitics/parasitics ECO_REPORTS=$(BUILD)/reports/ihp-sg13g2/$(1)/$(3) \
 	  ECO_SDC=constraints/$(1)_func.sdc ECO_FASTROUTE=flow/$(1)/fastroute.tcl \
 	  ECO_SLOW_LIBS="$($(1)_ECO_SLOW_LIBS)" ECO_FAST_LIBS="$($(1)_ECO_FAST_LIBS)" ECO_MAX_UTILIZATION=$($(1)_ECO_MAX_UTILIZATION) \
-	  ECO_GLOBAL_ROUTE=$($(1)_ECO_GLOBAL_ROUTE) ECO_KEEP_PLACED=$($(1)_ECO_KEEP_PLACED) $(5) \
+	  ECO_GLOBAL_ROUTE=$($(1)_ECO_GLOBAL_ROUTE) ECO_KEEP_PLACED=$($(1)_ECO_KEEP_PLACED) ECO_CLOCK_TCL=$($(1)_ECO_CLOCK_TCL) \
+	  ECO_RCX_RULES=$(ECO_RCX_RULES) $(5) \
 	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="$(ECO_FILL)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  $(OPENROAD_RUN) -threads $(NUM_CORES) flow/common/eco.tcl > $(BUILD)/logs/ihp-sg13g2/$(1)/$(3)/6_0_eco.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/logs/ihp-sg13g2/$(1)/$(3)/6_0_eco.log; exit 1; }
@@ -161,8 +187,9 @@ $(LANE_ECO1)/6_final.gds: $(LANE_RESULTS)/6_final.odb flow/common/eco.tcl constr
 # The second round estimates the nets that it changes with 1.4 times the
 # platform's wire capacitance, the 90th percentile of sign-off's extraction
 # over the estimate on the first round's nets above 10 fF.
-$(LANE_FINAL)/6_final.gds: $(LANE_ECO1)/6_final.gds
-	$(call eco_round,hxe_lane,eco,eco2,$(LANE_ECO2_MARGINS),ECO_WIRE_SCALE=1.4)
+$(LANE_FINAL)/6_final.gds: $(LANE_ECO1)/6_final.gds $(STRICT_DECK)
+	$(call strict_antenna,hxe_lane,$(LANE_ECO1)/6_final.gds,$(ANTENNA)/hxe_lane_eco.lyrdb)
+	$(call eco_round,hxe_lane,eco,eco2,$(LANE_ECO2_MARGINS),ECO_WIRE_SCALE=1.4 ECO_ANTENNA_REPORT=$(ANTENNA)/hxe_lane_eco.lyrdb)
 
 # Clock insertion, skew and memory offset of the routed lane, one corner a session
 skew-lane:
@@ -192,7 +219,7 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	$(TOP) place
 
-include make/top.mk make/checks.mk make/signoff.mk
+include make/top.mk make/checks.mk make/signoff.mk make/antenna.mk
 
 # Continuous integration
 # Sources and bench at both levels, the lane through placement with its checks,
@@ -221,7 +248,7 @@ early:
 	signoff run signoff/hxe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # Project checks on bad inputs, each expected to fail
-test-checks: test-withdrawn test-flow-checks test-floorplan-check test-four-state test-scan-shift test-skew \
+test-checks: test-withdrawn test-flow-checks test-floorplan-check test-four-state test-scan-shift test-skew test-antenna \
   test-flat-timing test-em test-ir-split
 
 test-withdrawn:

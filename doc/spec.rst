@@ -818,9 +818,31 @@ Clock trees
 The lane's clock tree is built inside the lane, and the top balances its own
 ``clk`` registers to the lanes' insertion delay. The ``aclk`` tree is built
 with an insertion delay matched to that of ``clk`` at the crossing registers,
-with a target skew of 150 ps, so that the crossing bits need no hold padding.
-The crossing registers stay at the foot of the spine. The project's skew
-script reports this skew.
+with a target skew of 150 ps at the slow and at the fast corner, so that the
+crossing bits need no hold padding. The crossing registers stay at the foot
+of the spine. The project's skew script reports this skew.
+
+The ``clk`` registers of the crossing fall in two groups. The shadow
+registers sit below the shadow clock gate, which gives them a branch of their
+own. The counters, frame control, phase generator and the few ungated
+shadow registers form the second group. The tree step takes the second group
+off the tree builder's leaves, gives it a tree of its own from the gate's
+clock net, and puts buffer stages ahead of that tree until the group meets
+the gated registers' mean arrival at both corners. The ``aclk`` stages are
+then chosen against both groups. Each closing round measures the same
+offsets on sign-off's extraction of its input and adds or removes stages at
+the end of both chains, because the routed ``aclk`` chain came 0.25 ns later
+than the tree step had estimated.
+
+The shadow clock gate stays. Its enable comes from the register file on
+``aclk``, and its clock pin leads the shadow registers by the gated branch's
+own insertion (about 0.8 ns at the slow corner), so no tree can bring it
+within 150 ps of the ``aclk`` registers. An early capture clock costs setup
+and cannot cost hold, and the enable has a whole ``clk`` cycle. The skew
+script therefore reports the gate's pairs apart from the register pairs,
+with the setup and hold slack at its enable, and fails only if either is
+negative. Taking the enable from a ``clk`` register instead would change the
+RTL after freeze for no timing gain.
 
 SRAM read path
 --------------

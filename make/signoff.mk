@@ -45,10 +45,16 @@ test-scan-shift-top:
 
 # Clock insertion of both trees and skew across every aclk and clk crossing,
 # one corner a session, both corners even when the first fails
+# Each corner is timed on sign-off's extraction for it, maximum RC at slow and
+# minimum RC at fast.
+SKEW_SPEF_slow = $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+SKEW_SPEF_fast = $(TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
 skew-top:
 	status=0; \
 	for corner in slow fast; do \
-	  SKEW_DB=$(TOP_FINAL)/6_final.odb SKEW_SPEF=$(TOP_FINAL)/6_final.spef SKEW_CORNER=$$corner \
+	  if [ $$corner = slow ]; then spef=$(SKEW_SPEF_slow); else spef=$(SKEW_SPEF_fast); fi; \
+	  SKEW_DB=$(TOP_FINAL)/6_final.odb SKEW_SPEF=$$spef SKEW_CORNER=$$corner \
 	  SKEW_SDC=constraints/hxe_top_func.sdc SKEW_CROSSING=aclk SKEW_BLOCK_LIBS=$(SKEW_VIEWS)/hxe_lane_$$corner.lib \
 	  $(OPENROAD_RUN) -threads 1 scripts/report_skew.tcl || status=1; \
 	done; \

@@ -34,17 +34,22 @@ hxe_top_ECO_MAX_UTILIZATION = 100
 # Only new and resized cells move, and only their nets are routed again.
 hxe_top_ECO_GLOBAL_ROUTE = incremental
 hxe_top_ECO_KEEP_PLACED = 1
+# Each round trims the stages ahead of the clk crossing group and on aclk
+# against its extracted parasitics.
+hxe_top_ECO_CLOCK_TCL = $(PROJECT_DIR)/flow/hxe_top/eco_clock.tcl
 
 eco-top: final-top
 	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
 
-$(TOP_ECO1)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl constraints/hxe_top_func.sdc
+$(TOP_ECO1)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl constraints/hxe_top_func.sdc \
+  flow/hxe_top/eco_clock.tcl flow/hxe_top/crossing.tcl
 	$(call eco_round,hxe_top,base,eco,$(TOP_ECO1_MARGINS))
 
 # The second round also buffers the scan ports that the stitch joined
 # directly, which sign-off's electrical check requires at every port.
-$(TOP_FINAL)/6_final.gds: $(TOP_ECO1)/6_final.gds
-	$(call eco_round,hxe_top,eco,eco2,$(TOP_ECO2_MARGINS),ECO_BUFFER_PORTS=1)
+$(TOP_FINAL)/6_final.gds: $(TOP_ECO1)/6_final.gds $(STRICT_DECK)
+	$(call strict_antenna,hxe_top,$(TOP_ECO1)/6_final.gds,$(ANTENNA)/hxe_top_eco.lyrdb)
+	$(call eco_round,hxe_top,eco,eco2,$(TOP_ECO2_MARGINS),ECO_BUFFER_PORTS=1 ECO_ANTENNA_REPORT=$(ANTENNA)/hxe_top_eco.lyrdb)
 
 # Hand-off views of the routed top, one corner a session
 # The constraints are copied without the input driving cell, which the timing

@@ -189,6 +189,7 @@ if {$crossing_clock ne ""} {
 
   # Collect launch and capture pairs in both directions
   set pairs {}
+  set gate_inputs {}
   set into_blocks 0
   foreach clock_pin $crossing_registers {
     set cell [get_cells -of_objects $clock_pin]
@@ -219,6 +220,9 @@ if {$crossing_clock ne ""} {
         }
         if {$direction eq "out"} {
           dict set pairs [list $clock_pin $other_clock] "$crossing_clock to $clock_name"
+          if {![get_property $other_clock is_register_clock]} {
+            dict lappend gate_inputs [get_full_name $other_clock] $other
+          }
         } else {
           dict set pairs [list $other_clock $clock_pin] "$clock_name to $crossing_clock"
         }
@@ -244,12 +248,13 @@ if {$crossing_clock ne ""} {
       if {$launch_time eq "" || $capture_time eq ""} {
         continue
       }
+      set skew [expr {$capture_time - $launch_time}]
+      if {![get_property $capture is_register_clock]} {
+        dict lappend gates [get_full_name $capture] $skew
+        continue
+      }
       dict set launches [get_full_name $launch] $launch_time
       dict set captures [get_full_name $capture] $capture_time
-      if {![get_property $capture is_register_clock]} {
-        dict set gates [get_full_name $capture] $capture_time
-      }
-      set skew [expr {$capture_time - $launch_time}]
       lappend skews $skew
       if {abs($skew) > abs($worst) || $worst_pair eq ""} {
         set worst $skew
@@ -275,9 +280,50 @@ if {$crossing_clock ne ""} {
       set units [lsort -integer -decreasing -stride 2 -index 1 $units]
       puts "  $side pins by unit: [join [lmap {unit count} $units {string cat "$unit $count"}] {, }]"
     }
-    dict for {name time} $gates {
-      puts [format "  capture clock gate %s at %.3f ns" $name $time]
+    # Report clock gate pairs apart from the register pairs
+    # A gate's clock pin leads the registers that it feeds by the gated
+    # branch's own insertion, so a crossing into its enable loses that much
+    # setup and cannot miss hold. Its enable slack is reported instead of a
+    # skew target.
+    dict for {name skews_of_gate} $gates {
+      set setup ""
+      set hold ""
+      foreach pin [lsort -unique [dict get $gate_inputs $name]] {
+        foreach {kind property} {setup slack_max hold slack_min} {
+          set slack [get_property $pin $property]
+          if {$slack eq "" || $slack eq "INF"} {
+            fail "clock gate input [get_full_name $pin] has no $kind slack"
+            continue
+          }
+          if {[set $kind] eq "" || $slack < [set $kind]} {
+            set $kind $slack
+          }
+        }
+      }
+      if {$setup eq "" || $hold eq ""} {
+        continue
+      }
+      puts [format "  clock gate %s: %d pairs at %.3f to %.3f ns, reported apart; enable setup slack %.3f ns, hold slack %.3f ns" \
+        $name [llength $skews_of_gate] [tcl::mathfunc::min {*}$skews_of_gate] [tcl::mathfunc::max {*}$skews_of_gate] $setup $hold]
+      if {$setup < 0 || $hold < 0} {
+        fail [format "clock gate %s enable slack %.3f ns setup, %.3f ns hold" $name $setup $hold]
+      }
     }
+    # Count the hold buffers between the pairs' registers
+    set launch_cells [get_cells -of_objects [get_pins [dict keys $launches]]]
+    set capture_cells [get_cells -of_objects [get_pins [dict keys $captures]]]
+    set fanout [dict create]
+    foreach cell [get_fanout -from [get_pins -of_objects $launch_cells -filter "direction == output"] -flat -only_cells] {
+      dict set fanout [get_full_name $cell] 1
+    }
+    set hold_buffers 0
+    foreach cell [get_fanin -to [get_pins -of_objects $capture_cells -filter "direction == input"] -flat -only_cells] {
+      if {[dict exists $fanout [get_full_name $cell]] && [string match hold* [get_full_name $cell]]} {
+        incr hold_buffers
+      }
+    }
+    puts "  hold buffers between the pairs' registers: $hold_buffers"
+
     set over 0
     foreach skew $skews {
       if {abs($skew) > $crossing_limit} {

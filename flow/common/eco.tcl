@@ -17,6 +17,30 @@ foreach lib $::env(ECO_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ECO_IN)
+
+# Read the cut resistances of the technology LEF for the extraction
+# The database holds the platform's estimate settings instead, a tenth of them.
+set cuts {}
+set input [open $platform/lef/sg13g2_tech.lef r]
+set layer ""
+foreach line [split [read $input] "\n"] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^\s*TYPE\s+CUT} $line] && $layer ne ""} {
+    dict set cuts $layer ""
+  } elseif {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [dict exists $cuts $layer] && [dict get $cuts $layer] eq ""} {
+    dict set cuts $layer $ohms
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set layer ""
+  }
+}
+close $input
+dict for {layer ohms} $cuts {
+  if {$ohms eq "" || [[ord::get_db_tech] findLayer $layer] eq "NULL"} {
+    utl::error FLW 943 "no resistance for cut layer $layer in the technology LEF"
+  }
+}
+puts "ECO: cut resistances $cuts"
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PROJECT_DIR)/flow/common/free_test_pins.tcl
@@ -125,6 +149,16 @@ if {[info exists ::env(ECO_BUFFER_PORTS)] && $::env(ECO_BUFFER_PORTS) eq "1"} {
   puts "ECO: $port_buffers port buffers"
 }
 
+# Trim the clock stages where the level asks for it
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+}
+
+# Add diodes at the gates that the strict antenna deck found on the round's input
+if {[info exists ::env(ECO_ANTENNA_REPORT)] && $::env(ECO_ANTENNA_REPORT) ne ""} {
+  source $::env(PROJECT_DIR)/flow/common/antenna_diodes.tcl
+}
+
 # Take out runs of three or more resizer buffers strung in series
 # Earlier setup repairs left such runs in front of single loads, which cost
 # far more delay than they save once routed. On top-eco-2, 21 in a row held
@@ -181,50 +215,131 @@ set margins $::env(ECO_MARGINS)
 repair_design -slew_margin [dict get $margins slew] -cap_margin [dict get $margins slew] -max_utilization $::env(ECO_MAX_UTILIZATION)
 repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
 repair_timing -hold -hold_margin [dict get $margins hold] -setup_margin [dict get $margins hold_setup]
-# Legalize only the cells that are not legal where the level asks for it
-# Cells left in place keep their wires. At the top, a round that let every
-# cell move took the wires off 2,501 nets, and their global route did not
-# finish.
-if {[info exists ::env(ECO_KEEP_PLACED)] && $::env(ECO_KEEP_PLACED) eq "1"} {
-  detailed_placement -incremental
-} else {
-  detailed_placement
-}
-check_placement
 
-# Take the wires off every net whose pins changed or moved
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+# Legalize and route the cells and nets that the repair changed
+proc place_and_route {before incremental reports} {
+  set block [ord::get_db_block]
+
+  # Legalize only the cells that are not legal where the level asks for it
+  # Cells left in place keep their wires. At the top, a round that let every
+  # cell move took the wires off 2,501 nets, and their global route did not
+  # finish.
+  if {[info exists ::env(ECO_KEEP_PLACED)] && $::env(ECO_KEEP_PLACED) eq "1"} {
+    detailed_placement -incremental
+  } else {
+    detailed_placement
   }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  check_placement
+
+  # Take the wires off every net whose pins changed or moved
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
-    incr rerouted
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted $name
+    }
   }
-}
-puts "ECO: $rerouted nets to route again"
-# Route the changed nets globally, or every net where the level asks for it
-if {$incremental} {
-  global_route -end_incremental
-} else {
-  global_route -allow_congestion -congestion_iterations 30
+  puts "ECO: [llength $rerouted] nets to route again"
+
+  # Route the changed nets globally, or every net where the level asks for it
+  if {$incremental} {
+    global_route -end_incremental
+  } else {
+    global_route -allow_congestion -congestion_iterations 30
+  }
+
+  # Route the changed nets and repair antennas on them
+  set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/eco_drc.rpt]
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas] && $rounds < 4} {
+    repair_antennas -allow_congestion
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  if {[check_antennas]} {
+    utl::error FLW 941 "antenna violations remain after $rounds repair rounds"
+  }
+  return $rerouted
 }
 
-# Route the changed nets and repair antennas on them
-set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/eco_drc.rpt]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 4} {
-  repair_antennas -allow_congestion
-  detailed_route {*}$route_args
-  incr rounds
+# Extract the routed round and time it on its own parasitics
+# The nets that the round changed were timed on the placement estimate, which
+# read up to 40 fF light on long nets. The extraction uses the kit's rules and
+# cut resistances, with the capacitance 12% above nominal at the slow corner
+# and 12% below at the fast one, as sign-off's maximum and minimum RC.
+proc extract_round {reports pass cuts} {
+  foreach {layer resistance} $cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance $resistance
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  set nominal $reports/eco_pass${pass}_nominal.spef
+  write_spef $nominal
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set input [open $nominal r]
+    set text [read $input]
+    close $input
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+      utl::error FLW 942 "no capacitance unit in $nominal"
+    }
+    set file $reports/eco_pass${pass}_$corner.spef
+    set output [open $file w]
+    puts -nonewline $output $text
+    close $output
+    read_spef -corner $corner $file
+  }
 }
-if {[check_antennas]} {
-  utl::error FLW 941 "antenna violations remain after $rounds repair rounds"
+
+
+# Wire capacitance of nets at the slow corner, in fF
+proc wire_capacitance {names} {
+  set scene [sta::find_scene slow]
+  set total 0.0
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      set total [expr {$total + [$net wire_capacitance $scene max]}]
+    }
+  }
+  return [expr {$total * 1e15}]
+}
+
+# Route, extract and time the round, and repair again on the extraction
+# while it misses, at most ECO_PASSES times
+set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 2}]
+set pass 1
+while {1} {
+  set rerouted [place_and_route $before $incremental $reports]
+  set estimated [wire_capacitance $rerouted]
+  extract_round $reports $pass $cuts
+  set extracted [wire_capacitance $rerouted]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "ECO: pass %d extracted, %d changed nets with %.0f fF of wire against %.0f fF estimated, setup %.3f ns, hold %.3f ns" \
+    $pass [llength $rerouted] $extracted $estimated $setup $hold]
+  report_tns
+  if {($setup >= 0 && $hold >= 0) || $pass >= $passes} {
+    break
+  }
+  incr pass
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set before [$net getName] [net_pins $net]
+    }
+  }
+  if {$incremental} {
+    global_route -start_incremental
+  }
+  repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
+  repair_timing -hold -hold_margin [dict get $margins hold] -setup_margin [dict get $margins hold_setup]
 }
 
 # Fill and join the supplies
@@ -232,7 +347,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Report the round, with the new nets as the resizer left them
+# Report the round on its own extraction
 puts "ECO: after"
 report_worst_slack -max
 report_worst_slack -min

@@ -1,7 +1,9 @@
 # Top clock tree finish
 
+source $::env(PROJECT_DIR)/flow/hxe_top/crossing.tcl
 set block [ord::get_db_block]
 set ::stage_master [[ord::get_db] findMaster sg13g2_buf_8]
+set ::group_master [[ord::get_db] findMaster sg13g2_buf_16]
 set ::top_clock_stages 0
 
 # Time the built tree
@@ -97,6 +99,60 @@ proc add_stage {branches prefix} {
   return $next
 }
 
+# Split pins into groups of at most size, by halving along the longer side
+# Each entry is {pin x y}.
+proc split_by_place {entries size} {
+  set count [llength $entries]
+  if {$count <= $size} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $entries]
+  set groups [expr {($count + $size - 1) / $size}]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [split_by_place [lrange $sorted $first end] $size]]
+}
+
+# Drive pins through a tree of buffers of equal depth, at most size loads each
+# The pins are taken off their nets. Returns the root buffer's input pin.
+proc group_tree {iterms size prefix} {
+  set block [ord::get_db_block]
+  set master $::group_master
+  set level 0
+  set loads $iterms
+  while {$level == 0 || [llength $loads] > 1} {
+    set entries [lmap load $loads {concat $load [lrange [$load getAvgXY] 1 2]}]
+    set inputs {}
+    set index 0
+    foreach group [split_by_place $entries $size] {
+      set name "${prefix}_${level}_$index"
+      set xs [lmap entry $group {lindex $entry 1}]
+      set ys [lmap entry $group {lindex $entry 2}]
+      set x [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs]) - [$master getWidth] / 2}]
+      set y [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "${name}_clk"]
+      $output setSigType CLOCK
+      [$buffer findITerm X] connect $output
+      foreach entry $group {
+        set load [lindex $entry 0]
+        $load disconnect
+        $load connect $output
+      }
+      lappend inputs [$buffer findITerm A]
+      incr index
+    }
+    set loads $inputs
+    incr level
+  }
+  return [lindex $loads 0]
+}
+
 # Worst hold slack over the corners of the lanes' data pins
 proc lane_hold_slack {direction} {
   set worst 1e30
@@ -110,27 +166,6 @@ proc lane_hold_slack {direction} {
     }
   }
   return $worst
-}
-
-# Least and greatest aclk arrival minus clk arrival over the crossing pairs,
-# at the slow and the fast corner
-# The latest arrivals come from the arrival helper that the constraints source.
-proc axi_offsets {pairs} {
-  sta::worst_slack_cmd max
-  set offsets {slow {} fast {}}
-  foreach {axi core} $pairs {
-    set axi_times [::clock_arrival::edges [lindex [$axi vertices] 0] rise max]
-    set core_times [::clock_arrival::edges [lindex [$core vertices] 0] rise max]
-    foreach corner {slow fast} {
-      set offset [expr {[dict get $axi_times [list aclk $corner rise]] - [dict get $core_times [list clk $corner rise]]}]
-      dict lappend offsets $corner [sta::time_sta_ui $offset]
-    }
-  }
-  set range {}
-  foreach corner {slow fast} {
-    lappend range [tcl::mathfunc::min {*}[dict get $offsets $corner]] [tcl::mathfunc::max {*}[dict get $offsets $corner]]
-  }
-  return $range
 }
 
 # Take the last stage out of each branch
@@ -149,47 +184,6 @@ proc remove_stage {branches} {
     lappend previous [list $input $loads]
   }
   return $previous
-}
-
-# Stage count change with the least pair skew at either corner
-proc best_change {range slow_step fast_step} {
-  lassign $range slow_low slow_high fast_low fast_high
-  set best ""
-  set centre [expr {round(-($slow_low + $slow_high) / 2 / $slow_step)}]
-  for {set count [expr {$centre - 4}]} {$count <= $centre + 4} {incr count} {
-    set slow [expr {$count * $slow_step}]
-    set fast [expr {$count * $fast_step}]
-    set worst [expr {max(abs($slow_low + $slow), abs($slow_high + $slow), abs($fast_low + $fast), abs($fast_high + $fast))}]
-    if {$best eq "" || $worst < [lindex $best 0]} {
-      set best [list $worst $count]
-    }
-  }
-  return [lindex $best 1]
-}
-
-# Clock pins of each register pair from one clock to the other, found
-# through the launching register's logic cone
-proc crossing_pairs {from to} {
-  set pairs {}
-  set targets {}
-  foreach register [get_cells -filter "ref_name != hxe_lane" [all_registers -clock $to -edge_triggered]] {
-    dict set targets [get_full_name $register] 1
-  }
-  foreach register [get_cells -filter "ref_name != hxe_lane" [all_registers -clock $from -edge_triggered]] {
-    set launch [get_pins -of_objects $register -filter "is_clock"]
-    set outputs [get_pins -of_objects $register -filter "direction == output"]
-    foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
-      if {[get_ports -quiet [get_full_name $endpoint]] ne ""} {
-        continue
-      }
-      set cell [get_cells -of_objects $endpoint]
-      if {![dict exists $targets [get_full_name $cell]]} {
-        continue
-      }
-      lappend pairs [list $launch [get_pins -of_objects $cell -filter "is_clock"]]
-    }
-  }
-  return [lsort -unique $pairs]
 }
 
 # Delay the top's sinks behind the lanes
@@ -225,6 +219,59 @@ foreach pair [crossing_pairs clk aclk] {
 }
 if {![llength $crossing]} {
   utl::error FLW 951 "found no registers on the aclk and clk crossing"
+}
+
+# Balance the free clk crossing registers as one group
+# The tree builder spreads them over its leaves with the rest of the spine,
+# about 0.2 ns ahead of the registers below the shadow clock gate, which get
+# a branch of their own. They are taken off their leaves and given a tree of
+# their own from the gate's clock net, and stages go ahead of its root until
+# the group meets the gated registers' mean at both corners.
+lassign [crossing_clk_pins $crossing] free gated gate
+if {$gate eq ""} {
+  utl::error FLW 953 "found no clock gate above the clk crossing registers"
+}
+set tap [[[$block findInst $gate] findITerm CLK] getNet]
+lassign [group_offsets $free $gated] slow_low slow_high fast_low fast_high
+puts [format "Clock tree: %d free and %d gated clk crossing registers, free less gated mean %.3f to %.3f ns slow, %.3f to %.3f ns fast" \
+  [llength $free] [llength $gated] $slow_low $slow_high $fast_low $fast_high]
+set root [group_tree [lmap pin $free {sta::sta_to_db_pin $pin}] 8 crossing_clk_buf]
+$root connect $tap
+set group_branches [list [list $tap [list $root]]]
+estimate_parasitics -placement
+lassign [group_offsets $free $gated] slow_low slow_high fast_low fast_high
+set before [list $slow_low $fast_low]
+puts [format "Clock tree: crossing group built, free less gated mean %.3f to %.3f ns slow, %.3f to %.3f ns fast" \
+  $slow_low $slow_high $fast_low $fast_high]
+set group_branches [add_stage $group_branches crossing_offset_buf]
+estimate_parasitics -placement
+lassign [group_offsets $free $gated] slow_low slow_high fast_low fast_high
+set slow_step [expr {$slow_low - [lindex $before 0]}]
+set fast_step [expr {$fast_low - [lindex $before 1]}]
+puts [format "Clock tree: one stage ahead of the group adds %.3f ns slow, %.3f ns fast" $slow_step $fast_step]
+if {$slow_step < 0.02 || $fast_step < 0.01} {
+  utl::error FLW 954 "a stage ahead of the crossing group shows no delay"
+}
+set group_stages 1
+set change [best_change [list $slow_low $slow_high $fast_low $fast_high] $slow_step $fast_step]
+for {set round 0} {$round < 4 && $change != 0} {incr round} {
+  set change [expr {max($change, -$group_stages)}]
+  for {set stage 0} {$stage < abs($change)} {incr stage} {
+    if {$change > 0} {
+      set group_branches [add_stage $group_branches crossing_offset_buf]
+    } else {
+      set group_branches [remove_stage $group_branches]
+    }
+  }
+  incr group_stages $change
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set range [group_offsets $free $gated]
+  lassign $range slow_low slow_high fast_low fast_high
+  puts [format "Clock tree: %d stages ahead of the crossing group, free less gated mean %.3f to %.3f ns slow, %.3f to %.3f ns fast" \
+    $group_stages $slow_low $slow_high $fast_low $fast_high]
+  set change [best_change $range $slow_step $fast_step]
 }
 
 # Delay aclk to clk at the crossing registers

@@ -1,0 +1,89 @@
+# Diodes at the gates that the strict antenna deck reports
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set design [$block getName]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+
+# Read the centres of the reported gate shapes of this design's own cell
+# Shapes in a hardened block's cell are the block's own, and its run mends them.
+set input [open $::env(ECO_ANTENNA_REPORT) r]
+set report [read $input]
+close $input
+if {![regexp {<report-database>} $report]} {
+  utl::error FLW 971 "$::env(ECO_ANTENNA_REPORT) is not an antenna report"
+}
+set gates {}
+set other_cells 0
+foreach {item body} [regexp -all -inline {<item>(.*?)</item>} $report] {
+  if {![regexp {<category>'Ant\.b_} $body]} {
+    continue
+  }
+  if {![regexp {<cell>([^<]+)</cell>} $body -> cell] || ![regexp {polygon: \(([^)]+)\)} $body -> points]} {
+    utl::error FLW 972 "an antenna item without a cell or a shape"
+  }
+  if {$cell ne $design} {
+    incr other_cells
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach point [split $points ";"] {
+    lassign [split $point ","] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 * $dbu)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 * $dbu)}]
+  dict set gates "$x $y" 1
+}
+puts "ECO: [dict size $gates] reported gate shapes in $design, [expr {$other_cells}] items in other cells"
+
+# Find the cell over each gate shape and its input pin nearest to it
+set found [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach point [dict keys $gates] {
+    lassign $point x y
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    set best ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $iterm]
+      }
+    }
+    if {$best ne ""} {
+      dict set found [lindex $best 1] $inst
+    }
+  }
+}
+
+# Put one diode beside each such gate, on its net
+set diodes 0
+dict for {iterm inst} $found {
+  set net [$iterm getNet]
+  set name "antenna_eco_diode_$diodes"
+  set diode [odb::dbInst_create $block $diode_master $name]
+  lassign [$inst getLocation] x y
+  $diode setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  puts "ECO: diode $name on [$net getName] at [[$inst getMaster] getName] [$inst getName]/[[$iterm getMTerm] getName]"
+  incr diodes
+}
+if {$diodes < [dict size $gates]} {
+  puts "ECO: [expr {[dict size $gates] - $diodes}] reported gate shapes share a pin or lie outside every cell"
+}
+puts "ECO: $diodes antenna diodes"
