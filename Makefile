@@ -58,6 +58,7 @@ help:
 	@echo "check-floorplan-top scan-shift-top skew-top   top floorplan, scan shift and crossing skew checks"
 	@echo "flat-timing check-em check-ir-split   flat timing, electromigration and IR split on the sign-off runs"
 	@echo "signoff              every level from a clean checkout to GDS, sign-off and the project's checks"
+	@echo "handoff              hand-off views of both levels and their manifest in build/handoff"
 
 # Kit
 kit: $(PLATFORM_DIR)/config.mk
@@ -219,7 +220,7 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	$(TOP) place
 
-include make/top.mk make/checks.mk make/signoff.mk make/antenna.mk
+include make/top.mk make/checks.mk make/signoff.mk make/antenna.mk make/handoff.mk
 
 # Continuous integration
 # Sources and bench at both levels, the lane through placement with its checks,
