@@ -58,7 +58,7 @@ help:
 	@echo "check-floorplan-top scan-shift-top skew-top   top floorplan, scan shift and crossing skew checks"
 	@echo "flat-timing check-em check-ir-split   flat timing, electromigration and IR split on the sign-off runs"
 	@echo "signoff              every level from a clean checkout to GDS, sign-off and the project's checks"
-	@echo "handoff              hand-off views of both levels and their manifest in build/handoff"
+	@echo "handoff check-handoff   hand-off views and manifest in build/handoff, and their read-back against sign-off"
 
 # Kit
 kit: $(PLATFORM_DIR)/config.mk
@@ -250,7 +250,7 @@ early:
 
 # Project checks on bad inputs, each expected to fail
 test-checks: test-withdrawn test-flow-checks test-floorplan-check test-four-state test-scan-shift test-skew test-antenna \
-  test-flat-timing test-em test-ir-split
+  test-flat-timing test-em test-ir-split test-handoff
 
 test-withdrawn:
 	@mkdir -p $(TESTS)
