@@ -18,84 +18,46 @@ target (see Open items). The ports, registers and protocols are specified in
 the Height extraction engine interface, and the function in the Height
 extraction engine specification.
 
-Hand-off views
-==============
+Hand-off
+========
 
-You build the hand-off with ``make handoff``. It builds the views of both
-levels and collects them in ``build/handoff/`` with a manifest of their
-checksums. The views are written into each level's flow results by ``make
-lane-handoff`` and ``make top-handoff`` under the names below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 36 30 16
-
-   * - View
-     - ``hxe_top``
-     - ``hxe_lane``
-     - Note
-   * - Layout
-     - ``6_final.gds``
-     - ``6_final.gds``
-     - The top's GDS has the four lanes merged in.
-   * - Abstract
-     - ``hxe_top.lef``
-     - ``hxe_lane.lef``
-     - Supply pins on TopMetal2 (top) and TopMetal1 (lane)
-   * - Timing models
-     - ``hxe_top_slow.lib``, ``hxe_top_typ.lib``, ``hxe_top_fast.lib``
-     - ``hxe_lane_slow.lib``, ``hxe_lane_typ.lib``, ``hxe_lane_fast.lib``
-     - One corner each
-   * - Netlist
-     - ``6_final.v``
-     - ``6_final.v``
-     -
-   * - Parasitics
-     - ``6_final.spef``
-     - ``6_final.spef``
-     - The flow's extraction
-   * - Constraints
-     - ``constraints/hxe_top_func.sdc``, ``constraints/hxe_top_shift.sdc``,
-       ``hxe_top_views.sdc``
-     - ``constraints/hxe_lane_func.sdc``, ``constraints/hxe_lane_shift.sdc``,
-       ``hxe_lane_views.sdc``
-     - One file for each mode, and the copy that the models were written with
-   * - Pin order
-     - ``flow/pin_order.txt``
-     -
-     - West to east on the south edge
-
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C for the cells and -55 C for the SRAM macros). Each Liberty view
-is a timing model of the routed block at one corner, written from its database,
-the flow's parasitics and the functional constraints without the input driving
-cell. It holds the ports' arcs and the clock tree paths, and no path inside the
-block. Sign-off extracts each corner again (``slow_1p08V_125C.spef``,
-``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef`` in its run's
-``parasitics`` folder) and times the flat layout. Its figures therefore
-differ from what a run on the views gives. The lane's views are included for a
-run that looks inside the lanes.
-
-The constraints source ``/opt/signoff/sdc.tcl``, the sign-off command's Tcl
-file that sets each port delay against the mean clock arrival at the block's
-registers. You need that file, or its procedure ``at_mean_arrival``, to read
-them elsewhere.
-
-Compare the layouts that you receive with the ones that sign-off judged:
+``make handoff`` collects the views into ``build/handoff`` from the routed
+results of both levels and from their sign-off runs. It rebuilds nothing, so
+``make lane-handoff``, ``make top-handoff`` and both sign-off runs must have
+run first. A missing view, or a file that differs from the one that sign-off
+judged, stops the collection before the manifest is written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 60
+   :widths: 34 66
 
-   * - File
-     - Run
-     - SHA-256 read by sign-off
-   * - ``hxe_top`` ``6_final.gds``
-     - top-eco-7
-     - ``540cb4ab3c917111bbc08147aa2b0244e601541d784b314851a47fc4816a9b94``
-   * - ``hxe_lane`` ``6_final.gds``
-     - lane-eco-7
-     - ``6d1d122e533448e8eec665156e004e2eb7508b2659a336f935bdfd41da8ef03a``
+   * - File (in ``hxe_top/`` and ``hxe_lane/``)
+     - Contents
+   * - ``NAME.gds``
+     - Layout. The top's layout contains the lanes and the SRAM macros in full.
+   * - ``NAME.lef``
+     - Abstract with the signal and supply pins
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - Timing model of each corner, each written in a session of its own
+   * - ``NAME.v``
+     - Netlist of the routed block, with its antenna diodes
+   * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
+     - Sign-off's extraction of each corner (maximum RC at slow, minimum at
+       fast), on the names of ``NAME.v``
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - Constraints of the functional and scan shift modes
+   * - ``pin_order.txt`` (top only)
+     - The order of the top's pins on the south edge, west to east
+
+The netlist and the extractions come from the sign-off run and not from the
+flow, because the flow's netlist leaves out the antenna diodes through which
+some extracted nets reach their loads.
+
+``manifest.json`` lists every file with its SHA-256, the commit of the
+checkout that collected it and whether that tree was clean, the variant folder
+of the routed results, and the name and verdict of that level's sign-off run.
+It also gives, for each level, clock and corner, the mean clock arrival at the
+registers from sign-off's report.
 
 Outline, pins and layers
 ========================
@@ -304,6 +266,17 @@ interpolated linearly between their 1.0 and 23.4 fF points.
      - 3.923 to 4.071
      - 1.709 to 1.771
 
+Port budgets
+============
+
+Every port budget of the functional constraints counts from the top's mean
+clock arrival at its registers, not from the clock pin. An input delay of
+3.5 ns at the slow corner therefore means data at the pin 3.27 + 3.5 ns after
+the ``clk`` edge at the pin. The constraints express this through the sign-off
+command's procedure ``at_mean_arrival``, which they source from the sign-off
+installation. If you read them without it, add the manifest's arrival of the
+port's clock to every input delay and subtract it from every output delay.
+
 Resets
 ======
 
@@ -482,6 +455,113 @@ beside each top gate that a lane output drives. top-eco-7 holds 308 and 678 of
 them, and 108 more from the flow's antenna repair (same query). Sign-off's
 antenna check of top-eco-7 found no violation, but it could not judge the
 lanes' inputs.
+
+Reading the views back
+======================
+
+``make check-handoff`` reads ``build/handoff`` as you would, with the kit's
+technology LEF, cell LEF and Liberty and nothing from the build. It fails
+when the hand-off was collected from a tree with changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - What must hold
+   * - manifest
+     - Every view is present, listed and unchanged. Each Liberty is named for
+       its level and corner and is characterized at that corner's voltage and
+       temperature, and each extraction is of its own level.
+   * - gds
+     - The top's layout has the single top cell ``hxe_top`` with four
+       ``hxe_lane`` instances, the lane holds four SRAM macros, and both have
+       shapes. The withdrawn two-port macro is absent.
+   * - netlists
+     - The top's netlist links with the lane's Liberty and the kit, the lane's
+       with the kit and the SRAM Liberty, with no cell left without a timing
+       view. Every corner's extraction reads onto its netlist with every name
+       found and no driver partly annotated.
+   * - pins
+     - Every entry of the pin order is a pin of the top's abstract, on Metal2
+       at the south edge, in order at a pitch of 1.44 um, and the abstract has
+       no other signal pin. ``VDD`` and ``VSS`` are TopMetal2 straps that run
+       from the west to the east edge.
+   * - timing
+     - The top's Liberty, on a board, meets sign-off's port slacks within the
+       tolerance below.
+
+The board (``scripts/handoff_board.v``) instantiates ``hxe_top`` and is timed
+at slow and at fast in an OpenROAD session of its own for each corner. It
+declares ``clk`` at 8.695 ns and ``aclk`` as ``clk`` divided by 2, with the
+specification's uncertainty, the ``sg13g2_buf_4`` driver and the 10 fF load of
+the constraints. Each port group gets its budget from the manifest's mean
+arrival, taken 5% late for setup and 5% early for hold, as sign-off takes its
+reference register. No derate is set, because the model's arcs already carry
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Port group
+     - Clock
+     - Budget
+   * - ``pix_*``
+     - ``clk``
+     - 3.5 ns input delay
+   * - ``res_valid``, ``res_height``, ``res_quality``, ``res_last``
+     - ``clk``
+     - 3.5 ns output delay
+   * - ``res_ready``
+     - ``clk``
+     - 3.5 ns input delay
+   * - ``s_axi_*``
+     - ``aclk``
+     - 8.7 ns input and output delay
+   * - ``scan_in``, ``scan_out``
+     - ``clk``, ``aclk`` for bit 8
+     - half the clock's period
+
+The resets, ``scan_en`` and ``test_mode`` are not compared. The resets are
+asynchronous and bounded by a maximum delay, and the test ports are constants
+in this mode.
+
+Sign-off's figure for a group is the worst slack among the group's ports in
+the timing table of its functional run (``timing/func/CORNER/sta.tsv``). The
+table's worst output slack must equal the report's ``output_setup`` and
+``output_hold`` items. A port must be timed on the board exactly where
+sign-off times it.
+
+The board's worst slack of each group must lie within 15% of the later
+clock's mean arrival of sign-off's figure, which is 0.51 ns at slow and 0.22 ns
+at fast. The model is written from the flow's single extraction, while
+sign-off extracts each corner on its own, and the difference falls mostly on
+the clock tree (3.3 ns at slow) and on the wires between the pins and the pin
+registers. The figures of the latest read-back are in ``runs/handoff.rst``.
+
+Bad inputs
+==========
+
+``make test-handoff`` runs in seconds without a routed build and is part of
+``make test-checks``. It writes small stand-ins with
+``tests/cases/handoff/write_pins_lef.py`` and ``write_views.py`` and expects
+the pin, manifest, layout and collection checks to fail on each fault.
+``make test-handoff-views`` needs ``make handoff`` and the top's sign-off run.
+It replaces one view of the real hand-off at a time (a Liberty set without the
+fast corner, a fast Liberty with the slow corner's timing, two pins swapped,
+the lane's extraction in place of the top's, and the lane's sign-off run) and
+expects each to fail.
+
+Limits
+======
+
+The top's Liberty reads better than sign-off at every port group compared,
+by up to 0.47 ns at slow and 0.16 ns at fast. Where your margin at the top's
+pins is smaller than that, time the block flat from its netlist and
+extractions instead. The lane's abstract and Liberty are checked for presence,
+naming and linking only, not for their pins or boundary timing, and the
+typical corner is not compared.
 
 Open items
 ==========

@@ -435,6 +435,7 @@ with the tree.
      - 0 (sign-off DRC), LVS clean
      - 898,460 um2 of top cells
      - Top rebuild with word-mapped register arrays
+
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
 fast corners with propagated clocks.
@@ -447,3 +448,5 @@ picture-lane``), that of the routed lane-eco-7 is ``hxe_lane_routed.png``
 lane-eco-7 and top-eco-7 stand in ``signoff.csv``. The earlier top runs
 used the lane views and thread counts that their records name.
 top-route-9 and its rounds ran at 11 threads on the views of lane-eco-7.
+The hand-off collected from lane-eco-7 and top-eco-7 and its read-back are
+recorded in ``handoff.rst``.
