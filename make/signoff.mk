@@ -86,10 +86,10 @@ SIGNOFF_LOGS = build/signoff_build
 LANE_CORES ?= 8
 TOP_CORES ?= 11
 SIGNOFF_LANE_STEPS = kit lane-handoff
-SIGNOFF_LANE_CHECKS = skew-lane signoff-lane scan-shift-lane check-floorplan four-state
+SIGNOFF_LANE_CHECKS = skew-lane signoff-lane scan-shift-lane check-floorplan four-state antenna-lane
 SIGNOFF_TOP_STEPS = cts-top route-top final-top eco-top top-handoff signoff-top \
-  check-floorplan-top scan-shift-top skew-top
-SIGNOFF_LAST_STEPS = check-withdrawn flat-timing check-em check-ir-split
+  check-floorplan-top scan-shift-top skew-top antenna-top
+SIGNOFF_LAST_STEPS = check-withdrawn flat-timing check-em check-ir-split handoff check-handoff
 SIGNOFF_STEPS = $(SIGNOFF_LANE_STEPS) $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_LAST_STEPS)
 
 # Settings of each step: threads, and sign-off jobs for the top's run, which

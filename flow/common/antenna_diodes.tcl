@@ -39,11 +39,13 @@ foreach {item body} [regexp -all -inline {<item>(.*?)</item>} $report] {
 }
 puts "ECO: [dict size $gates] reported gate shapes in $design, [expr {$other_cells}] items in other cells"
 
-# Find the cell over each gate shape and its input pin nearest to it
+# Find the cell or memory over each gate shape and its input pin nearest to it
+# A memory's abstract has no antenna figures, so its input gates show only in
+# the layout.
 set found [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
+  if {[$master getType] ni {CORE BLOCK}} {
     continue
   }
   set box [$inst getBBox]
@@ -71,13 +73,25 @@ foreach inst [$block getInsts] {
 }
 
 # Put one diode beside each such gate, on its net
+# A memory's diode goes outside its edge, at the pin.
 set diodes 0
 dict for {iterm inst} $found {
   set net [$iterm getNet]
   set name "antenna_eco_diode_$diodes"
   set diode [odb::dbInst_create $block $diode_master $name]
-  lassign [$inst getLocation] x y
-  $diode setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lassign [$iterm getAvgXY] ok x y
+    set box [$inst getBBox]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - [$diode_master getHeight]}]
+    } else {
+      set y [$box yMax]
+    }
+  } else {
+    lassign [$inst getLocation] x y
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
   puts "ECO: diode $name on [$net getName] at [[$inst getMaster] getName] [$inst getName]/[[$iterm getMTerm] getName]"

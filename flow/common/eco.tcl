@@ -41,6 +41,7 @@ dict for {layer ohms} $cuts {
   }
 }
 puts "ECO: cut resistances $cuts"
+
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PROJECT_DIR)/flow/common/free_test_pins.tcl
@@ -278,7 +279,9 @@ proc extract_round {reports pass cuts} {
   foreach {layer resistance} $cuts {
     [[ord::get_db_tech] findLayer $layer] setResistance $resistance
   }
-  define_process_corner -ext_model_index 0 nominal
+  if {$pass == 1} {
+    define_process_corner -ext_model_index 0 nominal
+  }
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   set nominal $reports/eco_pass${pass}_nominal.spef
   write_spef $nominal
@@ -340,6 +343,13 @@ while {1} {
   }
   repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
   repair_timing -hold -hold_margin [dict get $margins hold] -setup_margin [dict get $margins hold_setup]
+}
+
+# Keep the last pass's extraction beside the round's database for its views
+# The typical corner takes the nominal extraction.
+set results [file dirname $::env(ECO_OUT)]
+foreach {corner file} {slow slow fast fast typ nominal} {
+  file copy -force $reports/eco_pass${pass}_$file.spef $results/6_final_$corner.spef
 }
 
 # Fill and join the supplies

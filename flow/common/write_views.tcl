@@ -19,11 +19,12 @@ foreach lib [glob -nocomplain $platform/lib/RM_IHPSG13_1P_*$macro_suffix] {
   read_liberty $lib
 }
 
-# Read the routed block, its constraints and its extracted parasitics
+# Read the routed block, its constraints and the closing round's extraction
+# for this corner, maximum RC at slow and minimum RC at fast
 read_db $results/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $results/6_final.spef
+read_spef $results/6_final_$corner.spef
 set_propagated_clock [all_clocks]
 
 # Write the timing model without the port's source latency

@@ -15,11 +15,12 @@ set cell_libs {
 read_liberty $platform/lib/[dict get $cell_libs $corner]
 read_liberty $::env(LANE_VIEWS)/hxe_lane_$corner.lib
 
-# Read the routed top, its constraints and its extracted parasitics
+# Read the routed top, its constraints and the closing round's extraction
+# for this corner, maximum RC at slow and minimum RC at fast
 read_db $results/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $results/6_final.spef
+read_spef $results/6_final_$corner.spef
 set_propagated_clock [all_clocks]
 
 # Write the timing model without the ports' source latency
