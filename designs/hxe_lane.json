@@ -31,6 +31,7 @@
     "top": "hxe_lane_tb",
     "files": [
       "tb/hxe_bench_pkg.sv",
+      "tb/hxe_lane_check.sv",
       "tb/hxe_lane_tb.sv"
     ],
     "inc": [],

@@ -63,6 +63,8 @@ module hxe_lane_tb;
     .scan_out(scan_out)
   );
 
+  hxe_lane_check u_lane_check (.*);
+
   // Run control
   string test_name;
   int seed;
@@ -167,6 +169,10 @@ module hxe_lane_tb;
     end
     pixel_index = 0;
     drain_pointer = 0;
+
+    // Drop the beats and requests that were in flight
+    beats_seen = processed_seen;
+    replies_expected = replies_seen;
   endfunction
 
   // One clock edge of the store
@@ -391,6 +397,22 @@ module hxe_lane_tb;
     end
   endfunction
 
+  // Queue one frame at one phase whose samples rise by a step from beat to beat
+  function automatic void queue_ramp_frame(int beats, int frame, bit first, int pixel, int step, int cosine, int sine);
+    cycle_t entry;
+    for (int k = 0; k < beats; k++) begin
+      entry = '0;
+      entry.valid = 1;
+      entry.frame_start = k == 0;
+      entry.first = first;
+      entry.pixel = 12'(pixel + step * k);
+      entry.frame = 12'(frame);
+      entry.cosine = 16'(cosine);
+      entry.sine = 16'(sine);
+      cycle_queue.push_back(entry);
+    end
+  endfunction
+
   // Queue a drain of a number of pixels; the first request may share the cycle of drain_start
   function automatic void queue_drain(int pixels, int start_gap, int request_gap_percent, bit together);
     cycle_t entry;
@@ -544,6 +566,24 @@ module hxe_lane_tb;
       if (overflows_expected != overflows_before) fail("replacement trace: more than two entries in the bench model");
     endtask
 
+    // Assert rst_n a quarter cycle after an edge that raised the chosen output, hold it and release it
+    static task automatic reset_after(input string output_name);
+      bit high;
+      do begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+        high = output_name == "drain_valid" ? drain_valid : stat_processed;
+      end while (!high && cycle_queue.size() > 0);
+      if (!high) fail($sformatf("%s never rose before the reset", output_name));
+      rst_n = 0;
+      cycle_queue.delete();
+      note($sformatf("rst_n asserted with %s high", output_name));
+      wait_cycles(4);
+      @(negedge clk);
+      rst_n = 1;
+      wait_cycles(4);
+    endtask
+
     // Drains right behind the stream, back to back, spaced, and with drain_start and a request together
     static task automatic test_drain();
       int frame;
@@ -568,6 +608,18 @@ module hxe_lane_tb;
       queue_frame(1024, frame++, 0, gaps, 0);
       wait_queue();
       drain_and_check(1024, "drain of 1024 pixels");
+
+      // reset in the middle of the stream and of a drain, where every output that reads 0 in reset
+      // must be 0, and the pixels written before drain as written
+      random_gaps(64, 10);
+      queue_frame(64, frame++, 0, gaps, 0);
+      reset_after("stat_processed");
+      random_gaps(64, 10);
+      queue_frame(64, frame++, 0, gaps, 0);
+      wait_queue();
+      queue_drain(64, 0, 0, 1);
+      reset_after("drain_valid");
+      drain_and_check(64, "drain after resets in the stream and in a drain");
     endtask
 
     // Random frame indices, phases and samples with the filter shifts at their limits
@@ -599,6 +651,21 @@ module hxe_lane_tb;
         wait_queue();
         drain_and_check(16, $sformatf("arithmetic a %0d b %0d m %0d", shifts.lowpass_shift, shifts.background_shift,
                                       shifts.moment_shift));
+      end
+
+      // Settle I, then Q, at 4,400 to 8,000 on a slow background. The peak stays once the envelope
+      // stops rising, which holds only if the envelope at the peak is exact for magnitudes of 4,096
+      // to 8,191.
+      set_filter(1, 15, 2);
+      wait_cycles(2);
+      for (int axis = 0; axis < 2; axis++) begin
+        queue_ramp_frame(16, 0, 1, 100, 0, 0, 0);
+        for (frame = 1; frame < 25; frame++) begin
+          queue_ramp_frame(16, frame, 0, 1200, 60, axis == 0 ? 16384 : 0, axis == 0 ? 0 : 16384);
+          queue_idle(random_range(0, 3));
+        end
+        wait_queue();
+        drain_and_check(16, axis == 0 ? "strong I at the peak" : "strong Q at the peak");
       end
     endtask
 
@@ -651,6 +718,8 @@ module hxe_lane_tb;
     note($sformatf("lane test %s, seed %0d", test_name, seed));
 
     Steps::reset_lane();
+    if (hxe_lane_watch_pkg::names.size() != 1)
+      fail($sformatf("%0d lane port checkers started, expected 1", hxe_lane_watch_pkg::names.size()));
     case (test_name)
       "collisions": Steps::test_collisions();
       "odd": Steps::test_odd();
@@ -661,6 +730,7 @@ module hxe_lane_tb;
 
     Steps::wait_cycles(20);
     if (replies_seen != replies_expected) fail($sformatf("%0d replies for %0d requests", replies_seen, replies_expected));
+    errors += hxe_lane_watch_pkg::errors;
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
