@@ -62,6 +62,7 @@
     "top": "hxe_top_tb",
     "files": [
       "tb/hxe_bench_pkg.sv",
+      "tb/hxe_lane_check.sv",
       "tb/hxe_axi_master.sv",
       "tb/hxe_top_tb.sv"
     ],

@@ -671,6 +671,17 @@ resource or cycle.
    * - A write of ``STATUS`` that clears a bit in the cycle in which the
        engine sets it
      - The bit stays set.
+   * - A frame marker that sets ``STATUS.overrun``, followed closely by a
+       core reset. Take edge M as the ``clk`` edge at which the pins capture
+       the marker and edge M + k as the first one at which they capture
+       ``rst_n`` low.
+     - The register file takes the overrun at the first ``aclk`` edge from
+       M + 3 on. The synchronized reset reaches the engine just after edge
+       M + k + 1 and clears an overrun that has not been taken by then.
+       ``STATUS.overrun`` is therefore set for k of 3 or more, and for k = 2
+       when M is not an ``aclk`` edge. For k of 0 or 1, and for k = 2 when M
+       is an ``aclk`` edge, the overrun is lost and the bit keeps the value
+       it had. ``OVERRUN_FRAMES`` reads 0 after the reset in every case.
    * - ``clear_counters`` in the cycle in which a counter counts
      - The counter is cleared, and the count of that cycle is lost.
    * - A configuration register written during a scan or drain
@@ -744,7 +755,9 @@ reset.
      - Returns to idle. The scan, the drain and a pending arm are cancelled,
        the counters, ``FRAME`` and ``STATUS`` bits [2:0] read 0, and the
        lanes' pipelines and collision buffers are emptied. The shadows return
-       to the register reset values. The sticky ``STATUS`` bits are kept.
+       to the register reset values. The sticky ``STATUS`` bits are kept,
+       but an overrun of the last few cycles can be lost (see Where
+       requests meet).
      - Keeps running with its shadow values, and a pending arm is kept.
        ``continuous`` returns to 0, so no scan after the current one starts
        on its own. The sticky ``STATUS`` bits are cleared.

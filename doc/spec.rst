@@ -658,9 +658,12 @@ inactive and every clock gate open.
 A core reset alone returns the engine to idle. It cancels the running scan,
 the drain and any pending arm, clears the lanes' pipelines and collision
 buffers, discards the results inside the engine and clears the counters. The
-sticky status bits are kept, but an overrun whose frame marker arrives less
-than two cycles before ``rst_n`` is asserted may be lost with the rest of the
-engine's contents. ``res_valid`` stays low and beats are ignored while the
+sticky status bits are kept. An overrun is stretched over two ``clk`` cycles
+on its way to the ``aclk`` register file, and one that has not reached it
+when the synchronized reset clears the core is lost. Only a frame marker that
+the pins capture at most two cycles before they capture ``rst_n`` low can lose
+its overrun this way, and the interface specification gives the cycles in its
+table Where requests meet. ``res_valid`` stays low and beats are ignored while the
 core is in reset. The SRAM contents are kept, but the first-frame rule
 restarts every pixel at the next scan. The register file keeps its values. The
 AXI port accepts no new transfer while the core is in reset, but it completes

@@ -295,18 +295,23 @@ IDLE, ARMED, SCAN = "idle", "armed", "scan"
 
 
 class Engine:
-    def __init__(self, refine_bits=REFINE_BITS, drain_cycles=None, result_cycles=0):
+    # aclk rises at the clk edges whose cycle number has the parity aclk_phase
+    def __init__(self, refine_bits=REFINE_BITS, drain_cycles=None, result_cycles=0, aclk_phase=0):
         self.refine_bits = refine_bits
         self.drain_cycles = drain_cycles
         self.result_cycles = result_cycles
+        self.aclk_phase = aclk_phase
         self.registers = Registers()
         self.shadow = Registers()
         self.mode = IDLE
         self.pending_arm = False
         self.config_error = False
         self.overrun = False
+        self.overrun_recorded = False
+        self.overrun_due = []
         self.draining = 0
         self.unsent = 0
+        self.unsent_results = deque()
         self.lanes_due = None
         self.results_due = deque()
         self.cycle = 0
@@ -335,7 +340,8 @@ class Engine:
                 self.arm()
         elif name == "status":
             if data & 0x08:
-                self.overrun = False
+                self.overrun_recorded = False
+                self.overrun = bool(self.overrun_due)
             if data & 0x20:
                 self.config_error = False
         elif name == "beats":
@@ -407,6 +413,7 @@ class Engine:
     def idle(self, count=1):
         for _ in range(count):
             self.cycle += 1
+            self.record_overrun()
             self.check_drain()
             if self.frame_open and self.frame_beats < self.shadow.beats and self.shadow.timeout:
                 self.idle_cycles += 1
@@ -415,6 +422,7 @@ class Engine:
 
     def beat(self, frame_start, pixels):
         self.cycle += 1
+        self.record_overrun()
         self.check_drain()
         self.idle_cycles = 0
         if frame_start:
@@ -440,8 +448,7 @@ class Engine:
             self.frame += 1
         else:
             if self.pending_arm:
-                self.overrun = True
-                self.counters["overrun_frames"] += 1
+                self.note_overrun()
             return
 
         # keep the frame only while no drain holds the lanes
@@ -452,9 +459,23 @@ class Engine:
         self.first = not self.complete_seen
         self.cos, self.sin = rotate((self.shadow.phase0 + self.frame * self.shadow.phase_step) & 0xFFFF)
         if self.draining:
-            self.overrun = True
-            self.counters["overrun_frames"] += 1
+            self.note_overrun()
         self.forward(pixels)
+
+    # The register file takes an overrun at the first aclk edge at least three clk edges after its
+    # marker, behind the frame control's register and the two-cycle stretch for aclk
+    def note_overrun(self):
+        due = self.cycle + 3
+        if due % 2 != self.aclk_phase:
+            due += 1
+        self.overrun_due.append(due)
+        self.overrun = True
+        self.counters["overrun_frames"] += 1
+
+    def record_overrun(self):
+        if any(due <= self.cycle for due in self.overrun_due):
+            self.overrun_recorded = True
+        self.overrun_due = [due for due in self.overrun_due if due > self.cycle]
 
     def forward(self, pixels):
         k = self.frame_beats
@@ -496,6 +517,7 @@ class Engine:
     def drain(self):
         n = self.shadow.beats
         cfg = self.shadow.refinement()
+        self.unsent_results.append(n * LANES)
         for k in range(n):
             for lane in range(LANES):
                 state = self.store[lane].get(k)
@@ -531,10 +553,41 @@ class Engine:
         if self.unsent <= self.draining:
             raise RuntimeError("results sent before the lanes were read")
         self.unsent -= 1
+        self.unsent_results.popleft()
         if self.pending_arm and self.mode != SCAN and not self.unsent:
             self.pending_arm = False
             self.shadow = replace(self.registers)
             self.mode = ARMED
+
+    # rst_n is captured low at the next edge and held for the given number of edges, whose beats are
+    # ignored. The synchronized reset clears the core one edge later, so only an overrun that the
+    # register file takes by then stays set. The results of every scan whose last result has not
+    # left are dropped. A caller that let part of a drain leave keeps those results itself.
+    def core_reset(self, cycles=1):
+        self.cycle += 1
+        if any(due <= self.cycle + 1 for due in self.overrun_due):
+            self.overrun_recorded = True
+        self.overrun_due = []
+        self.overrun = self.overrun_recorded
+        self.cycle += cycles - 1
+
+        lost = sum(self.unsent_results)
+        if lost:
+            del self.results[-lost:]
+            del self.drained[-lost:]
+        self.unsent_results.clear()
+        self.mode = IDLE
+        self.pending_arm = False
+        self.draining = 0
+        self.unsent = 0
+        self.lanes_due = None
+        self.results_due.clear()
+        self.shadow = Registers()
+        self.frame = 0
+        self.frame_open = False
+        self.idle_cycles = 0
+        for key in self.counters:
+            self.counters[key] = 0
 
     def finish_drain(self):
         while self.draining:

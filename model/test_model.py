@@ -203,8 +203,8 @@ def test_height_above_range_clamps():
 
 # Top: frames and scans
 
-def scan_engine(beats=16, frames=8, timeout=64, continuous=False, drain_cycles=None, **changes):
-    engine = Engine(drain_cycles=drain_cycles)
+def scan_engine(beats=16, frames=8, timeout=64, continuous=False, drain_cycles=None, aclk_phase=0, **changes):
+    engine = Engine(drain_cycles=drain_cycles, aclk_phase=aclk_phase)
     registers = registers_for(beats=beats, scan_frames=frames, timeout=timeout, **changes)
     for name, data in registers.encode().items():
         assert engine.write(ADDRESS[name], data) == OKAY
@@ -475,6 +475,76 @@ def test_drain_end_never_arms_inside_a_scan():
     engine.idle(200)
     assert status(engine) == 0x1 and engine.shadow.scan_frames == 2
     assert all(quality & 1 for _, quality, _ in engine.results[64:])
+
+
+# Core reset
+
+@pytest.mark.parametrize("cycles_before, on_aclk_edge, kept", [
+    (1, False, False), (1, True, False), (2, True, False), (2, False, True), (3, True, True), (3, False, True),
+])
+@pytest.mark.parametrize("aclk_phase", [0, 1])
+def test_overrun_next_to_a_core_reset(cycles_before, on_aclk_edge, kept, aclk_phase):
+    # an arm waits behind the held drain of a one-frame scan, so the next marker sets the overrun
+    engine = scan_engine(frames=1, aclk_phase=aclk_phase)
+    send_frame(engine, 0, 16)
+    engine.write(ADDRESS["control"], 1)
+    assert status(engine) == 0x6
+
+    # the marker at an edge that is or is not an aclk edge, then rst_n low at the pins
+    if ((engine.cycle + 1) % 2 == aclk_phase) != on_aclk_edge:
+        engine.idle()
+    engine.beat(True, pixels(1, 0))
+    assert engine.read(ADDRESS["status"]) & 0x8 and engine.counters["overrun_frames"] == 1
+    engine.idle(cycles_before - 1)
+    engine.core_reset(8)
+    assert bool(engine.read(ADDRESS["status"]) & 0x8) == kept
+    assert status(engine) == 0 and engine.frame == 0
+    assert all(count == 0 for count in engine.counters.values())
+
+
+def test_overrun_already_taken_survives_a_core_reset():
+    # the first marker's overrun reaches the register file, the second one's is lost in the reset
+    engine = scan_engine(frames=1)
+    send_frame(engine, 0, 16)
+    engine.write(ADDRESS["control"], 1)
+    engine.beat(True, pixels(1, 0))
+    engine.idle(4)
+    send_frame(engine, 2, 1)
+    engine.core_reset()
+    assert engine.read(ADDRESS["status"]) == 0x8
+
+
+def test_overrun_clear_before_its_event_arrives():
+    engine = scan_engine(frames=1)
+    send_frame(engine, 0, 16)
+    engine.write(ADDRESS["control"], 1)
+    engine.beat(True, pixels(1, 0))
+    engine.write(ADDRESS["status"], 0x8)
+    engine.idle(4)
+    assert engine.read(ADDRESS["status"]) & 0x8
+    engine.write(ADDRESS["status"], 0x8)
+    assert not engine.read(ADDRESS["status"]) & 0x8
+
+
+def test_core_reset_drops_the_results_inside_and_keeps_the_registers():
+    engine = scan_engine(frames=2, lowpass_shift=3)
+    for frame in range(2):
+        send_frame(engine, frame, 16, gap=1)
+    assert len(engine.results) == 64 and status(engine) == 0x2
+    engine.core_reset(10)
+    assert engine.results == [] and status(engine) == 0
+    assert engine.shadow == Registers() and engine.registers.lowpass_shift == 3
+
+    # the next arm loads the register file, and the first-frame rule restarts every pixel
+    engine.write(ADDRESS["control"], 1)
+    for frame in range(2):
+        send_frame(engine, frame, 16, gap=1)
+    engine.finish_drain()
+    fresh = scan_engine(frames=2, lowpass_shift=3)
+    for frame in range(2):
+        send_frame(fresh, frame, 16, gap=1)
+    fresh.finish_drain()
+    assert engine.results == fresh.results and engine.counters == fresh.counters
 
 
 # Testbench cases

@@ -92,6 +92,17 @@ lef = "build/flow/results/ihp-sg13g2/hxe_lane/eco2/hxe_lane.lef"
 gds = "build/flow/results/ihp-sg13g2/hxe_lane/eco2/6_final.gds"
 lib = { slow = "build/flow/results/ihp-sg13g2/hxe_lane/eco2/hxe_lane_slow.lib", typical = "build/flow/results/ihp-sg13g2/hxe_lane/eco2/hxe_lane_typ.lib", fast = "build/flow/results/ihp-sg13g2/hxe_lane/eco2/hxe_lane_fast.lib" }
 
+# The top bench again, with a checker bound to every lane. It holds the lane ports to their
+# rules: the outputs that read 0 in reset, and the frame, cosine, sine and first-frame flag of
+# every beat. The design's own bench may not reach inside the design, so these checks run here,
+# on the RTL in coverage. Mutants are simulated as one flat module, where the checkers find no
+# lane and the bench checks the top's ports alone.
+[[extra_bench]]
+top = "hxe_top_tb"
+files = ["tb/hxe_bench_pkg.sv", "tb/hxe_lane_check.sv", "tb/hxe_axi_master.sv", "tb/hxe_top_tb.sv", "tb/hxe_lane_bind.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=core_reset", "+test=random +seed=5"]
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]

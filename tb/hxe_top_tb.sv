@@ -199,7 +199,9 @@ module hxe_top_tb;
   bit pending_arm;
   bit config_error;
   bit overrun;
-  bit overrun_known;
+  bit overrun_recorded;
+  longint overrun_due [$];
+  int aclk_parity;
   bit draining;
   int drains_open;
   int frame;
@@ -228,6 +230,12 @@ module hxe_top_tb;
   longint last_result_cycle;
   longint control_done_cycle;
   bit control_busy;
+
+  // Lane ports, seen through the checkers bound to every hxe_lane
+  int lane_checker [LANES];
+  bit lanes_watched;
+  longint lane_beats_checked;
+  hxe_lane_watch_pkg::lane_beat_t lane_expected [LANES][$];
 
   // Reference model cases
   logic [35:0] case_config [0:255];
@@ -278,8 +286,24 @@ module hxe_top_tb;
     dropped_count = 0;
     overrun_count = 0;
     results_count = 0;
-    overrun_known = 0;
     expected.delete();
+
+    // An overrun event survives only if it reaches the register file by the edge after this one,
+    // at which the synchronized reset clears the core
+    foreach (overrun_due[i]) if (overrun_due[i] <= cycle + 1) overrun_recorded = 1;
+    overrun_due.delete();
+    overrun = overrun_recorded;
+  endfunction
+
+  // Count an overrun and note the aclk edge at which the register file takes it. That is the first aclk
+  // edge at least three clk edges after the marker's, behind the frame control and the two-cycle stretch.
+  function automatic void model_overrun();
+    longint due;
+    due = cycle + 3;
+    if (due % 2 != aclk_parity) due++;
+    overrun_due.push_back(due);
+    overrun = 1;
+    overrun_count++;
   endfunction
 
   function automatic void model_axi_reset();
@@ -370,6 +394,11 @@ module hxe_top_tb;
     k = frame_beats;
     frame_beats++;
     if (frame_kept) begin
+      if (lanes_watched) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_expected[lane].push_back({12'(frame), 16'(cos_now), 16'(sin_now), first, k == 0, lane_pixel(data, lane)});
+        end
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         store[lane][k] = lane_update(store[lane][k], longint'(lane_pixel(data, lane)), longint'(frame & 12'hFFF),
                                      cos_now, sin_now, first, shadow_filter());
@@ -398,10 +427,7 @@ module hxe_top_tb;
     end else if (mode == MODE_SCAN) begin
       frame++;
     end else begin
-      if (pending_arm) begin
-        overrun = 1;
-        overrun_count++;
-      end
+      if (pending_arm) model_overrun();
       return;
     end
 
@@ -412,10 +438,7 @@ module hxe_top_tb;
     frame_kept = !early && !draining;
     first = !complete_seen;
     rotate(longint'((shadow.phase0 + frame * shadow.phase_step) & 16'hFFFF), cos_now, sin_now);
-    if (draining) begin
-      overrun = 1;
-      overrun_count++;
-    end
+    if (draining) model_overrun();
     model_forward(data);
   endfunction
 
@@ -479,8 +502,8 @@ module hxe_top_tb;
       end
       STATUS: begin
         if (strobe[0] && data[3]) begin
-          overrun = 0;
-          overrun_known = 1;
+          overrun_recorded = 0;
+          overrun = overrun_due.size() > 0;
         end
         if (strobe[0] && data[5]) config_error = 0;
         return OKAY;
@@ -653,11 +676,63 @@ module hxe_top_tb;
     end else begin
       core_reset_cycles <= 0;
       core_release_cycles <= core_release_cycles + 1;
+      while (overrun_due.size() > 0 && overrun_due[0] <= cycle) begin
+        overrun_recorded = 1;
+        void'(overrun_due.pop_front());
+      end
       if (pix_valid) begin
         valid_beats++;
         model_beat(pix_frame_start, pix_data);
       end else begin
         model_idle();
+      end
+    end
+  end
+
+  // Note which clk edges are aclk edges
+  always @(posedge aclk) aclk_parity = int'(cycle % 2);
+
+  // Find the checker bound to each lane
+  function automatic void watch_lanes();
+    int lane;
+    foreach (lane_checker[i]) lane_checker[i] = -1;
+    for (int index = 0; index < hxe_lane_watch_pkg::names.size(); index++) begin
+      lane = hxe_lane_watch_pkg::lane_of(index);
+      if (lane < 0 || lane_checker[lane] >= 0) fail({"lane port checker in an unknown place: ", hxe_lane_watch_pkg::names[index]});
+      else lane_checker[lane] = index;
+    end
+    lanes_watched = hxe_lane_watch_pkg::names.size() == LANES && errors == 0;
+    hxe_lane_watch_pkg::record_beats = lanes_watched;
+    if (lanes_watched) note("lane ports checked at u_lane0 to u_lane3");
+    else if (hxe_lane_watch_pkg::names.size() == 0) note("no lane port checker in this build, so the lane ports are not checked");
+    else fail($sformatf("%0d lane port checkers bound, expected %0d", hxe_lane_watch_pkg::names.size(), LANES));
+  endfunction
+
+  // Compare the beats that each lane captured with the ones the scoreboard forwarded. A core reset
+  // drops those in flight, so both sides are emptied until its release has settled.
+  always @(negedge clk) begin
+    hxe_lane_watch_pkg::lane_beat_t seen;
+    hxe_lane_watch_pkg::lane_beat_t want;
+    if (lanes_watched) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!rst_n || core_release_cycles < 4) begin
+          hxe_lane_watch_pkg::beats[lane_checker[lane]].delete();
+          lane_expected[lane].delete();
+        end
+        while (hxe_lane_watch_pkg::beats[lane_checker[lane]].size() > 0) begin
+          seen = hxe_lane_watch_pkg::beats[lane_checker[lane]].pop_front();
+          if (lane_expected[lane].size() == 0) begin
+            fail($sformatf("u_lane%0d captured a beat of frame %0d that no kept frame sent", lane, seen.frame));
+          end else begin
+            want = lane_expected[lane].pop_front();
+            lane_beats_checked++;
+            if (seen != want)
+              fail($sformatf("u_lane%0d port: frame %0d cos %0d sin %0d first %0d start %0d pixel %03h, expected %s", lane,
+                             seen.frame, $signed(seen.cosine), $signed(seen.sine), seen.first, seen.frame_start, seen.pixel,
+                             $sformatf("frame %0d cos %0d sin %0d first %0d start %0d pixel %03h", want.frame,
+                                       $signed(want.cosine), $signed(want.sine), want.first, want.frame_start, want.pixel)));
+          end
+        end
       end
     end
   end
@@ -804,10 +879,6 @@ module hxe_top_tb;
         fail($sformatf("read %03h: response %0d", request.address, response));
       if (request.kind == ACCESS_CHECK) begin
         want = model_register_value(request.address);
-        if (request.address == STATUS && !overrun_known) begin
-          data[3] = 0;
-          want[3] = 0;
-        end
         if (request.address == BUFFER_COLLISIONS && processed_count != 0) want = data;
         if (data !== want) fail($sformatf("%s: register %03h = %08h, expected %08h", request.name, request.address, data, want));
       end
@@ -1507,6 +1578,79 @@ module hxe_top_tb;
       run_frames(6, 0);
       wait_drained("core_reset scan after the drain reset");
       check_counters();
+
+      // a reset at four successive cycles of a drain that runs at full rate, because the lanes reply in
+      // turn and every lane must meet one with its reply on its port
+      configure(fringe_registers(4, 16, 1));
+      make_surfaces(16, 1, 1.0, 4.0);
+      ready_percent = 100;
+      for (int phase = 0; phase < LANES; phase++) begin
+        arm(0);
+        run_frames(1, 0);
+        while (!res_valid) @(posedge clk);
+        wait_cycles(phase);
+        @(negedge clk);
+        rst_n = 0;
+        wait_cycles(6);
+        @(negedge clk);
+        rst_n = 1;
+        wait_cycles(8);
+      end
+      note("core_reset: rst_n asserted at four successive cycles of a drain");
+      check_counters();
+
+      // frame markers that set the overrun status shortly before a core reset
+      overrun_near_reset(0, 0, 0);
+      overrun_near_reset(1, 0, 0);
+      overrun_near_reset(2, 1, 0);
+      overrun_near_reset(2, 0, 1);
+      overrun_near_reset(3, 1, 1);
+      ready_percent = 100;
+    endtask
+
+    // Send a marker while an arm waits behind a held drain, which sets STATUS.overrun, and capture rst_n
+    // low the given number of cycles after it. The marker's own capture edge is or is not an aclk edge,
+    // and the bit must then read as kept.
+    static task automatic overrun_near_reset(input int cycles_before, input bit on_aclk_edge, input bit kept);
+      beat_t entry;
+      logic [31:0] data;
+      string where;
+
+      // one scan of one frame, its results held, and an arm behind them
+      reg_write(STATUS, 32'h08);
+      ready_percent = 0;
+      arm(0);
+      run_frames(1, 0);
+      while (!draining) @(posedge clk);
+      arm(0);
+      wait_cycles(CONTROL_GUARD);
+
+      // the marker, then rst_n at a falling edge of clk
+      @(posedge aclk);
+      if (on_aclk_edge) @(posedge clk);
+      if (!marker_safe() || beat_queue.size() != 0) fail("overrun: the marker cannot go out");
+      entry.valid = 1;
+      entry.frame_start = 1;
+      entry.line_start = 1;
+      entry.data = beat_data(0, 0);
+      beat_queue.push_back(entry);
+      @(negedge clk);
+      repeat (cycles_before) @(negedge clk);
+      rst_n = 0;
+      wait_cycles(8);
+      if (beat_queue.size() != 0) fail("overrun: the marker was held back");
+      @(negedge clk);
+      rst_n = 1;
+
+      // the overrun reads as the rule has it, and the engine is idle with every count cleared
+      reg_read(STATUS, data);
+      where = on_aclk_edge ? "on" : "off";
+      note($sformatf("core_reset: marker %0d cycles before rst_n, captured %s an aclk edge: STATUS %08h", cycles_before,
+                     where, data));
+      if (data[3] !== kept) fail($sformatf("overrun %0d cycles before rst_n: STATUS.overrun %0d, expected %0d", cycles_before,
+                                           data[3], kept));
+      check_register(STATUS, "STATUS after an overrun next to a core reset");
+      check_counters();
     endtask
 
     // R5: AXI reset alone in mid-traffic, access in the first cycle after
@@ -2075,7 +2219,10 @@ module hxe_top_tb;
     pending_arm = 0;
     config_error = 0;
     overrun = 0;
-    overrun_known = 1;
+    overrun_recorded = 0;
+    aclk_parity = 0;
+    lanes_watched = 0;
+    lane_beats_checked = 0;
     draining = 0;
     drains_open = 0;
     drain_released = 0;
@@ -2130,6 +2277,7 @@ module hxe_top_tb;
     note($sformatf("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns));
 
     Bench::reset_all();
+    watch_lanes();
     case (test_name)
       "workload": Bench::test_workload();
       "envelope": Bench::test_envelope();
@@ -2149,7 +2297,11 @@ module hxe_top_tb;
     Bench::wait_cycles(50);
     if (expected.size() != 0) fail($sformatf("%0d expected results never arrived", expected.size()));
     if (beat_queue.size() != 0) fail("stimulus left in the queue");
+    foreach (lane_expected[lane])
+      if (lane_expected[lane].size() != 0) fail($sformatf("%0d beats never reached u_lane%0d", lane_expected[lane].size(), lane));
+    if (lanes_watched) note($sformatf("lane ports: %0d beats checked", lane_beats_checked));
     errors += axi.errors;
+    errors += hxe_lane_watch_pkg::errors;
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
