@@ -945,6 +945,19 @@ written from this specification by an engineer other than the RTL's author.
 The top's workload run uses N = 16 with random blanking through a whole scan
 and drain, and reports pixels per cycle, dropped pixels and buffer overflows.
 
+The lane testbench drives and watches the lane's own ports. A checker on them
+holds every output that the interface specification gives as 0 in reset to 0
+while ``rst_n`` is low, and the testbench asserts ``rst_n`` in the middle of
+the stream and of a drain. The top testbench watches the top's ports alone,
+because sign-off does not let the design's testbench reach inside the design.
+Sign-off also runs it, with its runs ``core_reset`` and ``random``, as a second
+testbench in which the same checker is bound to each of ``u_lane0`` to
+``u_lane3``. There the testbench also compares the frame index, cosine, sine,
+first-frame flag, frame start and pixel of every beat at each lane's ports with
+its own scoreboard. The second testbench counts in coverage and mutants.
+Sign-off simulates its mutants as one flat module, in which the checkers find
+no lane, so for mutants it checks the top's ports only.
+
 Two Murphi models of the state store run under ``make model`` in
 ``model/murphi``. One works at message level and treats an event that a state
 does not expect as an error. The other runs cycle by cycle with the banks, the
@@ -958,46 +971,105 @@ the engine gives their runs and the test that carries each counterexample.
 Surviving mutants
 -----------------
 
-Sign-off draws 30 mutants of the top's RTL and 20 of its control logic, and
-the top testbench catches 27 and 16 of them. Each survivor was run again
-outside sign-off, with every result, AXI read and the lane-port phase of
-every frame recorded, on the 11 bench runs and three more random seeds. Those
-runs and the reasons are in the table. The top bench may only watch the
-top's ports, so a change that shows only at a lane port is listed as not
-visible at the top.
+Sign-off draws 30 mutants of each level's RTL and 20 more of its control
+logic. The draw follows from the RTL's text alone, so the runs before and
+after the tests of this section drew the same mutants. The figures come from
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Testbenches
+     - Mutants caught
+     - Control mutants caught
+     - Lines, branches covered
+   * - ``hxe_lane``
+     - before
+     - 28 of 30
+     - 18 of 20
+     - 97.8%, 94.9%
+   * - ``hxe_lane``
+     - now
+     - 29 of 30
+     - 18 of 20
+     - 97.8%, 94.9%
+   * - ``hxe_top``
+     - before
+     - 27 of 30
+     - 16 of 20
+     - 98.4%, 96.1%
+   * - ``hxe_top``
+     - now
+     - 28 of 30
+     - 16 of 20
+     - 98.4%, 96.1%
+
+Two mutants are caught now. At the lane, ``q_ones[12]`` stuck at 0 in one
+operand of the peak envelope's square (``hxe_lane_envelope.sv``) fails the
+arithmetic run, which settles I and then Q of every pixel between 4,400 and
+8,000, where the peak must stay once the envelope stops rising. At the top,
+``overrun_history`` never reset (``hxe_shadow.sv``) fails the ``core_reset``
+run, which reads ``STATUS.overrun`` back after markers 0 to 3 cycles before
+``rst_n`` (see Resets).
+
+Each survivor below was also built as a copy of the RTL outside ``rtl/``, with
+the change made on every instance of its module, and run with sign-off's
+Verilator options on the lane testbench and on all 11 runs of the top
+testbench with the lane checkers bound. Every such run passes unless the row
+says otherwise.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why it survives
-   * - ``hxe_cordic_vector.sv``, step 10 of x, ``y >= 0`` stuck at 0
+   * - Lane, ``hxe_lane_store.sv``, ``bank_read_r0`` never reset
+     - Equivalent. The stale bit loads the read register once inside the
+       reset, and every later read loads it again before its data is used.
+   * - Lane, ``hxe_lane_store.sv``, ``~bank_read[bank]`` stuck at 1 in the
+       retirement of bank 1
+     - Equivalent for the lane's inputs. Pixels come in order from 0 in
+       every frame and every drain, so bank 1 is never read in two successive
+       cycles. Its one buffered entry always leaves in the cycle after it
+       enters, when bank 1 is free. The same change on bank 0, which odd
+       frames read twice in a row, fails the lane's ``odd`` run.
+   * - Lane, ``hxe_lane_store.sv``, ``read_valid_r0`` never reset
+     - Equivalent for the lane's inputs. The lane's ``rst_n`` comes from the
+       top's synchronizer and stays low across at least one clock edge, which
+       clears the stale bit while the next stage is still held in reset.
+   * - Top, ``hxe_cordic_vector.sv``, step 10 of x, ``y >= 0`` stuck at 0
      - Equivalent. x changes at that step only if y shifted right by 10 is
        not 0, and an exhaustive run of the arithmetic over every I and Q
        gives at most 596 there.
-   * - ``hxe_shadow.sv``, overrun history never reset
-     - Differs only for a frame marker less than two cycles before
-       ``rst_n`` is asserted, which this document leaves open (see Resets).
-   * - ``hxe_counter.sv``, increment test stuck at 1
+   * - Top, ``hxe_counter.sv``, increment test stuck at 1
      - Equivalent. With an increment of 0 the counter writes its own value
        back, so the test is a clock enable only.
-   * - ``hxe_lane_drain.sv``, ``drain_valid`` never reset
-     - Not visible at the top. The stale pulse lasts one cycle inside the
-       core reset, and its receivers are in reset at that edge. The lane
-       port's rule that the output is 0 in reset is broken.
-   * - ``hxe_phase_gen.sv``, ``finishing`` stuck at 1
+   * - Top, ``hxe_phase_gen.sv``, ``finishing`` stuck at 1
      - Equivalent. The extra loads of the result registers are overwritten
        before the stream split samples them.
-   * - ``hxe_lane_store.sv``, bank read stuck at 1
+   * - Top, ``hxe_lane_store.sv`` of ``u_lane3``, bank read stuck at 1
      - Equivalent. The extra reads refill the read register outside the
        edge that takes a real read's data.
-   * - ``hxe_phase_gen.sv``, state clock gate held open
+   * - Top, ``hxe_lane_drain.sv`` of ``u_lane1``, ``drain_valid`` never reset
+     - Not visible at the top's ports. The stale reply lasts from the core
+       reset to the next edge, when its receivers are in reset. It breaks
+       the lane port's rule that the output is 0 in reset. The lane checker
+       of the second testbench fails on it in the ``core_reset`` run on the
+       RTL, whichever of the four lanes carries it, because that run asserts
+       ``rst_n`` at four successive cycles of a full-rate drain. The lane
+       testbench's ``drain`` run fails on it too. Sign-off's flat mutant runs
+       have no lane for the checker.
+   * - Top, ``hxe_phase_gen.sv``, enable of the state clock gate stuck at 1
      - Equivalent at every port. The iteration keeps running, but each kept
-       frame restarts it before its result is sampled. The generator's own
-       assertion fires on it when assertions are compiled.
+       frame restarts it before its result is sampled. The generator's
+       assertion that no kept frame starts while it iterates fails on it in
+       all 11 runs of the top testbench on the RTL, as sign-off's Verilator
+       compiles assertions. Sign-off's mutant runs leave assertions out.
 
 A probe that starts every scan from the stepped phase instead of the
-configured start phase also passes the top bench. Only the first frame of a
-scan uses that phase, and its demodulated sample is 0 under the first-frame
-rule, so the results do not change. It breaks the lane port's phase rule for
-that frame.
+configured start phase passes the design's top testbench. Only the first
+frame of a scan uses that phase, and its demodulated sample is 0 under the
+first-frame rule, so the results do not change. The lane checker of the
+second testbench fails on it in both of its runs, at the first beat of the
+scan, where each lane receives the cosine and sine of the stepped phase.
