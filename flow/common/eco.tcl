@@ -60,27 +60,6 @@ if {[info exists ::env(ECO_WIRE_SCALE)] && $::env(ECO_WIRE_SCALE) ne ""} {
   puts "ECO: signal wire capacitance scaled by $::env(ECO_WIRE_SCALE)"
 }
 
-# Take the fill out before any parasitics are set
-# Removed once they stood, the fillers left the estimator with changed nets
-# that it had not updated, and the first repair stopped (EST-0104).
-remove_fillers
-
-# Estimate every net from placement before the extracted parasitics replace them
-# The resizer then estimates the nets that it makes or changes. Without an
-# estimate it saw no wire on them, and top-eco-2 left two new buffers over
-# the capacitance limit once they were routed.
-estimate_parasitics -placement
-read_spef -corner slow $parasitics/slow_1p08V_125C.spef
-read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Report the misses before the round
-puts "ECO: before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
 # Record every net's pins, their cells and their places
 # A resized cell keeps its name and place, but its pins' shapes move, so its
 # nets must be routed again too.
@@ -99,6 +78,34 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
   }
 }
+
+# Take the fill out before any parasitics are set
+# Removed once they stood, the fillers left the estimator with changed nets
+# that it had not updated, and the first repair stopped (EST-0104).
+remove_fillers
+
+# Add diodes at the gates that the strict antenna deck found on the round's input
+# They go in before any parasitics are set, because a diode joined to a net
+# that already had them stopped the next repair (EST-0104).
+if {[info exists ::env(ECO_ANTENNA_REPORT)] && $::env(ECO_ANTENNA_REPORT) ne ""} {
+  source $::env(PROJECT_DIR)/flow/common/antenna_diodes.tcl
+}
+
+# Estimate every net from placement before the extracted parasitics replace them
+# The resizer then estimates the nets that it makes or changes. Without an
+# estimate it saw no wire on them, and top-eco-2 left two new buffers over
+# the capacitance limit once they were routed.
+estimate_parasitics -placement
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Report the misses before the round
+puts "ECO: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Buffer every switching port that meets logic directly, where the round asks for it
 # The scan stitch joins the scan ports after the port buffers are made, so
@@ -153,11 +160,6 @@ if {[info exists ::env(ECO_BUFFER_PORTS)] && $::env(ECO_BUFFER_PORTS) eq "1"} {
 # Trim the clock stages where the level asks for it
 if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   source $::env(ECO_CLOCK_TCL)
-}
-
-# Add diodes at the gates that the strict antenna deck found on the round's input
-if {[info exists ::env(ECO_ANTENNA_REPORT)] && $::env(ECO_ANTENNA_REPORT) ne ""} {
-  source $::env(PROJECT_DIR)/flow/common/antenna_diodes.tcl
 }
 
 # Take out runs of three or more resizer buffers strung in series
