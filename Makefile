@@ -170,7 +170,7 @@ define eco_round
 	  ECO_SDC=constraints/$(1)_func.sdc ECO_FASTROUTE=flow/$(1)/fastroute.tcl \
 	  ECO_SLOW_LIBS="$($(1)_ECO_SLOW_LIBS)" ECO_FAST_LIBS="$($(1)_ECO_FAST_LIBS)" ECO_MAX_UTILIZATION=$($(1)_ECO_MAX_UTILIZATION) \
 	  ECO_GLOBAL_ROUTE=$($(1)_ECO_GLOBAL_ROUTE) ECO_KEEP_PLACED=$($(1)_ECO_KEEP_PLACED) ECO_CLOCK_TCL=$($(1)_ECO_CLOCK_TCL) \
-	  ECO_RCX_RULES=$(ECO_RCX_RULES) $(5) \
+	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_REPAIR_AGAIN_ARGS="$($(1)_ECO_REPAIR_AGAIN_ARGS)" $(5) \
 	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="$(ECO_FILL)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  $(OPENROAD_RUN) -threads $(NUM_CORES) flow/common/eco.tcl > $(BUILD)/logs/ihp-sg13g2/$(1)/$(3)/6_0_eco.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/logs/ihp-sg13g2/$(1)/$(3)/6_0_eco.log; exit 1; }

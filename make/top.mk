@@ -37,6 +37,9 @@ hxe_top_ECO_KEEP_PLACED = 1
 # Each round trims the stages ahead of the clk crossing group and on aclk
 # against its extracted parasitics.
 hxe_top_ECO_CLOCK_TCL = $(PROJECT_DIR)/flow/hxe_top/eco_clock.tcl
+# Repair on the round's own extraction leaves buffers in place, because
+# removing one there crashed the resizer (top-eco-8).
+hxe_top_ECO_REPAIR_AGAIN_ARGS = -skip_buffer_removal
 
 eco-top: final-top
 	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds

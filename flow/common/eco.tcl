@@ -100,11 +100,14 @@ read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Report the misses before the round
+# Report the misses before the round, setup with the test ports held
 puts "ECO: before"
+set test_ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_ports
 report_worst_slack -max
-report_worst_slack -min
 report_tns
+unset_case_analysis $test_ports
+report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Buffer every switching port that meets logic directly, where the round asks for it
@@ -216,7 +219,14 @@ if {$incremental} {
 }
 set margins $::env(ECO_MARGINS)
 repair_design -slew_margin [dict get $margins slew] -cap_margin [dict get $margins slew] -max_utilization $::env(ECO_MAX_UTILIZATION)
+
+# Repair setup with the test ports held as in the functional mode, and hold
+# with them free
+# Free, test_mode reaches the lanes' resets through the synchronizers' bypass
+# at the core clock, a path that no mode times, and top-eco-8 chased it.
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
+unset_case_analysis $test_ports
 repair_timing -hold -hold_margin [dict get $margins hold] -setup_margin [dict get $margins hold_setup]
 
 # Legalize and route the cells and nets that the repair changed
@@ -319,15 +329,20 @@ proc wire_capacitance {names} {
 # Route, extract and time the round, and repair again on the extraction
 # while it misses, at most ECO_PASSES times
 set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 2}]
+# A level can narrow the repair on the extraction. At the top, buffer removal
+# on the extracted parasitics crashed the resizer (top-eco-8, signal 11).
+set again_args [expr {[info exists ::env(ECO_REPAIR_AGAIN_ARGS)] ? $::env(ECO_REPAIR_AGAIN_ARGS) : ""}]
 set pass 1
 while {1} {
   set rerouted [place_and_route $before $incremental $reports]
   set estimated [wire_capacitance $rerouted]
   extract_round $reports $pass $cuts
   set extracted [wire_capacitance $rerouted]
+  set_case_analysis 0 $test_ports
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  unset_case_analysis $test_ports
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "ECO: pass %d extracted, %d changed nets with %.0f fF of wire against %.0f fF estimated, setup %.3f ns, hold %.3f ns" \
+  puts [format "ECO: pass %d extracted, %d changed nets with %.0f fF of wire against %.0f fF estimated, setup %.3f ns (functional), hold %.3f ns" \
     $pass [llength $rerouted] $extracted $estimated $setup $hold]
   report_tns
   if {($setup >= 0 && $hold >= 0) || $pass >= $passes} {
@@ -343,7 +358,9 @@ while {1} {
   if {$incremental} {
     global_route -start_incremental
   }
-  repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100 {*}$again_args
+  unset_case_analysis $test_ports
   repair_timing -hold -hold_margin [dict get $margins hold] -setup_margin [dict get $margins hold_setup]
 }
 
@@ -361,7 +378,9 @@ check_placement
 
 # Report the round on its own extraction
 puts "ECO: after"
+set_case_analysis 0 $test_ports
 report_worst_slack -max
+unset_case_analysis $test_ports
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $::env(ECO_OUT)
