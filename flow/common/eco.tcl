@@ -287,16 +287,29 @@ proc place_and_route {before incremental reports} {
 # read up to 40 fF light on long nets. The extraction uses the kit's rules and
 # cut resistances, with the capacitance 12% above nominal at the slow corner
 # and 12% below at the fast one, as sign-off's maximum and minimum RC.
+# The copy is extracted in a session of its own, because the extractor
+# rewrites every wire of the database that it reads as one path, and a later
+# session's detailed router misreads those paths as non-orthogonal wires
+# (DRT-1010 in the lane's second round of signoff-build-1).
 proc extract_round {reports pass cuts} {
   foreach {layer resistance} $cuts {
     [[ord::get_db_tech] findLayer $layer] setResistance $resistance
   }
-  if {$pass == 1} {
-    define_process_corner -ext_model_index 0 nominal
-  }
-  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  set copy $reports/eco_pass${pass}_extract.odb
   set nominal $reports/eco_pass${pass}_nominal.spef
-  write_spef $nominal
+  set log $reports/eco_pass${pass}_extract.log
+  file delete -force $nominal
+  write_db $copy
+  set ::env(EXTRACT_DB) $copy
+  set ::env(EXTRACT_CUTS) $cuts
+  set ::env(EXTRACT_RULES) $::env(ECO_RCX_RULES)
+  set ::env(EXTRACT_SPEF) $nominal
+  set script $::env(PROJECT_DIR)/flow/common/extract.tcl
+  if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit -threads 4 $script >& $log}] || ![file exists $nominal] || [file size $nominal] == 0} {
+    utl::error FLW 944 "extraction of pass $pass failed, see $log"
+  }
+  file delete $copy
+  puts "ECO: pass $pass extracted in its own session, $log"
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set input [open $nominal r]
     set text [read $input]
