@@ -3,7 +3,7 @@ Design review findings
 ======================
 
 The table lists every fault found in the engine's plan with a concrete failing
-case (R1 to R13 before design work, S1 to S11 in later passes), with its fix
+case (R1 to R13 before design work, S1 to S14 in later passes), with its fix
 and the test or run that covers it. Testbench runs are named by their
 ``+test=`` argument, as runs of the top testbench or of the lane testbench.
 Murphi runs carry their name under ``make model`` and are described in
@@ -296,3 +296,54 @@ or to sign-off and has not been run yet.
        short form without the drain term). Top ``+test=registers``
        (counters) and the reference cases (heights and quality). Sign-off
        timing of the next top run.
+   * - S12
+     - On top-eco-7 at slow the ``aclk`` registers' clock pins arrive at
+       3.514 to 3.596 ns, the ``clk`` counters, frame control and phase
+       generator at 3.176 to 3.342 ns, the shadow registers up to 3.528 ns
+       and the shadow clock gate at 2.735 ns, so 257 of 434 ``aclk`` to
+       ``clk`` register pairs and all 214 ``clk`` to ``aclk`` pairs lie over
+       the 150 ps that crossing bits need to go without hold padding.
+     - serious
+     - The ungated ``clk`` crossing registers get a tree of their own from
+       the shadow gate's clock net, with stages ahead of it chosen against
+       the gated registers' mean arrival, and each closing round trims both
+       that tree and the ``aclk`` chain on extracted parasitics. The shadow
+       clock gate is kept and its pairs are reported apart with the setup
+       and hold slack at its enable, for the reason given in the
+       specification's clocking section.
+     - ``make skew-top`` at both corners, on a top built with the new
+       trees. Not yet run to sign-off (top-route-10 and top-eco-9 show the
+       tree step's and the trim's figures only).
+   * - S13
+     - A stricter copy of the kit's antenna deck finds six gates on
+       top-eco-7 at ratios of 200.1 to 203.3 against 200. Two lie in the
+       lane (an SRAM's ``A_BM[11]`` tied high and its ``A_DIN[38]``), and
+       four in the top at flops fed from the lanes' ports or from long
+       nets. The flow's own check credits the driver's diffusion, which the
+       deck does not, so it never flags them.
+     - minor
+     - Each closing round reads the strict deck's report of its input and
+       puts a diode beside each reported gate before any parasitics are
+       set. ``make antenna-lane`` and ``make antenna-top`` run the deck on
+       each level's final GDS and fail above a ratio of 220, listing every
+       gate above 200.
+     - ``make test-antenna`` (reports of a clean and a failing GDS). The
+       lane's second round of signoff-build-1 placed both lane diodes and
+       then stopped for an unrelated cause (S14), so the deck has not been
+       run on a GDS with them.
+   * - S14
+     - The closing rounds judged the nets that they changed on the
+       placement estimate. The top's first round read +0.15 ns where
+       sign-off then read -0.33 ns. After the rounds took their own
+       extraction in, the extractor's rewritten wires stopped the next
+       round's router (DRT-1010 in signoff-build-1).
+     - serious
+     - Each pass of a round extracts its routed result with the kit's rules
+       and the technology's cut resistances, at 1.12 and 0.88 times nominal
+       capacitance for the slow and fast corners, and repairs again while
+       it misses. The extraction runs on a copy in a session of its own, so
+       the round's database keeps the router's wires. Setup is repaired
+       with ``test_mode`` and ``scan_en`` held at 0.
+     - Lane round 1 of signoff-build-1 (+0.145 ns setup, +0.046 ns hold on
+       its own extraction). The agreement with sign-off within 50 ps has
+       not been measured yet.

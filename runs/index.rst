@@ -435,6 +435,48 @@ with the tree.
      - 0 (sign-off DRC), LVS clean
      - 898,460 um2 of top cells
      - Top rebuild with word-mapped register arrays
+   * - top-route-10
+     - ``hxe_top``
+     - crossing group tree, ``aclk`` chain of 25 stages, global and
+       detailed route (build lost)
+     - -0.18 (global route)
+     - -0.75
+     - not read
+     - 0
+     - 0 antenna nets, router violations not read
+     - not read
+     - Whole sign-off build, signoff-build-1
+   * - top-eco-8
+     - ``hxe_top``
+     - first round, stopped in pass 2 (signal 11 in buffer removal)
+     - -0.489 (``test_mode`` to lane resets, untimed in every mode)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Whole sign-off build, signoff-build-1
+   * - top-eco-9
+     - ``hxe_top``
+     - first round with clock trim, pass 1 (machine replaced in pass 2)
+     - -0.034 (own extraction, functional)
+     - not read
+     - +0.058 (own extraction)
+     - not run
+     - not run
+     - not read
+     - Whole sign-off build, signoff-build-1
+   * - signoff-build-1
+     - both
+     - ``make signoff`` from a clean clone of ``e1013be``, stopped in the
+       lane's second round (DRT-1010)
+     - +0.145 lane round 1 (own extraction, functional)
+     - 0
+     - +0.046 lane round 1 (own extraction)
+     - not run
+     - not run
+     - not read
+     - Whole sign-off build, signoff-build-1
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
