@@ -128,8 +128,14 @@ made on them.
 Still open
 ----------
 
-The fix was tested on the base lane as described, and the lane's two rounds
-were started again in the same build folder. Their result is in the run
-table if they ended. ``make signoff`` has to run again from a clean clone of
+The lane's two rounds were then run again in the same build folder with
+commit ``1c5ea81``. Round 1 gave the same figures as before (+0.145 ns
+setup, +0.046 ns hold on its own extraction), and round 2 routed without
+DRT-1010 and read, after one pass with its two diodes, +0.203 ns setup and
++0.046 ns hold on its own extraction, with 9,828 fF of wire on its 193
+changed nets against 10,730 fF estimated at 1.4 times the platform's wire
+capacitance. Neither the lane's sign-off nor the strict deck was run on
+this result.
+``make signoff`` has to run again from a clean clone of
 the fixed commit. It takes about five hours, so it must start at the
 beginning of a session.
