@@ -210,9 +210,12 @@ reset.
      - in, out
      - 9 each
      -
-     - scan_out 0
+     - undefined
      - Scan chains. Bits [7:0] are ``clk`` chains and bit 8 the ``aclk``
-       chain. The RTL ties ``scan_out`` to 0.
+       chain. The RTL ties ``scan_out`` to 0. In the netlist each bit is the
+       last flip-flop of its chain, which need not have a reset, so
+       ``scan_out`` has no defined value in reset and is read only while
+       shifting.
 
 The top has one parameter, ``REFINE_BITS`` (14 by default, 14 to 18). The lanes
 are instantiated with no parameter override.
@@ -562,8 +565,9 @@ inputs as this table states, and the lane does not check them.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 2 each
-     - scan_out 0
-     - Scan chains. The RTL ties ``scan_out`` to 0.
+     - undefined
+     - Scan chains, as at the top. The RTL ties ``scan_out`` to 0; in the
+       netlist it has no defined value in reset.
 
 The lane numbers the beats of a frame ``k`` = 0, 1, ... from the beat with
 ``in_frame_start``, and it needs no N because the top never sends more than N

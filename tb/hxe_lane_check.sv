@@ -47,8 +47,7 @@ module hxe_lane_check (
   input logic        drain_valid,
   input logic        stat_processed,
   input logic        stat_collision,
-  input logic        stat_overflow,
-  input logic [1:0]  scan_out
+  input logic        stat_overflow
 );
   import hxe_lane_watch_pkg::*;
 
@@ -77,12 +76,13 @@ module hxe_lane_check (
 
   // Check the outputs that read 0 in reset, half a cycle away from the edges that change them.
   // A reset that falls on this very edge has not been seen by the registers yet, so it waits.
+  // scan_out has no value in reset: in the netlist it is the last flip-flop of each chain.
   always @(negedge clk) begin
     if (!rst_n && reset_seen && $realtime > reset_time) begin
-      if (drain_valid || stat_processed || stat_collision || stat_overflow || scan_out != 2'b00) begin
+      if (drain_valid || stat_processed || stat_collision || stat_overflow) begin
         errors++;
-        $display("BENCH FAIL [%0t] %m: in reset drain_valid %0d stat_processed %0d stat_collision %0d stat_overflow %0d scan_out %0d",
-                 $realtime, drain_valid, stat_processed, stat_collision, stat_overflow, scan_out);
+        $display("BENCH FAIL [%0t] %m: in reset drain_valid %0d stat_processed %0d stat_collision %0d stat_overflow %0d",
+                 $realtime, drain_valid, stat_processed, stat_collision, stat_overflow);
       end
     end
   end
