@@ -3,7 +3,7 @@ Design review findings
 ======================
 
 The table lists every fault found in the engine's plan with a concrete failing
-case (R1 to R13 before design work, S1 to S14 in later passes), with its fix
+case (R1 to R13 before design work, S1 to S15 in later passes), with its fix
 and the test or run that covers it. Testbench runs are named by their
 ``+test=`` argument, as runs of the top testbench or of the lane testbench.
 Murphi runs carry their name under ``make model`` and are described in
@@ -311,9 +311,11 @@ or to sign-off and has not been run yet.
        clock gate is kept and its pairs are reported apart with the setup
        and hold slack at its enable, for the reason given in the
        specification's clocking section.
-     - ``make skew-top`` at both corners, on a top built with the new
-       trees. Not yet run to sign-off (top-route-10 and top-eco-9 show the
-       tree step's and the trim's figures only).
+     - ``make skew-top`` at both corners in signoff-build-2: register
+       pairs at -0.069 to +0.080 ns and +0.023 to +0.063 ns at slow,
+       +0.010 to +0.086 ns and -0.035 to -0.012 ns at fast, none over
+       150 ps; the gate's pairs at -0.797 ns with 1.611 ns setup and
+       1.885 ns hold slack at its enable.
    * - S13
      - A stricter copy of the kit's antenna deck finds six gates on
        top-eco-7 at ratios of 200.1 to 203.3 against 200. Two lie in the
@@ -327,10 +329,10 @@ or to sign-off and has not been run yet.
        set. ``make antenna-lane`` and ``make antenna-top`` run the deck on
        each level's final GDS and fail above a ratio of 220, listing every
        gate above 200.
-     - ``make test-antenna`` (reports of a clean and a failing GDS). The
-       lane's second round of signoff-build-1 placed both lane diodes and
-       then stopped for an unrelated cause (S14), so the deck has not been
-       run on a GDS with them.
+     - ``make test-antenna`` (reports of a clean and a failing GDS), and
+       ``make antenna-lane`` and ``make antenna-top`` in signoff-build-2,
+       after two diodes in the lane and three in the top: no gate reported
+       at either level.
    * - S14
      - The closing rounds judged the nets that they changed on the
        placement estimate. The top's first round read +0.15 ns where
@@ -344,6 +346,20 @@ or to sign-off and has not been run yet.
        it misses. The extraction runs on a copy in a session of its own, so
        the round's database keeps the router's wires. Setup is repaired
        with ``test_mode`` and ``scan_en`` held at 0.
-     - Lane round 1 of signoff-build-1 (+0.145 ns setup, +0.046 ns hold on
-       its own extraction). The agreement with sign-off within 50 ps has
-       not been measured yet.
+     - signoff-build-2: each of the four rounds' final figures lies within
+       6 ps of sign-off's setup and hold on the same database
+       (``runs/signoff_build_2.rst``).
+   * - S15
+     - The interface table gave ``scan_out`` the value 0 in reset at both
+       levels, from the RTL's tie. In the final netlist each bit is the last
+       flip-flop of a scan chain, which need not have a reset, and the lane
+       bench's port check failed four of the eight final-netlist runs on it
+       in signoff-build-2.
+     - minor
+     - The table gives ``scan_out`` no defined value in reset and says that
+       it is read only while shifting; the lane bench's reset check covers
+       ``drain_valid`` and the ``stat_*`` outputs and leaves ``scan_out``
+       out.
+     - Lane gate-level runs on the final netlist of signoff-build-2 (8 of
+       8 pass at ``db27e5e``), ``make scan-shift-lane`` and ``make
+       scan-shift-top``.

@@ -477,18 +477,31 @@ with the tree.
      - not run
      - not read
      - Whole sign-off build, signoff-build-1
-
+   * - signoff-build-2
+     - both
+     - ``make signoff`` from a clean clone of ``e2b561a``: both levels to
+       GDS, all project checks pass; sign-off failed on the bench's
+       ``scan_out`` reset check and passes at ``db27e5e`` on the same
+       databases
+     - lane +0.203, top +0.149 (sign-off)
+     - 0
+     - lane +0.040, top +0.048 (sign-off, fast)
+     - 0
+     - 0
+     - lane 579,998 um2, top 902,018 um2 of cells
+     - Whole sign-off builds, signoff-build-2 and signoff-build-3
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
 fast corners with propagated clocks.
 
 ``make ci-flow`` rebuilds lane-place-2 from a clean folder in about 9 minutes.
 The picture of lane-place-2 is ``hxe_lane_placed.png`` (``make
-picture-lane``), that of the routed lane-eco-7 is ``hxe_lane_routed.png``
-(``make picture-lane-routed``), and that of the routed top-eco-7 is
-``hxe_top_routed.png`` (``make picture-top``). The sign-off figures of
-lane-eco-7 and top-eco-7 stand in ``signoff.csv``. The earlier top runs
-used the lane views and thread counts that their records name.
-top-route-9 and its rounds ran at 11 threads on the views of lane-eco-7.
-The hand-off collected from lane-eco-7 and top-eco-7 and its read-back are
-recorded in ``handoff.rst``.
+picture-lane``), those of the routed lane and top of signoff-build-2 are
+``hxe_lane_routed.png`` (``make picture-lane-routed``) and
+``hxe_top_routed.png`` (``make picture-top``). The sign-off figures in
+``signoff.csv`` are those of signoff-build-2's databases at ``db27e5e``.
+The earlier top runs used the lane views and thread counts that their
+records name. top-route-9 and its rounds ran at 11 threads on the views of
+lane-eco-7. The hand-off collected from lane-eco-7 and top-eco-7 and its
+read-back are recorded in ``handoff.rst``; that of signoff-build-2 in
+``signoff_build_2.rst``.
