@@ -490,6 +490,7 @@ with the tree.
      - 0
      - lane 579,998 um2, top 902,018 um2 of cells
      - Whole sign-off builds, signoff-build-2 and signoff-build-3
+
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
 fast corners with propagated clocks.

@@ -1,5 +1,5 @@
 Whole sign-off builds, signoff-build-2 and signoff-build-3
-=========================================================
+==========================================================
 
 signoff-build-2
 ---------------
