@@ -68,15 +68,11 @@ test-skew-top:
 # Sign-off runs of each level
 SIGNOFF_JOBS ?= 4
 
-# make signoff sets SIGNOFF_RECORD=--record, so that runs/signoff.csv holds
-# the figures of the whole build
-SIGNOFF_RECORD ?=
-
 signoff-lane:
-	signoff run signoff/hxe_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/hxe_lane
+	signoff run signoff/hxe_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/hxe_lane
 
 signoff-top:
-	signoff run signoff/hxe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/hxe_top
+	signoff run signoff/hxe_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/hxe_top
 
 # Full sign-off build
 # Run it in a clean checkout. In a working tree make rebuilds only what is out
@@ -99,7 +95,7 @@ SIGNOFF_STEPS = $(SIGNOFF_LANE_STEPS) $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_TOP_STEPS
 # Settings of each step: threads, and sign-off jobs for the top's run, which
 # starts after the lane's checks have ended
 signoff_settings = $(if $(filter $(1),$(SIGNOFF_TOP_STEPS)),NUM_CORES=$(TOP_CORES) SIGNOFF_JOBS=8,\
-  $(if $(filter $(1),$(SIGNOFF_LANE_STEPS)),NUM_CORES=$(LANE_CORES),NUM_CORES=4)) SIGNOFF_RECORD=--record
+  $(if $(filter $(1),$(SIGNOFF_LANE_STEPS)),NUM_CORES=$(LANE_CORES),NUM_CORES=4))
 
 # A dry run (make -n signoff) still walks the steps, since each is a make of
 # its own, and prints their commands into the step logs.
