@@ -490,6 +490,19 @@ with the tree.
      - 0
      - lane 579,998 um2, top 902,018 um2 of cells
      - Whole sign-off builds, signoff-build-2 and signoff-build-3
+   * - signoff-build-3
+     - both
+     - ``make signoff`` at ``14bd53a`` in signoff-build-2's folder: lane
+       reused, top rebuilt and different from the clock tree on; both
+       sign-off runs pass, ``check-handoff`` fails on a tree modified by
+       ``--record``
+     - lane +0.203, top +0.105 (sign-off)
+     - 0
+     - lane +0.040, top +0.037 (sign-off, fast)
+     - 0
+     - 0
+     - top 901,887 um2 of cells
+     - Whole sign-off builds, signoff-build-2 and signoff-build-3
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and

@@ -225,5 +225,124 @@ that the routing brought 2 ps under the margin.
 signoff-build-3
 ---------------
 
-``make signoff`` at commit ``14bd53a`` in signoff-build-2's build folder.
-Not yet recorded.
+``make signoff`` was run again at commit ``14bd53a`` (the corrected bench,
+and ``--record`` on both sign-off runs) in signoff-build-2's build folder,
+so that make would redo only what the change touched. The step summary::
+
+   kit                  pass     0 min 00 s
+   lane-handoff         pass     0 min 46 s
+   skew-lane            pass     0 min 19 s
+   signoff-lane         pass    16 min 02 s
+   scan-shift-lane      pass     0 min 21 s
+   check-floorplan      pass     0 min 01 s
+   four-state           pass     0 min 01 s
+   antenna-lane         pass     5 min 52 s
+   cts-top              pass     9 min 40 s
+   route-top            pass    30 min 16 s
+   final-top            pass     2 min 58 s
+   eco-top              pass    55 min 46 s
+   top-handoff          pass     1 min 08 s
+   signoff-top          pass    12 min 32 s
+   check-floorplan-top  pass     0 min 01 s
+   scan-shift-top       pass     1 min 34 s
+   skew-top             pass     0 min 37 s
+   antenna-top          pass    14 min 52 s
+   check-withdrawn      pass     0 min 04 s
+   flat-timing          pass     1 min 34 s
+   check-em             pass     0 min 49 s
+   check-ir-split       pass     0 min 00 s
+   handoff              pass     0 min 00 s
+   check-handoff        FAIL     0 min 33 s
+   SIGNOFF BUILD FAIL: 1 of 24 steps failed
+
+The lane was not rebuilt. ``lane-handoff`` took 46 s, and its view step,
+which runs every time, wrote views equal by SHA-256 to those in
+signoff-build-2's manifest. The lane's sign-off ended in SIGNOFF PASS with 29
+checks passed and the same figures as before (setup +0.203 ns, hold
++0.040 ns).
+
+The top was rebuilt from synthesis, because the rewritten lane views carried
+new dates. Synthesis, floorplan and placement repeated signoff-build-2 exactly
+(the flow's hash of every stage up to detailed placement is equal), but the clock
+tree step did not::
+
+   signoff-build-2:
+   Clock tree: 261 free and 177 gated clk crossing registers, free less gated mean -0.363 to -0.163 ns slow, ...
+   Clock tree: crossing group built, free less gated mean -0.294 to -0.246 ns slow, -0.135 to -0.085 ns fast
+   signoff-build-3:
+   Clock tree: 261 free and 177 gated clk crossing registers, free less gated mean -0.363 to -0.163 ns slow, ...
+   Clock tree: crossing group built, free less gated mean -0.295 to -0.216 ns slow, -0.134 to -0.063 ns fast
+
+The crossing group's tree differs between the two runs. ``crossing_pairs`` in
+``flow/hxe_top/crossing.tcl`` returns the pairs through ``lsort -unique`` on
+lists of OpenSTA pin handles, whose text is a memory address, so the order
+of the free registers changes from run to run. ``split_by_place`` then sorts
+them by one coordinate with a stable sort, and registers at the same
+coordinate keep that order and fall into different groups. The order must
+come from the pins' names. This was found by reading the code after the run
+and has not been changed yet, because it changes the top's layout and needs
+a whole ``make signoff`` of its own.
+
+From the tree on, the top of signoff-build-3 is a different layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure
+     - signoff-build-2
+     - signoff-build-3
+   * - Round 1, own extraction (setup, hold, ns)
+     - +0.147, +0.050 (1 pass)
+     - +0.106, +0.034 (2 passes)
+   * - Round 2, own extraction (setup, hold, ns)
+     - +0.149, +0.048
+     - +0.105, +0.037
+   * - Sign-off (setup at slow, hold at fast, ns)
+     - +0.149, +0.048
+     - +0.105, +0.037
+   * - Crossing pairs at slow, ``aclk`` to ``clk`` and back (ns)
+     - -0.069 to +0.080, +0.023 to +0.063
+     - -0.130 to +0.046, +0.040 to +0.130
+   * - Crossing pairs at fast (ns)
+     - +0.010 to +0.086, -0.035 to -0.012
+     - -0.012 to +0.071, -0.047 to +0.010
+   * - Round 2 antenna diodes
+     - 3
+     - 4
+   * - Cell area (um2), wire length (um)
+     - 902,018, 2,541,202
+     - 901,887, 2,539,800
+
+Both sign-off runs of signoff-build-3 ended in SIGNOFF PASS (29 checks for
+the lane, 30 for the top), and every project script passed: crossing skew
+(worst pair 0.130 ns at slow, 0.071 ns at fast), the strict antenna deck (no
+gate reported), flat timing (setup +0.105 ns at slow, hold +0.052 ns at fast
+in both modes), electromigration, the IR split (0.863%), scan shift and the
+floorplan checks. The one failure is ``check-handoff``::
+
+   FAIL the hand-off was collected from a tree with changes (modified)
+   check-handoff: manifest FAIL
+   check-handoff: gds pass
+   check-handoff: netlists pass
+   check-handoff: pins pass
+   check-handoff: timing pass
+   HANDOFF CHECK FAIL: 1 findings
+
+The ``--record`` that ``14bd53a`` gave the build's sign-off runs wrote
+``runs/signoff.csv`` into the checkout, so the hand-off was collected from a
+modified tree, which the check rightly refuses. ``7e56865`` takes
+``--record`` out of the build again. The figures in ``runs/signoff.csv``
+come from ``signoff run --record`` on signoff-build-2's databases at
+``db27e5e``, and the tables of the README cite signoff-build-2, because it is
+the build that started from an empty folder.
+
+Still open
+----------
+
+- The top's crossing tree must take its order from pin names, and then one
+  whole ``make signoff`` from an empty folder must pass every step and be
+  repeated to show the same top.
+- The view step should replace a view only when its content changes, so
+  that a later ``make`` does not rebuild the top.
+- The top's hold at fast is +0.048 ns in signoff-build-2 and +0.037 ns in
+  signoff-build-3, under the +0.054 ns of top-eco-7.
