@@ -201,16 +201,27 @@ skew-lane:
 
 # Hand-off views of the routed lane, one corner a session
 # The constraints are copied without the input driving cell, which the timing
-# model would otherwise count into every arc from a port.
+# model would otherwise count into every arc from a port. The views are
+# written to a folder of their own and replace those beside the database only
+# where their content changed, because the top is built against them and
+# would otherwise be built again from synthesis on a new date alone.
+LANE_VIEW_FILES = hxe_lane.lef hxe_lane_slow.lib hxe_lane_fast.lib hxe_lane_typ.lib
+LANE_NEW_VIEWS = $(LANE_FINAL)/views
+
 lane-handoff: eco-lane
-	sed '/^set_driving_cell/d' constraints/hxe_lane_func.sdc > $(LANE_FINAL)/hxe_lane_views.sdc
+	rm -rf $(LANE_NEW_VIEWS) && mkdir -p $(LANE_NEW_VIEWS)
+	sed '/^set_driving_cell/d' constraints/hxe_lane_func.sdc > $(LANE_NEW_VIEWS)/hxe_lane_views.sdc
 	for corner in slow fast typ; do \
-	  VIEW_RESULTS=$(LANE_FINAL) VIEW_DESIGN=hxe_lane VIEW_CORNER=$$corner VIEW_SDC=$(LANE_FINAL)/hxe_lane_views.sdc \
-	  $(OPENROAD_RUN) -threads $(NUM_CORES) flow/common/write_views.tcl || exit 1; \
+	  VIEW_RESULTS=$(LANE_FINAL) VIEW_OUT=$(LANE_NEW_VIEWS) VIEW_DESIGN=hxe_lane VIEW_CORNER=$$corner \
+	  VIEW_SDC=$(LANE_NEW_VIEWS)/hxe_lane_views.sdc $(OPENROAD_RUN) -threads $(NUM_CORES) flow/common/write_views.tcl || exit 1; \
 	done
 	awk '/^  OBS/ {obs = 1} obs && /LAYER TopMetal1/ {skip = 1; next} skip && /RECT/ {next} {skip = 0; print}' \
-	  $(LANE_FINAL)/hxe_lane.lef > $(LANE_FINAL)/hxe_lane.lef.open
-	mv $(LANE_FINAL)/hxe_lane.lef.open $(LANE_FINAL)/hxe_lane.lef
+	  $(LANE_NEW_VIEWS)/hxe_lane.lef > $(LANE_NEW_VIEWS)/hxe_lane.lef.open
+	mv $(LANE_NEW_VIEWS)/hxe_lane.lef.open $(LANE_NEW_VIEWS)/hxe_lane.lef
+	for view in $(LANE_VIEW_FILES); do \
+	  if cmp -s $(LANE_NEW_VIEWS)/$$view $(LANE_FINAL)/$$view; then echo "Views: $$view unchanged"; \
+	  else cp $(LANE_NEW_VIEWS)/$$view $(LANE_FINAL)/$$view && echo "Views: $$view replaced"; fi; \
+	done
 
 # Top floorplan
 floorplan-top: synth-top

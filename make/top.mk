@@ -24,7 +24,7 @@ final-top: route-top
 # top is closed.
 TOP_ECO1 = $(BUILD)/results/ihp-sg13g2/hxe_top/eco
 TOP_ECO1_MARGINS = slew 10 setup 0.1 hold 0.05 hold_setup 0.05
-TOP_ECO2_MARGINS = slew 20 setup 0.1 hold 0.05 hold_setup 0.1
+TOP_ECO2_MARGINS = slew 20 setup 0.1 hold 0.065 hold_setup 0.1
 hxe_top_FLOW = $(TOP)
 hxe_top_ECO_SLOW_LIBS = $(LANE_VIEWS)/hxe_lane_slow.lib
 hxe_top_ECO_FAST_LIBS = $(LANE_VIEWS)/hxe_lane_fast.lib
@@ -50,9 +50,15 @@ $(TOP_ECO1)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl constrai
 
 # The second round also buffers the scan ports that the stitch joined
 # directly, which sign-off's electrical check requires at every port.
+# It repairs hold to 0.065 ns and goes on repairing on its own extraction, up
+# to three passes, until that shows 0.055 ns of hold and 0.1 ns of setup.
+# With a 0.05 ns margin and a stop at zero, signoff-build-2's round kept a
+# result queue path that routing had left at 0.048 ns.
+TOP_ECO2_ACCEPT = setup 0.1 hold 0.055
 $(TOP_FINAL)/6_final.gds: $(TOP_ECO1)/6_final.gds $(STRICT_DECK)
 	$(call strict_antenna,hxe_top,$(TOP_ECO1)/6_final.gds,$(ANTENNA)/hxe_top_eco.lyrdb)
-	$(call eco_round,hxe_top,eco,eco2,$(TOP_ECO2_MARGINS),ECO_BUFFER_PORTS=1 ECO_ANTENNA_REPORT=$(ANTENNA)/hxe_top_eco.lyrdb)
+	$(call eco_round,hxe_top,eco,eco2,$(TOP_ECO2_MARGINS),ECO_BUFFER_PORTS=1 ECO_ANTENNA_REPORT=$(ANTENNA)/hxe_top_eco.lyrdb \
+	  ECO_ACCEPT="$(TOP_ECO2_ACCEPT)" ECO_PASSES=3)
 
 # Hand-off views of the routed top, one corner a session
 # The constraints are copied without the input driving cell, which the timing

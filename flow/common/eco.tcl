@@ -341,7 +341,9 @@ proc wire_capacitance {names} {
 
 # Route, extract and time the round, and repair again on the extraction
 # while it misses, at most ECO_PASSES times
+# A level can ask the extraction for more than zero slack (ECO_ACCEPT).
 set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 2}]
+set accept [expr {[info exists ::env(ECO_ACCEPT)] && $::env(ECO_ACCEPT) ne "" ? $::env(ECO_ACCEPT) : {setup 0 hold 0}}]
 # A level can narrow the repair on the extraction. At the top, buffer removal
 # on the extracted parasitics crashed the resizer (top-eco-8, signal 11).
 set again_args [expr {[info exists ::env(ECO_REPAIR_AGAIN_ARGS)] ? $::env(ECO_REPAIR_AGAIN_ARGS) : ""}]
@@ -358,7 +360,7 @@ while {1} {
   puts [format "ECO: pass %d extracted, %d changed nets with %.0f fF of wire against %.0f fF estimated, setup %.3f ns (functional), hold %.3f ns" \
     $pass [llength $rerouted] $extracted $estimated $setup $hold]
   report_tns
-  if {($setup >= 0 && $hold >= 0) || $pass >= $passes} {
+  if {($setup >= [dict get $accept setup] && $hold >= [dict get $accept hold]) || $pass >= $passes} {
     break
   }
   incr pass

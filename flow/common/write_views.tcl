@@ -2,6 +2,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set results $::env(VIEW_RESULTS)
+set out [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : $results}]
 set design $::env(VIEW_DESIGN)
 set corner $::env(VIEW_CORNER)
 set corner_files {
@@ -29,11 +30,11 @@ set_propagated_clock [all_clocks]
 
 # Write the timing model without the port's source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
-puts "Views: $results/${design}_$corner.lib"
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+puts "Views: $out/${design}_$corner.lib"
 
 # Write the abstract once, from the slow session
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/$design.lef
-  puts "Views: $results/$design.lef"
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  puts "Views: $out/$design.lef"
 }

@@ -56,10 +56,15 @@ proc crossing_pairs {from to} {
       if {![dict exists $targets [get_full_name $cell]]} {
         continue
       }
-      lappend pairs [list $launch [get_pins -of_objects $cell -filter "is_clock"]]
+      set capture [get_pins -of_objects $cell -filter "is_clock"]
+      dict set pairs [list [get_full_name $launch] [get_full_name $capture]] [list $launch $capture]
     }
   }
-  return [lsort -unique $pairs]
+
+  # Order the pairs by pin names
+  # The pins' handles change from run to run, and the group tree keeps this
+  # order where two registers share a coordinate.
+  return [lmap key [lsort [dict keys $pairs]] {dict get $pairs $key}]
 }
 
 
