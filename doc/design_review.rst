@@ -3,7 +3,7 @@ Design review findings
 ======================
 
 The table lists every fault found in the engine's plan with a concrete failing
-case (R1 to R13 before design work, S1 to S15 in later passes), with its fix
+case (R1 to R13 before design work, S1 to S18 in later passes), with its fix
 and the test or run that covers it. Testbench runs are named by their
 ``+test=`` argument, as runs of the top testbench or of the lane testbench.
 Murphi runs carry their name under ``make model`` and are described in
@@ -363,3 +363,36 @@ or to sign-off and has not been run yet.
      - Lane gate-level runs on the final netlist of signoff-build-2 (8 of
        8 pass at ``db27e5e``), ``make scan-shift-lane`` and ``make
        scan-shift-top``.
+   * - S16
+     - The top's crossing group tree took its register order from
+       ``lsort`` on OpenSTA pin handles, whose text is a memory address.
+       signoff-build-2 and signoff-build-3 placed the top identically but
+       grouped the free ``clk`` crossing registers differently, and sign-off
+       setup moved from +0.149 to +0.105 ns.
+     - serious
+     - ``crossing_pairs`` orders the pairs by the names of their clock
+       pins, so that registers at one coordinate keep the same order.
+     - Two clock tree runs from signoff-build-3's placement and
+       signoff-build-4's own give the same database (SHA-1
+       ``f24d3553``), and signoff-build-4 repeats signoff-build-3's top
+       byte for byte through routing and its first closing round
+       (``runs/signoff_build_4.rst``).
+   * - S17
+     - The lane's view step rewrote identical views on every run, and their
+       new dates made a later ``make`` build the top again from synthesis
+       (signoff-build-3).
+     - minor
+     - The views are written to a folder of their own and replace those
+       beside the database only where their content differs.
+     - ``make lane-handoff`` after signoff-build-4 reports every view
+       unchanged and leaves their dates (``runs/signoff_build_4.rst``).
+   * - S18
+     - The top's second closing round stopped once its extraction showed no
+       miss, and so kept a result-queue hold path that routing had left at
+       +0.048 ns against the +0.054 ns held before (signoff-build-2).
+     - minor
+     - The second round repairs hold to 0.065 ns and repairs again on its
+       own extraction, up to three passes, until that shows 0.055 ns of hold
+       and 0.1 ns of setup.
+     - signoff-build-4: the round's second pass read hold +0.065 ns and
+       setup +0.104 ns on its extraction (``runs/signoff_build_4.rst``).

@@ -8,8 +8,8 @@ antenna-lane: $(STRICT_DECK)
 	$(PYTHON_EXE) scripts/check_antenna_report $(ANTENNA)/hxe_lane_eco2.lyrdb
 
 antenna-top: $(STRICT_DECK)
-	$(call strict_antenna,hxe_top,$(TOP_FINAL)/6_final.gds,$(ANTENNA)/hxe_top_eco2.lyrdb)
-	$(PYTHON_EXE) scripts/check_antenna_report $(ANTENNA)/hxe_top_eco2.lyrdb
+	$(call strict_antenna,hxe_top,$(TOP_FINAL)/6_final.gds,$(ANTENNA)/hxe_top_final.lyrdb)
+	$(PYTHON_EXE) scripts/check_antenna_report $(ANTENNA)/hxe_top_final.lyrdb
 
 # Bad inputs, each expected to fail
 ANTENNA_CASES = tests/cases/antenna

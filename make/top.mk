@@ -55,10 +55,25 @@ $(TOP_ECO1)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl constrai
 # With a 0.05 ns margin and a stop at zero, signoff-build-2's round kept a
 # result queue path that routing had left at 0.048 ns.
 TOP_ECO2_ACCEPT = setup 0.1 hold 0.055
-$(TOP_FINAL)/6_final.gds: $(TOP_ECO1)/6_final.gds $(STRICT_DECK)
+$(TOP_ECO2)/6_final.gds: $(TOP_ECO1)/6_final.gds $(STRICT_DECK)
 	$(call strict_antenna,hxe_top,$(TOP_ECO1)/6_final.gds,$(ANTENNA)/hxe_top_eco.lyrdb)
 	$(call eco_round,hxe_top,eco,eco2,$(TOP_ECO2_MARGINS),ECO_BUFFER_PORTS=1 ECO_ANTENNA_REPORT=$(ANTENNA)/hxe_top_eco.lyrdb \
 	  ECO_ACCEPT="$(TOP_ECO2_ACCEPT)" ECO_PASSES=3)
+
+# The third round puts a diode at each gate that the strict antenna deck
+# reports on the second round's layout, and repairs nothing that holds its
+# margins. The second round's hold repair can put delay cells on nets that a
+# lane drives, and those get no diode from the routing step (signoff-build-4:
+# two delay cells on lane2_drain_data[109] at ratios of 261 and 226).
+# The crossing trim is left out, because the second round has set it.
+TOP_ECO2 = $(BUILD)/results/ihp-sg13g2/hxe_top/eco2
+TOP_ECO3_MARGINS = slew 20 setup 0.1 hold 0.055 hold_setup 0.1
+$(ANTENNA)/hxe_top_eco2.lyrdb: $(TOP_ECO2)/6_final.gds $(STRICT_DECK)
+	$(call strict_antenna,hxe_top,$(TOP_ECO2)/6_final.gds,$@)
+
+$(TOP_FINAL)/6_final.gds: $(ANTENNA)/hxe_top_eco2.lyrdb
+	$(call eco_round,hxe_top,eco2,eco3,$(TOP_ECO3_MARGINS),ECO_ANTENNA_REPORT=$(ANTENNA)/hxe_top_eco2.lyrdb \
+	  ECO_CLOCK_TCL= ECO_ACCEPT="$(TOP_ECO2_ACCEPT)" ECO_PASSES=3)
 
 # Hand-off views of the routed top, one corner a session
 # The constraints are copied without the input driving cell, which the timing

@@ -5,11 +5,11 @@ design = "design.json"
 # tool gets three times its usual time.
 patience = 3
 
-# The routed top is judged after its second closing round (variant eco2).
-# Each round reads the parasitics of the database before it (variants base
-# and eco).
+# The routed top is judged after its third closing round (variant eco3),
+# which only adds antenna diodes. Each round reads the parasitics of the
+# database before it (variants base, eco and eco2).
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/hxe_top/base/1_2_yosys.v"
