@@ -74,10 +74,16 @@ foreach inst [$block getInsts] {
 
 # Put one diode beside each such gate, on its net
 # A memory's diode goes outside its edge, at the pin.
+# Number the diodes on from those of earlier rounds, since a taken name
+# makes no instance.
 set diodes 0
+set number 0
 dict for {iterm inst} $found {
   set net [$iterm getNet]
-  set name "antenna_eco_diode_$diodes"
+  while {[$block findInst "antenna_eco_diode_$number"] ne "NULL"} {
+    incr number
+  }
+  set name "antenna_eco_diode_$number"
   set diode [odb::dbInst_create $block $diode_master $name]
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     lassign [$iterm getAvgXY] ok x y
@@ -96,6 +102,7 @@ dict for {iterm inst} $found {
   [$diode findITerm A] connect $net
   puts "ECO: diode $name on [$net getName] at [[$inst getMaster] getName] [$inst getName]/[[$iterm getMTerm] getName]"
   incr diodes
+  incr number
 }
 if {$diodes < [dict size $gates]} {
   puts "ECO: [expr {[dict size $gates] - $diodes}] reported gate shapes share a pin or lie outside every cell"
