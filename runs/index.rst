@@ -503,6 +503,19 @@ with the tree.
      - 0
      - top 901,887 um2 of cells
      - Whole sign-off builds, signoff-build-2 and signoff-build-3
+   * - signoff-build-4
+     - both
+     - ``make signoff`` from a clean clone of ``20e5c8c`` into an empty
+       folder: 23 of 24 steps pass, both sign-off runs pass, the strict
+       antenna deck finds two top gates at 261 and 226; lane equal to
+       signoff-build-2, top equal to signoff-build-3 through its first round
+     - lane +0.203, top +0.104 (sign-off)
+     - 0
+     - lane +0.040, top +0.065 (sign-off, fast)
+     - 0
+     - 0
+     - top 902,241 um2 of cells
+     - Whole sign-off builds, signoff-build-4 and signoff-build-5
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
