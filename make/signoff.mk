@@ -122,6 +122,11 @@ $(call signoff_chain,$(SIGNOFF_LANE_STEPS) $(SIGNOFF_LANE_CHECKS))
 $(call signoff_chain,lane-handoff $(SIGNOFF_TOP_STEPS) $(SIGNOFF_LAST_STEPS))
 $(call signoff_after,$(lastword $(SIGNOFF_LANE_CHECKS)),$(firstword $(SIGNOFF_LAST_STEPS)))
 
+# The top's sign-off judges each lane by the lane's own run, so it waits for
+# it. Started while that run was still going, it checked the lanes' layout as
+# its own and failed drc, lvs, levels and record (signoff-build-5).
+$(call signoff_after,signoff-lane,signoff-top)
+
 signoff-steps: $(SIGNOFF_LOGS)/$(lastword $(SIGNOFF_LAST_STEPS)).done $(SIGNOFF_LOGS)/$(lastword $(SIGNOFF_LANE_CHECKS)).done
 
 signoff:
