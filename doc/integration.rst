@@ -11,18 +11,23 @@ hardened lane ``hxe_lane`` stand in a 2 x 2 array around a central spine that
 holds the top's own logic, and every signal pin sits at the foot of the spine
 on the south edge.
 
-The views and figures in this document come from signoff-build-2, a whole
-``make signoff`` from a clean clone of commit ``e2b561a``. Both levels are
-signed off on its databases. Sign-off, repeated at commit ``db27e5e``, ends in
-SIGNOFF PASS at both levels, and every one of the project's own checks in that
-build passes. The ``aclk``/``clk`` crossing skew now meets the project's
-target of 150 ps, with 0.080 ns at slow and 0.086 ns at fast on the worst
-register pair. Three items remain open (see Open items): the top's aspect
-ratio of 1.37 : 1 against about 1.3 : 1, the customer's answer on how the
-aspect ratios are read, and the top's hold of +0.048 ns at the fast corner.
-The ports, registers and protocols are specified in the Height extraction
-engine interface, and the function in the Height extraction engine
-specification.
+The views and figures in this document come from signoff-build-5, a whole
+``make signoff`` at commit ``6f95cfa`` (record Whole sign-off builds,
+signoff-build-4 and signoff-build-5, section signoff-build-5). Its lane is the
+same layout as in signoff-build-2. Its top differs from that of
+signoff-build-2 from the clock tree's group order on, and a third closing
+round (variant ``eco3``) adds antenna diodes to it. Both levels' sign-off runs of signoff-build-5 end in SIGNOFF PASS, the
+top's in its second run on the same databases, after the lane's had ended.
+Figures that were not re-read on signoff-build-5 are marked in the text as
+those of signoff-build-2. The
+``aclk``/``clk`` crossing skew meets the project's target of 150 ps, with
+0.128 ns at slow and 0.070 ns at fast on the worst register pair
+(``make skew-top`` of signoff-build-5). Three items remain open (see Open
+items): a whole ``make signoff`` from an empty folder, the top's aspect ratio of
+1.37 : 1 against about 1.3 : 1, and the customer's answer on how the aspect
+ratios are read. The ports, registers and protocols are specified in the
+Height extraction engine interface, and the function in the Height extraction
+engine specification.
 
 Hand-off
 ========
@@ -65,24 +70,24 @@ of the routed results, and the name and verdict of that level's sign-off run.
 It also gives, for each level, clock and corner, the mean clock arrival at the
 registers from sign-off's report.
 
-The manifest of signoff-build-2 names the build's own sign-off runs at commit
-``e2b561a``, and their verdict is FAIL. Those runs failed only because the
-lane bench then checked ``scan_out`` in reset, which the final netlist's scan
-chains do not hold. The runs repeated at ``db27e5e`` on the same databases
-pass, and their clock arrivals equal the manifest's.
+The hand-off of signoff-build-5 is collected after both sign-off runs, and
+its manifest had not been written when this document was brought up to date.
+The mean clock arrivals below are therefore taken from the top's sign-off
+report of signoff-build-5.
 
 Outline, pins and layers
 ========================
 
 The top's die is 3,619.20 x 2,661.12 um with a core of 3,578.88 x 2,615.76 um
-(signoff-build-2). The abstract obstructs every layer from Metal1 to TopMetal2
-over the die up to y = 2,639.07 um, and your routing and grid must go around
-the block. Signals are routed on Metal1 to Metal5 at both levels. The top
-carries power on TopMetal1 and TopMetal2, and the lane on Metal5 and TopMetal1.
-Sign-off of signoff-build-2 found no net above Metal5.
+(``hxe_top.lef`` and ``make check-floorplan-top`` of signoff-build-5). This
+abstract is the same file as that of signoff-build-2. It obstructs every layer
+from Metal1 to TopMetal2 over the die up to y = 2,639.07 um, and your routing
+and grid must go around the block. Signals are routed on Metal1 to Metal5 at
+both levels. The top carries power on TopMetal1 and TopMetal2, and the lane on
+Metal5 and TopMetal1. Sign-off of signoff-build-5 found no net above Metal5.
 
 All 222 signal pins are on the south edge, on Metal2, 0.20 um wide and 1.00 um
-deep, at a pitch of 1.44 um (``hxe_top.lef`` of signoff-build-2). They follow
+deep, at a pitch of 1.44 um (``hxe_top.lef`` of signoff-build-5). They follow
 ``flow/pin_order.txt`` from west to east, and both streams are in the pixel
 receiver's order.
 
@@ -113,8 +118,9 @@ receiver's order.
      - 1,941.02 to 1,968.58
 
 Each lane has 211 signal pins on Metal3 on its own east edge (``hxe_lane.lef``
-of signoff-build-2). The east column is mirrored, so all four lanes face the
-spine. The lane pins are joined inside the top and you do not connect them.
+of signoff-build-5, the same layout as in signoff-build-2). The east column is
+mirrored, so all four lanes face the spine. The lane pins are joined inside the
+top and you do not connect them.
 
 Clocks
 ======
@@ -134,32 +140,32 @@ Clocks
      - 8.695 ns (115 MHz)
      - 40 ns
      - Your core clock
-     - 0.991, 3.286 ns
-     - 0.510, 1.519 ns
-     - 3.296, 1.446 ns
+     - 0.992, 3.284 ns
+     - 0.508, 1.511 ns
+     - 3.300, 1.450 ns
    * - ``aclk``
      - 17.39 ns
      - 40 ns
      - ``clk`` divided by 2 outside the block, rising with every other rising
        edge of ``clk`` at the pins
-     - 3.285, 3.363 ns
-     - 1.423, 1.461 ns
-     - 3.386, 1.462 ns
+     - 3.322, 3.397 ns
+     - 1.436, 1.471 ns
+     - 3.423, 1.474 ns
 
 The insertion delays are the rising-edge ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the clock pins in ``hxe_top_slow.lib`` and
-``hxe_top_fast.lib`` of signoff-build-2. The mean arrivals are the sign-off
-figures of signoff-build-2, and every port budget counts from them.
+``hxe_top_fast.lib`` of signoff-build-5. The mean arrivals are the sign-off
+figures of signoff-build-5, and every port budget counts from them.
 
 The short ``min_clock_tree_path`` of ``clk`` ends at the lanes' clock pins,
 which the top taps early to make up for the lanes' own trees.
 ``report_clock_latency`` in OpenSTA, on the slow netlist and extraction of
-signoff-build-2, finds the earliest ``clk`` sink at ``u_lane0/clk``. Balance
+signoff-build-5, finds the earliest ``clk`` sink at ``u_lane0/clk``. Balance
 the registers that talk to the block's ports against ``max_clock_tree_path`` or
 the mean arrival. A tree builder that balances on the middle of the min and max
-paths (2.139 ns at slow) would clock the block's registers about 1.2 ns after
-yours. The top met the same effect with the lane views (record Top clock trees,
-section Stock tree).
+paths (2.138 ns at slow in signoff-build-5) would clock the block's registers
+about 1.2 ns after yours. The top met the same effect with the lane views
+(record Top clock trees, section Stock tree).
 
 The functional constraints declare ``aclk`` at its pin as ``clk`` divided by 2.
 Sign-off therefore timed every crossing with the rising edges of both clocks
@@ -167,10 +173,10 @@ together at the pins. The Liberty views carry no path between the clocks, and
 a chip-level run on them cannot see a phase error. Make the rising edge of
 ``aclk`` reach its pin together with that of ``clk``. Any lag of ``aclk``
 comes straight off the hold slack of the ``clk`` to ``aclk`` crossings. The
-worst of them (``u_shadow/core_alive`` to ``u_axi_slave/core_up``) has
-+0.058 ns at the fast corner in the sign-off of signoff-build-2, and OpenSTA
-gives the same path and slack on the hand-off netlist with the fast
-extraction and the functional constraints.
+worst of them (``u_shadow/overrun_history[1]`` to
+``u_regfile/overrun_sticky``) has +0.121 ns at the fast corner in the timing
+table of the top's functional sign-off of signoff-build-5. The check of this
+path on the hand-off netlist with OpenSTA was not repeated on signoff-build-5.
 
 Port timing
 ===========
@@ -230,11 +236,11 @@ flip-flop through a buffer. The exceptions are ``res_ready``, ``s_axi_bready``
 and ``s_axi_rready``, which steer their output registers in the same cycle. The
 fringe input has no ready and cannot be stalled. Sign-off assumed an
 ``sg13g2_buf_4`` driving each input and 10 fF on each output. The largest input
-loads in ``hxe_top_slow.lib`` of signoff-build-2 are ``clk`` (208.5 fF) and
-``scan_in[2]`` (141.5 fF). ``s_axi_awprot`` and ``s_axi_arprot`` are not
+loads in ``hxe_top_slow.lib`` of signoff-build-5 are ``clk`` (204.4 fF) and
+``scan_in[2]`` (175.6 fF). ``s_axi_awprot`` and ``s_axi_arprot`` are not
 connected inside, and ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are tied to 0.
 
-The Liberty views of signoff-build-2 give these arcs. They count from the clock
+The Liberty views of signoff-build-5 give these arcs. They count from the clock
 at the pin and include the insertion delay. Ranges cover every pin of the group
 and both edges of the data. Clock-to-output is read from the delay tables at
 10 fF, interpolated linearly between their 1.0 and 23.4 fF points.
@@ -249,36 +255,36 @@ and both edges of the data. Clock-to-output is read from the delay tables at
      - Fast (ns)
    * - ``pix_*``
      - Setup to ``clk``
-     - -1.849 to -1.558
-     - -0.894 to -0.809
+     - -1.860 to -1.581
+     - -0.899 to -0.816
    * - ``pix_*``
      - Hold to ``clk``
-     - 1.649 to 1.927
-     - 0.838 to 0.925
+     - 1.678 to 1.938
+     - 0.846 to 0.931
    * - ``res_ready``
      - Setup to ``clk``
-     - -0.377 to -0.304
-     - -0.380 to -0.368
+     - -0.394 to -0.314
+     - -0.390 to -0.373
    * - ``res_ready``
      - Hold to ``clk``
-     - 2.097 to 2.187
-     - 1.042 to 1.070
+     - 2.156 to 2.239
+     - 1.063 to 1.089
    * - ``res_valid``, ``res_height``, ``res_quality``, ``res_last``
      - ``clk`` to output
-     - 3.713 to 4.065
-     - 1.631 to 1.751
+     - 3.711 to 4.044
+     - 1.635 to 1.749
    * - ``s_axi_*`` inputs
      - Setup to ``aclk``
-     - -2.352 to -2.032
-     - -1.038 to -0.929
+     - -2.386 to -2.094
+     - -1.046 to -0.948
    * - ``s_axi_*`` inputs
      - Hold to ``aclk``
-     - 2.128 to 2.430
-     - 0.964 to 1.070
+     - 2.188 to 2.464
+     - 0.982 to 1.078
    * - ``s_axi_*`` outputs
      - ``aclk`` to output
-     - 3.925 to 4.114
-     - 1.681 to 1.749
+     - 3.964 to 4.097
+     - 1.694 to 1.740
 
 Port budgets
 ============
@@ -301,7 +307,7 @@ running while the reset is asserted. The assertion and the release reach the
 logic at the second edge of that clock after the pin changes. The lanes get the
 synchronized core reset from the top. Either reset can be asserted alone, also
 in mid-traffic. The top testbench covers both cases (``+test=core_reset`` and
-``+test=axi_reset``, which pass in the sign-off of signoff-build-2).
+``+test=axi_reset``, which pass in the sign-off of signoff-build-5).
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +351,7 @@ across the whole die, 6.0 um wide, with VSS and VDD alternating every 30 um.
 The first VSS strap is centred at y = 52.68 um and the first VDD strap at 82.68
 um, and each net repeats every 60 um, up to 2,602.68 um for VDD and 2,632.68 um
 for VSS. That gives 43 VDD and 44 VSS straps (``hxe_top.lef`` of
-signoff-build-2, ``flow/hxe_top/pdn.tcl``). Below them, TopMetal1 straps 4.0 um
+signoff-build-5, ``flow/hxe_top/pdn.tcl``). Below them, TopMetal1 straps 4.0 um
 wide at a 50 um pitch stand in the spine only. Over the lanes the TopMetal2
 straps join the lanes' own TopMetal1 supply pins, which are also 4.0 um wide at
 a 50 um pitch.
@@ -371,21 +377,21 @@ each lane, because the drops of the two levels add.
    * - ``hxe_lane``, fed over its TopMetal1 pins
      - 0.043% (0.514 mV)
      - 0.555% (6.66 mV)
-     - signoff-build-2, sign-off ``ir``
+     - signoff-build-5 (same layout as signoff-build-2), sign-off ``ir``
    * - ``hxe_top``, lanes as blocks
      - 0.308% (3.69 mV)
-     - 0.301% (3.62 mV)
-     - signoff-build-2, sign-off ``ir``
+     - 0.302% (3.62 mV)
+     - signoff-build-5, sign-off ``ir``
 
-``make check-ir-split`` adds the worst drop of each level, 0.5549% and
-0.3076%, to 0.8625% against 3%.
+``make check-ir-split`` of signoff-build-5 adds the worst drop of each level,
+0.555% and 0.308%, to 0.863% against 3%.
 
 The workload run draws 291.7 mW at the typical corner for the whole block,
-lanes included (signoff-build-2, sign-off ``power``). One lane draws 59.33 mW
-in its own sign-off run (``test=collisions``). The worst segment carries 0.255
-of its DCCURRENTDENSITY limit in the top (Metal1), 0.077 on TopMetal1 and
-0.060 on TopMetal2, and 0.306 in the lane (Metal1), by ``make check-em`` on
-signoff-build-2.
+lanes included (signoff-build-5, sign-off ``power``). One lane draws
+59.33 mW in its own sign-off run of signoff-build-5 (``test=collisions``).
+The worst segment carries 0.256 of its DCCURRENTDENSITY limit in the top
+(Metal1), 0.077 on TopMetal1 and 0.060 on TopMetal2, and 0.306 in the lane
+(Metal1), by ``make check-em`` on signoff-build-5.
 
 Scan
 ====
@@ -441,11 +447,11 @@ first stage.
      - AXI slave and register file
      - 341
 
-The lengths are those of ``make scan-shift-top`` in signoff-build-2, which
+The lengths are those of ``make scan-shift-top`` in signoff-build-5, which
 shifted every chain. Each lane chain holds 1,996 flip-flops
 (``make scan-shift-lane``), which leaves 871 or 872 in a top segment. Sign-off
-of signoff-build-2 met shift timing with 17.498 ns of setup slack at the slow
-corner and 0.048 ns of hold at the fast one. The constraints time no capture
+of signoff-build-5 met shift timing with 17.411 ns of setup slack at the slow
+corner and 0.065 ns of hold at the fast one. The constraints time no capture
 mode (``test_mode`` = 1 with ``scan_en`` = 0), and capture timing has not been
 checked.
 
@@ -461,21 +467,23 @@ block, or check the merged chip GDS with the kit's antenna deck, which sees the
 gates and drivers.
 
 Inside the block each connected input pin reaches a buffer or a delay cell. The
-flow's antenna repair added a diode on three input nets (``res_ready``,
-``scan_in[0]`` and ``scan_in[2]``), and no other pin has one. Each output is
-driven by a buffer or a tie cell. These facts come from an OpenROAD query that
-lists the cells on every port net of the routed top database of
-signoff-build-2.
+flow's antenna repair added diodes on four input nets (one each on
+``res_ready``, ``scan_in[0]`` and ``scan_in[3]``, and four on ``scan_in[2]``),
+and no other pin has one. Each output is driven by a buffer or a tie cell.
+These facts come from an OpenROAD query that lists the cells on every port net
+of the routed top database (``eco3``) of signoff-build-5.
 
 The top meets the same gap at the lane edges. Before global routing
 ``flow/hxe_top/global_route.tcl`` places a diode beside each lane input and
-beside each top gate that a lane output drives. signoff-build-2 holds 308 and
-678 of them (same query). The database also holds 148 diodes from the flow's
-antenna repair and 3 that the second closing round placed at gates that the
-strict antenna deck reported. Sign-off's antenna check of signoff-build-2 found
+beside each top gate that a lane output drives. signoff-build-5 holds 308 and
+678 of them (same query). The database also holds 127 diodes from the flow's
+antenna repair, 4 that the second closing round placed at gates that the
+strict antenna deck reported on its input, and 2 that the third round placed
+at the two delay cells on ``lane2_drain_data[109]`` that the deck reported on
+the second round's layout. Sign-off's antenna check of signoff-build-5 found
 no violation, but it could not judge the lanes' inputs. A stricter copy of the
 kit's antenna deck (``make antenna-top``) reports no gate at all on the merged
-GDS of signoff-build-2, which includes the lanes.
+GDS of signoff-build-5, which includes the lanes.
 
 Reading the views back
 ======================
@@ -554,12 +562,13 @@ table's worst output slack must equal the report's ``output_setup`` and
 ``output_hold`` items. A port must be timed on the board exactly where
 sign-off times it.
 
-The board's worst slack of each group must lie within 15% of the later
-clock's mean arrival of sign-off's figure, which is 0.51 ns at slow and 0.22 ns
-at fast. The model is written from the flow's single extraction, while
-sign-off extracts each corner on its own, and the difference falls mostly on
-the clock tree (3.3 ns at slow) and on the wires between the pins and the pin
-registers. The figures of the latest read-back are in ``runs/handoff.rst``.
+The board's worst slack of each group must lie within 15% of the later clock's
+mean arrival of sign-off's figure, which is 0.51 ns at slow and 0.22 ns at fast
+for the mean arrivals of signoff-build-5. The model is written from the flow's
+single extraction, while sign-off extracts each corner on its own, and the
+difference falls mostly on the clock tree (3.3 ns at slow) and on the wires
+between the pins and the pin registers. The figures of the latest read-back are
+in ``runs/handoff.rst``.
 
 Bad inputs
 ==========
@@ -579,10 +588,11 @@ Limits
 
 The top's Liberty reads better than sign-off at every port group compared, by
 up to 0.28 ns at slow and 0.14 ns at fast (``make check-handoff`` in
-signoff-build-2). Where your margin at the top's pins is smaller than that,
-time the block flat from its netlist and extractions instead. The lane's
-abstract and Liberty are checked for presence, naming and linking only, not for
-their pins or boundary timing, and the typical corner is not compared.
+signoff-build-5). Where your margin at the
+top's pins is smaller than that, time the block flat from its netlist and
+extractions instead. The lane's abstract and Liberty are checked for presence,
+naming and linking only, not for their pins or boundary timing, and the typical
+corner is not compared.
 
 Open items
 ==========
@@ -598,7 +608,7 @@ Open items
      - Core 3,578.88 x 2,615.76 um, 1.37 : 1 against the specification's
        about 1.3 : 1. The top's own cells (about 719,000 um\ :sup:`2` after
        synthesis) need a spine of 480 um instead of the planned 320 um.
-     - signoff-build-2, ``make check-floorplan-top``. Design review
+     - signoff-build-5, ``make check-floorplan-top``. Design review
        findings, row S8
    * - Aspect reading
      - The ratios are read as width to height for the top and height to
@@ -607,12 +617,10 @@ Open items
        for the customer. An answer that changes the lane's outline changes
        the top's outline and pins too.
      - Height extraction engine specification, section Aspect ratio reading
-   * - Top hold at the fast corner
-     - +0.048 ns in both modes, the block's worst hold slack, from
-       ``u_result_queue/g_slot[33].value[21]`` to
-       ``u_result_queue/g_slot[32].value[21]``. The second closing round
-       repairs hold to a 0.05 ns margin on its own estimate and stops once
-       its extraction shows no miss, so it kept this path 2 ps under that
-       margin.
-     - signoff-build-2, sign-off ``slack``. Record Whole sign-off builds,
-       section signoff-build-2
+   * - Whole ``make signoff``
+     - No single ``make signoff`` from an empty folder has passed every
+       step. In signoff-build-5 the top's sign-off started before the lane's
+       had ended and failed, and passed when run again on the same
+       databases.
+     - Record Whole sign-off builds, signoff-build-4 and signoff-build-5,
+       section signoff-build-5

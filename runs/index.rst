@@ -516,6 +516,19 @@ with the tree.
      - 0
      - top 902,241 um2 of cells
      - Whole sign-off builds, signoff-build-4 and signoff-build-5
+   * - signoff-build-5
+     - both
+     - ``make signoff`` at ``6f95cfa`` in signoff-build-4's folder: lane and
+       top up to the second round reused, third round at the top; 23 of 24
+       steps pass, the top's sign-off fails having started before the
+       lane's had ended, and passes when run again on the same databases
+     - lane +0.203, top +0.104 (sign-off)
+     - 0
+     - lane +0.040, top +0.065 (sign-off, fast)
+     - 0
+     - 0
+     - top 902,252 um2 of cells
+     - Whole sign-off builds, signoff-build-4 and signoff-build-5
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
@@ -523,10 +536,13 @@ fast corners with propagated clocks.
 
 ``make ci-flow`` rebuilds lane-place-2 from a clean folder in about 9 minutes.
 The picture of lane-place-2 is ``hxe_lane_placed.png`` (``make
-picture-lane``), those of the routed lane and top of signoff-build-2 are
-``hxe_lane_routed.png`` (``make picture-lane-routed``) and
-``hxe_top_routed.png`` (``make picture-top``). The sign-off figures in
-``signoff.csv`` are those of signoff-build-2's databases at ``db27e5e``.
+picture-lane``), that of the routed lane of signoff-build-2, the same layout as in
+signoff-build-5, is ``hxe_lane_routed.png`` (``make picture-lane-routed``),
+and that of the routed top of signoff-build-5 is ``hxe_top_routed.png``
+(``make picture-top``). The top's figures in ``signoff.csv`` are those of
+signoff-build-5, renewed with ``signoff run --record`` for the checks that
+give them, and the lane's are those of signoff-build-2's databases at
+``db27e5e``, which signoff-build-5 repeats.
 The earlier top runs used the lane views and thread counts that their
 records name. top-route-9 and its rounds ran at 11 threads on the views of
 lane-eco-7. The hand-off collected from lane-eco-7 and top-eco-7 and its

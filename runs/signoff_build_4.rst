@@ -190,3 +190,138 @@ Crossing skew, ``make skew-top`` on sign-off's extraction of ``eco2``:
 
 Hold buffers on the crossing paths are 158 and 1. The worst pair is
 0.128 ns at slow, against 150 ps.
+
+signoff-build-5
+---------------
+
+``make signoff`` was run at commit ``6f95cfa`` in the same clone, brought
+to that commit with a clean tree, and in signoff-build-4's folder, so that
+make redid only what the change touched. Its step summary::
+
+   kit                  pass     0 min 00 s
+   lane-handoff         pass     0 min 44 s
+   skew-lane            pass     0 min 19 s
+   signoff-lane         pass    15 min 35 s
+   scan-shift-lane      pass     0 min 24 s
+   check-floorplan      pass     0 min 02 s
+   four-state           pass     0 min 00 s
+   antenna-lane         pass     5 min 18 s
+   cts-top              pass     0 min 05 s
+   route-top            pass     0 min 06 s
+   final-top            pass     0 min 21 s
+   eco-top              pass     9 min 47 s
+   top-handoff          pass     1 min 06 s
+   signoff-top          FAIL    46 min 10 s
+   check-floorplan-top  pass     0 min 02 s
+   scan-shift-top       pass     2 min 18 s
+   skew-top             pass     0 min 46 s
+   antenna-top          pass    20 min 01 s
+   check-withdrawn      pass     0 min 07 s
+   flat-timing          pass     2 min 02 s
+   check-em             pass     0 min 59 s
+   check-ir-split       pass     0 min 00 s
+   handoff              pass     0 min 01 s
+   check-handoff        pass     0 min 36 s
+   SIGNOFF BUILD FAIL: 1 of 24 steps failed
+
+The lane's view step wrote the four views again, found each equal to the
+one beside the database, and left them and their dates in place::
+
+   Views: hxe_lane.lef unchanged
+   Views: hxe_lane_slow.lib unchanged
+   Views: hxe_lane_fast.lib unchanged
+   Views: hxe_lane_typ.lib unchanged
+
+The top's steps up to its second round therefore found their databases up
+to date (``cts-top`` 4 s, ``route-top`` 6 s), which signoff-build-3 could
+not (review row S17). The third round put two diodes on
+``lane2_drain_data[109]``, beside ``hold11367`` and ``hold11361``, and
+read setup +0.104 ns and hold +0.065 ns on its own extraction of the one
+net that it routed again (45 fF extracted against 58 fF estimated).
+
+The top's sign-off failed::
+
+   FAIL  drc          3 of 4 items passed, 2762 s
+           fail rule/metal1_pin_Offgrid: 16384 of '3.1 metal1_pin_Offgrid: ...' at (3542.55, 2465.24) in hxe_top, ...
+   ERROR lvs          10 of 11 items passed, 547 s
+           error inside/hxe_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail hxe_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       18 of 19 items passed, 0 s
+           fail power_mw: 54.404, recorded as 291.72 (within 5.83)
+   SIGNOFF FAIL hxe_top (not signed off): 27 passed; failed: drc, lvs, levels, record
+
+With nothing to rebuild, the top reached its sign-off about 3 minutes after
+the lane's had started, while the lane's run folder was still empty. The
+top's run then found no run that had judged the lanes, so it checked their
+layout as its own (the off-grid Metal1 pin shapes lie in the lanes),
+compared them at transistor level, and left their power out (54.4 mW
+against 291.7 mW). In signoff-build-2 and signoff-build-4 the lane's run
+had ended long before. The build's order did not say that the top's
+sign-off waits for the lane's, and commit ``45eaa30`` adds that.
+
+The top's sign-off was then run again on the same databases, after the
+lane's had passed, and the steps that read it were run again in the same
+clone::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hxe_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+   flat-timing      pass   2 min 03 s   setup +0.104 ns slow, hold +0.056 ns fast, both modes
+   check-em         pass   0 min 58 s   top Metal1 0.256, TopMetal1 0.077, TopMetal2 0.060 of the limit
+   check-ir-split   pass   0 min 00 s   lane 0.555%, top 0.308%, 0.863% together
+   handoff          pass   0 min 01 s
+   check-handoff    pass   0 min 37 s   HANDOFF CHECK PASS: manifest, gds, netlists, pins, timing
+
+The second run took 13 minutes (drc 793 s against 2,762 s when it checked
+the lanes' layout too). Every step of the build has therefore passed on
+these databases, but not within one invocation of ``make signoff``.
+
+Figures of signoff-build-5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - Setup at slow, functional (ns)
+     - +0.203
+     - +0.104
+   * - Hold at slow and fast (ns)
+     - +0.184, +0.040
+     - +0.175, +0.065
+   * - Shift mode setup at slow, hold at fast (ns)
+     - +0.315, +0.040
+     - +17.411, +0.065
+   * - Static IR drop
+     - 0.555%
+     - 0.308% (0.863% together)
+   * - Power at the workload (mW)
+     - 59.3
+     - 291.7, lanes included
+   * - Cells placed, cell area (um2)
+     - 32,291, 579,998
+     - 49,703, 902,252
+   * - Strict antenna deck
+     - no gate reported
+     - no gate reported
+   * - Crossing skew, worst register pair (ns)
+     -
+     - 0.128 slow, 0.070 fast, 0 of 648 pairs over 0.150
+
+``make skew-top`` in signoff-build-5 read the same crossing figures as in
+signoff-build-4, since the third round changed no clock net. The lane's figures are those of
+signoff-build-2, from the same databases.
+
+Still open
+----------
+
+- No single ``make signoff`` from an empty folder has passed every step.
+  The next whole run, at or after ``45eaa30``, must start from an empty
+  folder and should rebuild signoff-build-5's databases, since the flow
+  that made them has not changed since.
+- The top's ``aclk`` to ``clk`` crossing paths carry 158 hold buffers from
+  the tree step's hold repair.
