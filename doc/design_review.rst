@@ -3,7 +3,7 @@ Design review findings
 ======================
 
 The table lists every fault found in the engine's plan with a concrete failing
-case (R1 to R13 before design work, S1 to S18 in later passes), with its fix
+case (R1 to R13 before design work, S1 to S19 in later passes), with its fix
 and the test or run that covers it. Testbench runs are named by their
 ``+test=`` argument, as runs of the top testbench or of the lane testbench.
 Murphi runs carry their name under ``make model`` and are described in
@@ -384,8 +384,10 @@ or to sign-off and has not been run yet.
      - minor
      - The views are written to a folder of their own and replace those
        beside the database only where their content differs.
-     - ``make lane-handoff`` after signoff-build-4 reports every view
-       unchanged and leaves their dates (``runs/signoff_build_4.rst``).
+     - The ``lane-handoff`` step of signoff-build-5 reports every view
+       unchanged and leaves their dates, and the top's steps up to its
+       second round then find their databases up to date
+       (``runs/signoff_build_4.rst``).
    * - S18
      - The top's second closing round stopped once its extraction showed no
        miss, and so kept a result-queue hold path that routing had left at
@@ -395,4 +397,16 @@ or to sign-off and has not been run yet.
        own extraction, up to three passes, until that shows 0.055 ns of hold
        and 0.1 ns of setup.
      - signoff-build-4: the round's second pass read hold +0.065 ns and
-       setup +0.104 ns on its extraction (``runs/signoff_build_4.rst``).
+       setup +0.104 ns on its extraction, and sign-off read the same
+       (``runs/signoff_build_4.rst``).
+   * - S19
+     - The top's second round puts hold delay cells on nets that a lane
+       drives, after the routing step has placed the diodes for those nets.
+       The strict antenna deck found two such cells on
+       ``lane2_drain_data[109]`` at ratios of 261 and 226 against 200
+       (signoff-build-4).
+     - minor
+     - A third round at the top puts a diode at each gate that the strict
+       deck reports on the second round's layout, and repairs nothing that
+       holds the second round's accepted figures.
+     - ``make antenna-top`` in signoff-build-5: no gate reported.
