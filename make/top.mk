@@ -23,6 +23,10 @@ final-top: route-top
 # global routing over the result queue), so this round is where the routed
 # top is closed.
 TOP_ECO1 = $(BUILD)/results/ihp-sg13g2/hxe_top/eco
+# Defined ahead of the rules, since make expands a rule's target as it reads
+# it: defined after, the second round's rule had an empty folder and make
+# found no rule for its database in an empty build (signoff-build-6).
+TOP_ECO2 = $(BUILD)/results/ihp-sg13g2/hxe_top/eco2
 TOP_ECO1_MARGINS = slew 10 setup 0.1 hold 0.05 hold_setup 0.05
 TOP_ECO2_MARGINS = slew 20 setup 0.1 hold 0.065 hold_setup 0.1
 hxe_top_FLOW = $(TOP)
@@ -66,7 +70,6 @@ $(TOP_ECO2)/6_final.gds: $(TOP_ECO1)/6_final.gds $(STRICT_DECK)
 # lane drives, and those get no diode from the routing step (signoff-build-4:
 # two delay cells on lane2_drain_data[109] at ratios of 261 and 226).
 # The crossing trim is left out, because the second round has set it.
-TOP_ECO2 = $(BUILD)/results/ihp-sg13g2/hxe_top/eco2
 TOP_ECO3_MARGINS = slew 20 setup 0.1 hold 0.055 hold_setup 0.1
 $(ANTENNA)/hxe_top_eco2.lyrdb: $(TOP_ECO2)/6_final.gds $(STRICT_DECK)
 	$(call strict_antenna,hxe_top,$(TOP_ECO2)/6_final.gds,$@)
