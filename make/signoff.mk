@@ -4,7 +4,7 @@ TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 TOP_SCAN_DB ?= $(TOP_PLACED)
 SKEW_VIEWS = $(or $(LANE_VIEWS),$(LANE_FINAL))
 
-.PHONY: check-floorplan-top test-floorplan-top scan-shift-top test-scan-shift-top skew-top test-skew-top \
+.PHONY: check-floorplan-top test-floorplan-top scan-shift-top test-scan-shift-top skew-top test-skew-top report-crossing-hold test-crossing-hold \
   signoff signoff-steps signoff-lane signoff-top
 
 # Top floorplan, lane array, pins, grid layers and chains
@@ -59,6 +59,22 @@ skew-top:
 	  $(OPENROAD_RUN) -threads 1 scripts/report_skew.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Hold buffers on the crossing paths, at fast on sign-off's extraction
+# A report, outside make signoff: the skew script compares late arrivals at
+# both ends, while a crossing's hold check takes the launch clock early and
+# the capture clock late (5% derate each way) with no common path to credit,
+# because aclk and clk enter at ports of their own.
+report-crossing-hold:
+	HOLD_DB=$(TOP_FINAL)/6_final.odb HOLD_SPEF=$(SKEW_SPEF_fast) HOLD_CORNER=fast \
+	  HOLD_SDC=constraints/hxe_top_func.sdc HOLD_BLOCK_LIB=$(SKEW_VIEWS)/hxe_lane_fast.lib \
+	  $(OPENROAD_RUN) -threads 1 scripts/report_crossing_hold.tcl
+
+test-crossing-hold:
+	bash scripts/expect_failure "a crossing hold report without its extraction" \
+	  env HOLD_DB=$(TOP_FINAL)/6_final.odb HOLD_SPEF=build/no_such.spef HOLD_CORNER=fast \
+	  HOLD_SDC=constraints/hxe_top_func.sdc HOLD_BLOCK_LIB=$(SKEW_VIEWS)/hxe_lane_fast.lib \
+	  $(OPENROAD_RUN) -threads 1 scripts/report_crossing_hold.tcl
 
 test-skew-top:
 	bash scripts/expect_failure "a top database without built clock trees" \
