@@ -410,3 +410,14 @@ or to sign-off and has not been run yet.
        deck reports on the second round's layout, and repairs nothing that
        holds the second round's accepted figures.
      - ``make antenna-top`` in signoff-build-5: no gate reported.
+   * - S20
+     - The top's second closing round had no make rule in an empty build:
+       its folder's variable was set below the rule, and make expands a
+       rule's target as it reads it. Only signoff-build-6, the first empty
+       build since the third round came in, could show it.
+     - serious
+     - The variable is set ahead of the rounds' rules.
+     - ``make -n`` of the third round's GDS lists all three rounds in
+       signoff-build-6's folder and in an empty clone with a stand-in for
+       the routed top
+       (``runs/signoff_build_6.rst``).

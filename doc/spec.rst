@@ -847,6 +847,24 @@ with the setup and hold slack at its enable, and fails only if either is
 negative. Taking the enable from a ``clk`` register instead would change the
 RTL after freeze for no timing gain.
 
+The crossing paths from ``aclk`` to ``clk`` still carry hold delay cells,
+although every register pair is within 150 ps. The skew script compares the
+latest clock arrivals at both ends. A hold check takes the launch clock
+early and the capture clock late, each by the 5% derate, and credits no
+common path, because ``aclk`` and ``clk`` enter the block at ports of their
+own. With about 1.5 ns of insertion at each end at the fast corner, that
+adds about 0.15 ns to the skew that hold sees: from
+``u_regfile/phase0[6]`` to ``u_shadow/phase0_shadow[6]`` the launch clock
+pin is at 1.394 ns and the capture clock pin at 1.598 ns in the hold check,
+where the skew script gives at most 0.070 ns for any pair. ``make
+report-crossing-hold`` on the final top of signoff-build-5 finds 158 delay
+cells (``sg13g2_dlygate4sd3_1``, 0.254 to 0.315 ns each) on those paths
+and one on a ``clk`` to ``aclk`` path. Without its cell each path would
+keep -0.009 to +0.078 ns of hold slack at fast, below the top's hold margin
+of 0.054 ns, so the cells stay. Most of them need less delay than they
+give. Fewer of them would need less insertion on the branches that the two
+clocks do not share, since the derate's spread grows with it.
+
 SRAM read path
 --------------
 

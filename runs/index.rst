@@ -529,6 +529,19 @@ with the tree.
      - 0
      - top 902,252 um2 of cells
      - Whole sign-off builds, signoff-build-4 and signoff-build-5
+   * - signoff-build-6
+     - both
+     - ``make signoff`` from a clean clone of ``c92d809`` into an empty
+       folder: lane equal to signoff-build-5 and its sign-off passes; top
+       equal through routing, then no make rule for the second round's
+       database, so the rounds and the 9 steps after them fail
+     - lane +0.203 (sign-off); top not reached
+     - 0
+     - lane +0.040 (sign-off, fast)
+     - 0
+     - 0
+     - not read
+     - Whole sign-off builds, signoff-build-6 and signoff-build-7
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
