@@ -16,16 +16,19 @@ The views and figures in this document come from signoff-build-5, a whole
 signoff-build-4 and signoff-build-5, section signoff-build-5). Its lane is the
 same layout as in signoff-build-2. Its top differs from that of
 signoff-build-2 from the clock tree's group order on, and a third closing
-round (variant ``eco3``) adds antenna diodes to it. Both levels' sign-off runs of signoff-build-5 end in SIGNOFF PASS, the
-top's in its second run on the same databases, after the lane's had ended.
+round (variant ``eco3``) adds antenna diodes to it. signoff-build-7, a whole
+``make signoff`` of ``304064f`` from an empty folder, made every one of
+these databases and views again byte for byte and passed all 24 steps, with
+SIGNOFF PASS at both levels (record Whole sign-off builds, signoff-build-6
+and signoff-build-7), so the figures below stand for the signed-off block.
 Figures that were not re-read on signoff-build-5 are marked in the text as
 those of signoff-build-2. The
 ``aclk``/``clk`` crossing skew meets the project's target of 150 ps, with
 0.128 ns at slow and 0.070 ns at fast on the worst register pair
-(``make skew-top`` of signoff-build-5). Three items remain open (see Open
-items): a whole ``make signoff`` from an empty folder, the top's aspect ratio of
-1.37 : 1 against about 1.3 : 1, and the customer's answer on how the aspect
-ratios are read. The ports, registers and protocols are specified in the
+(``make skew-top`` of signoff-build-5 and signoff-build-7). Two items remain
+open (see Open items): the top's aspect ratio of 1.37 : 1 against about
+1.3 : 1, and the customer's answer on how the aspect ratios are read.
+The ports, registers and protocols are specified in the
 Height extraction engine interface, and the function in the Height extraction
 engine specification.
 
@@ -608,8 +611,8 @@ Open items
      - Core 3,578.88 x 2,615.76 um, 1.37 : 1 against the specification's
        about 1.3 : 1. The top's own cells (about 719,000 um\ :sup:`2` after
        synthesis) need a spine of 480 um instead of the planned 320 um.
-     - signoff-build-5, ``make check-floorplan-top``. Design review
-       findings, row S8
+     - signoff-build-5 and signoff-build-7, ``make check-floorplan-top``.
+       Design review findings, row S8
    * - Aspect reading
      - The ratios are read as width to height for the top and height to
        width for the lane (1 : 1.2). Under one convention for both, one
@@ -617,10 +620,10 @@ Open items
        for the customer. An answer that changes the lane's outline changes
        the top's outline and pins too.
      - Height extraction engine specification, section Aspect ratio reading
-   * - Whole ``make signoff``
-     - No single ``make signoff`` from an empty folder has passed every
-       step. In signoff-build-5 the top's sign-off started before the lane's
-       had ended and failed, and passed when run again on the same
-       databases.
-     - Record Whole sign-off builds, signoff-build-4 and signoff-build-5,
-       section signoff-build-5
+   * - Crossing hold delay cells
+     - 158 delay cells on ``aclk`` to ``clk`` paths and 1 on a ``clk`` to
+       ``aclk`` path. The 5% derate on the clocks' unshared insertion adds
+       about 0.15 ns to the skew that hold sees at fast; without its cell
+       each path would keep -0.009 to +0.078 ns of hold slack.
+     - signoff-build-7, ``make report-crossing-hold``. Height extraction
+       engine specification, section Clock trees

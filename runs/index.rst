@@ -542,6 +542,18 @@ with the tree.
      - 0
      - not read
      - Whole sign-off builds, signoff-build-6 and signoff-build-7
+   * - signoff-build-7
+     - both
+     - ``make signoff`` from a clean clone of ``304064f`` into an empty
+       folder: all 24 steps pass, SIGNOFF PASS at both levels; every
+       database equal to signoff-build-5's
+     - lane +0.203, top +0.104 (sign-off)
+     - 0
+     - lane +0.040, top +0.065 (sign-off, fast)
+     - 0
+     - 0
+     - top 902,252 um2 of cells
+     - Whole sign-off builds, signoff-build-6 and signoff-build-7
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
@@ -552,10 +564,11 @@ The picture of lane-place-2 is ``hxe_lane_placed.png`` (``make
 picture-lane``), that of the routed lane of signoff-build-2, the same layout as in
 signoff-build-5, is ``hxe_lane_routed.png`` (``make picture-lane-routed``),
 and that of the routed top of signoff-build-5 is ``hxe_top_routed.png``
-(``make picture-top``). The top's figures in ``signoff.csv`` are those of
-signoff-build-5, renewed with ``signoff run --record`` for the checks that
-give them, and the lane's are those of signoff-build-2's databases at
-``db27e5e``, which signoff-build-5 repeats.
+(``make picture-top``); signoff-build-7 has the same layouts. The layout and
+timing figures
+in ``signoff.csv`` were renewed at both levels with ``signoff run --only
+size,parasitics,placement,routing,power,slack --record`` on
+signoff-build-7's databases, and came out unchanged.
 The earlier top runs used the lane views and thread counts that their
 records name. top-route-9 and its rounds ran at 11 threads on the views of
 lane-eco-7. The hand-off collected from lane-eco-7 and top-eco-7 and its
