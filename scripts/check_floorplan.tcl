@@ -19,6 +19,9 @@ set column_orients {MX R0 MX R0}
 # lanes and the spine. A supply shape on a signal layer no longer than a via
 # stack's landing is part of that stack.
 set target_top_aspect 1.3
+# The die must fit the footprint that the chip holds for it, in each
+# dimension and not only in area.
+set max_top_die {3619.20 2661.12}
 set max_channel 40.0
 set top_chains {clk 8 aclk 1}
 set top_supply_layers {TopMetal1 TopMetal2}
@@ -287,6 +290,16 @@ if {$level eq "lane"} {
   set aspect [expr {double([$core dx]) / [$core dy]}]
   pass [format "core %s x %s um, width:height %.3f (planned about %.1f, reported only); die %s x %s um" \
     [um [$core dx]] [um [$core dy]] $aspect $target_top_aspect [um [$die dx]] [um [$die dy]]]
+
+  # Die within the frozen footprint
+  lassign $max_top_die max_die_width max_die_height
+  if {[$die dx] > round($max_die_width * $dbu) || [$die dy] > round($max_die_height * $dbu)} {
+    fail [format "die %s x %s um exceeds the footprint of %.2f x %.2f um" [um [$die dx]] [um [$die dy]] \
+      $max_die_width $max_die_height]
+  } else {
+    pass [format "die %s x %s um within the footprint of %.2f x %.2f um" [um [$die dx]] [um [$die dy]] \
+      $max_die_width $max_die_height]
+  }
 
   # Lane array: south-west, north-west, south-east, north-east
   set lanes {}

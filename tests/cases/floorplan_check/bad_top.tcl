@@ -49,6 +49,13 @@ switch $::env(FAULT) {
     move_pin {pix_data[1]} {*}$first
     puts "swapped pix_data\[0\] and pix_data\[1\]"
   }
+  die {
+    # Raise the die's top edge by one row, as a band under the south lanes would
+    set taller [odb::Rect]
+    $taller init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + round(3.78 * $dbu)}]
+    $block setDieArea $taller
+    puts "die raised by 3.78 um"
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }
