@@ -59,6 +59,8 @@ help:
 	@echo "flat-timing check-em check-ir-split   flat timing, electromigration and IR split on the sign-off runs"
 	@echo "signoff              every level from a clean checkout to GDS, sign-off and the project's checks"
 	@echo "handoff check-handoff   hand-off views and manifest in build/handoff, and their read-back against sign-off"
+	@echo "area-audit-top       top flip-flops, cells and area by module, synthesized and placed"
+	@echo "arm-marker-distance  edges from an arm to its scan's first marker in every top bench run"
 
 # Kit
 kit: $(PLATFORM_DIR)/config.mk
@@ -231,7 +233,7 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	$(TOP) place
 
-include make/top.mk make/checks.mk make/signoff.mk make/antenna.mk make/handoff.mk
+include make/top.mk make/checks.mk make/signoff.mk make/antenna.mk make/handoff.mk make/audit.mk
 
 # Continuous integration
 # Sources and bench at both levels, the lane through placement with its checks,
@@ -261,7 +263,7 @@ early:
 
 # Project checks on bad inputs, each expected to fail
 test-checks: test-withdrawn test-flow-checks test-floorplan-check test-four-state test-scan-shift test-skew test-antenna \
-  test-flat-timing test-em test-ir-split test-handoff
+  test-flat-timing test-em test-ir-split test-handoff test-area-audit test-arm-marker-distance
 
 test-withdrawn:
 	@mkdir -p $(TESTS)

@@ -554,6 +554,17 @@ with the tree.
      - 0
      - top 902,252 um2 of cells
      - Whole sign-off builds, signoff-build-6 and signoff-build-7
+   * - top-audit-1
+     - ``hxe_top``
+     - synthesized netlist and placed database of ``2577d9e`` counted by
+       module instance (no flow run)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 638,240 um2 synthesized, 787,145 um2 placed and repaired
+     - Top area audit
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
