@@ -58,6 +58,15 @@ export MAX_ROUTING_LAYER = Metal5
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
 
+# Tie cells
+# Set TOP_TIE_FANOUT to give that many tied pins one tie cell instead of one
+# each, in place of the flow's own repair.
+export TOP_TIE_FANOUT ?=
+ifneq ($(strip $(TOP_TIE_FANOUT)),)
+export SKIP_REPAIR_TIE_FANOUT = 1
+export FOOTPRINT_TCL = $(FLOW_DIR)/hxe_top/ties.tcl
+endif
+
 # Scan
 export SCAN_CHAINS_BY_CLOCK = clk 8 aclk 1
 export SCAN_NOT_LAST ?= u_core_reset/* u_axi_reset/*

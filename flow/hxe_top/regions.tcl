@@ -5,7 +5,12 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [expr {round(3.78 * $dbu)}]
 set site_width [expr {round(0.48 * $dbu)}]
-set density $::env(TOP_REGION_DENSITY)
+# One density for every band, or one each for the foot, the queue and the middle
+set densities $::env(TOP_REGION_DENSITY)
+if {[llength $densities] == 1} {
+  set densities [lrepeat 3 $densities]
+}
+lassign $densities foot_density queue_density middle_density
 
 # Find the spine between the west and east lanes' pin edges
 # The rows stop 2 um short of each lane, and so do the regions.
@@ -108,14 +113,14 @@ proc band_height {members width density row_height} {
 # Stack the foot and the queue on the south edge and centre the middle on the
 # channel between south and north lanes, as far as the lower bands leave room
 set foot_bottom [$core yMin]
-set foot_top [expr {$foot_bottom + [band_height $foot $spine_width $density $row_height]}]
-set queue_top [expr {$foot_top + [band_height $queue $spine_width $density $row_height]}]
-set middle_height [band_height $middle $spine_width $density $row_height]
+set foot_top [expr {$foot_bottom + [band_height $foot $spine_width $foot_density $row_height]}]
+set queue_top [expr {$foot_top + [band_height $queue $spine_width $queue_density $row_height]}]
+set middle_height [band_height $middle $spine_width $middle_density $row_height]
 set middle_bottom [expr {max($queue_top, $channel_middle - $middle_height / 2)}]
 set middle_bottom [expr {$foot_bottom + (($middle_bottom - $foot_bottom) / $row_height) * $row_height}]
 set middle_top [expr {$middle_bottom + $middle_height}]
 if {$middle_top > [$core yMax]} {
-  utl::error FLW 941 "the spine has no room for its regions at density $density"
+  utl::error FLW 941 "the spine has no room for its regions at densities $densities"
 }
 fence spine_foot $foot $spine_left $foot_bottom $spine_right $foot_top
 fence spine_queue $queue $spine_left $foot_top $spine_right $queue_top
