@@ -1,6 +1,6 @@
 # Top clock tree, routing and views
 
-.PHONY: cts-top route-top final-top eco-top top-handoff picture-top
+.PHONY: cts-top route-top final-top eco-top top-handoff picture-top picture-congestion-top
 
 # Lane views that the top is built against
 LANE_VIEWS ?= $(LANE_FINAL)
@@ -101,3 +101,15 @@ picture-top:
 	  $(OPENROAD_RUN) -threads 1 scripts/write_def.tcl
 	PICTURE_PLATFORM=$(TOP_PICTURE_LEFS) klayout -zz -rd layout_def=$(BUILD)/pictures/hxe_top_routed.def \
 	  -rd png=runs/hxe_top_routed.png -r scripts/layout_picture.py
+
+# Global route congestion over a top database, as a picture
+# CONGESTION_DB and CONGESTION_REPORT name the database and the router's
+# congestion report, and CONGESTION_PNG the picture.
+CONGESTION_PNG ?= $(BUILD)/pictures/hxe_top_congestion.png
+picture-congestion-top:
+	rm -rf $(TOP_PICTURE_LEFS) && mkdir -p $(TOP_PICTURE_LEFS)/lef
+	ln -s $(PLATFORM_DIR)/lef/*.lef $(LANE_VIEWS)/hxe_lane.lef $(TOP_PICTURE_LEFS)/lef/
+	PICTURE_DB=$(CONGESTION_DB) PICTURE_DEF=$(BUILD)/pictures/hxe_top_congestion.def \
+	  $(OPENROAD_RUN) -threads 1 scripts/write_def.tcl
+	PICTURE_PLATFORM=$(TOP_PICTURE_LEFS) klayout -zz -rd layout_def=$(BUILD)/pictures/hxe_top_congestion.def \
+	  -rd report=$(CONGESTION_REPORT) -rd png=$(CONGESTION_PNG) -r scripts/congestion_picture.py

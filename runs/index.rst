@@ -565,6 +565,27 @@ with the tree.
      - not run
      - 638,240 um2 synthesized, 787,145 um2 placed and repaired
      - Top area audit
+   * - top-place-a1a
+     - ``hxe_top``
+     - clock tree, legalization failed (380 um spine, bands at 0.78)
+     - +0.041 (placement)
+     - 0
+     - not read
+     - 0 on the placed database
+     - not run
+     - 787,043 um2 placed, 77.4% of the rows
+     - Top at 1.33 : 1, floorplan alone
+   * - top-place-a1b
+     - ``hxe_top``
+     - global route, stopped without convergence (380 um spine, shared
+       tie cells, bands at 0.70, 0.76 and 0.76)
+     - +0.619 (placement)
+     - 0
+     - not read
+     - 10,502 to 16,991 routing cells
+     - not run
+     - 748,605 um2 placed, 853,372 um2 after the clock tree
+     - Top at 1.33 : 1, floorplan alone
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
