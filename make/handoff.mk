@@ -3,25 +3,43 @@
 HANDOFF = build/handoff
 CORNER_EXTRACTIONS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-.PHONY: handoff check-handoff test-handoff test-handoff-views
+.PHONY: handoff handoff-sdc check-handoff test-handoff test-handoff-views
 
-# Views of one level: name, routed variant folder, sign-off run
+# Views of one level: name, routed variant folder, sign-off run, constraints folder
 # The netlist and the parasitics both come from the sign-off run, because the
 # flow's netlist leaves out the antenna diodes that the extraction reaches.
 handoff_views = $(1).gds=$(2)/6_final.gds $(1).lef=$(2)/$(1).lef \
   $(foreach corner,slow typ fast,$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib) \
   $(1).v=$(3)/layout/final.v \
   $(foreach pair,$(CORNER_EXTRACTIONS),$(1)_$(firstword $(subst :, ,$(pair))).spef=$(3)/parasitics/$(lastword $(subst :, ,$(pair))).spef) \
-  $(1)_func.sdc=constraints/$(1)_func.sdc $(1)_shift.sdc=constraints/$(1)_shift.sdc
+  $(1)_func.sdc=$(4)/$(1)_func.sdc $(1)_shift.sdc=$(4)/$(1)_shift.sdc
 
 # Collect the views that make lane-handoff, top-handoff and both sign-off runs wrote
-# Nothing is rebuilt here. A missing view stops the collection before the
-# manifest is written.
-handoff:
-	$(PYTHON_EXE) scripts/collect_handoff --out $(HANDOFF) --design hxe_top \
-	  --level hxe_top $(TOP_FINAL) $(TOP_SIGNOFF) $(call handoff_views,hxe_top,$(TOP_FINAL),$(TOP_SIGNOFF)) \
+# Nothing is rebuilt here but the constraints. A missing view stops the
+# collection before the manifest is written.
+handoff: handoff-sdc
+	$(PYTHON_EXE) scripts/collect_handoff --out $(HANDOFF) --design hxe_top --generated $(HANDOFF_SDC) \
+	  --level hxe_top $(TOP_FINAL) $(TOP_SIGNOFF) $(call handoff_views,hxe_top,$(TOP_FINAL),$(TOP_SIGNOFF),$(HANDOFF_SDC)) \
 	    pin_order.txt=flow/pin_order.txt \
-	  --level hxe_lane $(LANE_FINAL) $(LANE_SIGNOFF) $(call handoff_views,hxe_lane,$(LANE_FINAL),$(LANE_SIGNOFF))
+	  --level hxe_lane $(LANE_FINAL) $(LANE_SIGNOFF) \
+	    $(call handoff_views,hxe_lane,$(LANE_FINAL),$(LANE_SIGNOFF),$(HANDOFF_SDC))
+
+# Write constraints that stand alone, with every port budget on a named register clock pin
+# Each level's database is loaded with sign-off's slow and fast extractions
+# and the cell views that sign-off reads, so that at_mean_arrival picks the
+# register nearest the mean at both corners.
+HANDOFF_SDC = $(HANDOFF)_sdc
+corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_$(2).lib)
+SLOW_VIEWS = $(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)
+FAST_VIEWS = $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+
+handoff-sdc:
+	@rm -rf $(HANDOFF_SDC)
+	$(PYTHON_EXE) scripts/write_handoff_sdc --level hxe_lane --results $(LANE_FINAL) --run $(LANE_SIGNOFF) \
+	  --slow-libs $(SLOW_VIEWS) --fast-libs $(FAST_VIEWS) --out $(HANDOFF_SDC)
+	$(PYTHON_EXE) scripts/write_handoff_sdc --level hxe_top --results $(TOP_FINAL) --run $(TOP_SIGNOFF) \
+	  --slow-libs $(SLOW_VIEWS) $(LANE_FINAL)/hxe_lane_slow.lib --fast-libs $(FAST_VIEWS) $(LANE_FINAL)/hxe_lane_fast.lib \
+	  --out $(HANDOFF_SDC)
 
 # Read the hand-off back with the kit alone, and compare its boundary timing with sign-off's
 # The top's signal pins are placed on Metal2 at the pitch of its settings, and
@@ -33,7 +51,8 @@ HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff --tech-lef $(TECH_LEF) --cel
   --pin-layer Metal2 --pin-pitch $(TOP_PIN_PITCH) --supply-layer TopMetal2
 
 check-handoff:
-	$(HANDOFF_CHECK) --handoff $(HANDOFF) --signoff $(TOP_SIGNOFF) --out $(CHECKS)/handoff --require-clean
+	$(HANDOFF_CHECK) --handoff $(HANDOFF) --signoff $(TOP_SIGNOFF) --lane-signoff $(LANE_SIGNOFF) \
+	  --out $(CHECKS)/handoff --require-clean
 
 # Bad inputs of the collection and of the read-back, each expected to fail
 # These stand-ins need neither a routed build nor a sign-off run.
@@ -45,9 +64,9 @@ PINS_CASE = PINS_DESIGN=hxe_top PINS_LAYER=Metal2 PINS_SUPPLY_LAYER=TopMetal2 PI
 # Collect the stand-ins of one case folder into a hand-off folder
 collect_case = $(PYTHON_EXE) scripts/collect_handoff --out $(2) --design hxe_top \
   --level hxe_top $(1)/hxe_top/results $(1)/hxe_top/signoff \
-    $(call handoff_views,hxe_top,$(1)/hxe_top/results,$(1)/hxe_top/signoff) pin_order.txt=flow/pin_order.txt \
+    $(call handoff_views,hxe_top,$(1)/hxe_top/results,$(1)/hxe_top/signoff,constraints) pin_order.txt=flow/pin_order.txt \
   --level hxe_lane $(1)/hxe_lane/results $(1)/hxe_lane/signoff \
-    $(call handoff_views,hxe_lane,$(1)/hxe_lane/results,$(1)/hxe_lane/signoff)
+    $(call handoff_views,hxe_lane,$(1)/hxe_lane/results,$(1)/hxe_lane/signoff,constraints)
 check_case = $(HANDOFF_CHECK) --handoff $(HANDOFF_TESTS)/$(1) --out $(HANDOFF_TESTS)/$(1)_check --only $(2)
 
 test-handoff:
@@ -105,6 +124,12 @@ handoff_copy = rm -rf $(HANDOFF_VIEWS_TESTS)/$(1) && mkdir -p $(HANDOFF_VIEWS_TE
 views_case = $(HANDOFF_CHECK) --handoff $(HANDOFF_VIEWS_TESTS)/$(1) --signoff $(TOP_SIGNOFF) \
   --out $(HANDOFF_VIEWS_TESTS)/$(1)_check --only $(2)
 
+# Copy with one level's functional constraints given a fault, and its read-back
+bad_sdc = $(call handoff_copy,$(1),$(2)/$(2)_func.sdc) && $(PYTHON_EXE) $(HANDOFF_CASES)/write_bad_sdc.py \
+  $(HANDOFF)/$(2)/$(2)_func.sdc $(HANDOFF_VIEWS_TESTS)/$(1)/$(2)/$(2)_func.sdc --fault $(3)
+sdc_case = $(HANDOFF_CHECK) --handoff $(HANDOFF_VIEWS_TESTS)/$(1) --signoff $(TOP_SIGNOFF) --lane-signoff $(LANE_SIGNOFF) \
+  --out $(HANDOFF_VIEWS_TESTS)/$(1)_check --only sdc --levels $(2) --modes func
+
 test-handoff-views:
 	$(call handoff_copy,no_fast,hxe_top/hxe_top_fast.lib)
 	bash scripts/expect_failure "a top Liberty set without the fast corner" $(call views_case,no_fast,timing)
@@ -126,3 +151,15 @@ test-handoff-views:
 	  $(call views_case,lane_parasitics,netlists)
 	bash scripts/expect_failure "the lane's sign-off run given for the top" \
 	  $(HANDOFF_CHECK) --handoff $(HANDOFF) --signoff $(LANE_SIGNOFF) --out $(HANDOFF_VIEWS_TESTS)/lane_run_check --only timing
+	$(call bad_sdc,sdc_outside,hxe_top,outside)
+	bash scripts/expect_failure "top constraints that source the sign-off helper" \
+	  $(call sdc_case,sdc_outside,hxe_top)
+	$(call bad_sdc,sdc_procedure,hxe_lane,procedure)
+	bash scripts/expect_failure "lane constraints that ask at_mean_arrival for the reference pin" \
+	  $(call sdc_case,sdc_procedure,hxe_lane)
+	$(call bad_sdc,sdc_budget,hxe_top,budget)
+	bash scripts/expect_failure "top constraints with the fringe input at 5.0 ns outside instead of 3.5 ns" \
+	  $(call sdc_case,sdc_budget,hxe_top)
+	$(call bad_sdc,sdc_inside,hxe_lane,inside)
+	bash scripts/expect_failure "lane constraints that leave registered ports 0.5 ns inside instead of 2.0 ns" \
+	  $(call sdc_case,sdc_inside,hxe_lane)
