@@ -43,14 +43,16 @@ if {[catch {uplevel #0 [list source $::env(REFERENCE_SDC)]} message]} {
 cd $root
 
 # Report each clock's reference pin and arrivals
+# The mean comes first, because it brings the arrivals up to date after the
+# constraints' exceptions, and the pin's own arrival is read from them.
 set found 0
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   regexp {^([^,]+),(.*)$} $key -> clock name
   set pin $::clock_arrival::chosen($key)
+  set means [lmap corner $corners { mean_clock_arrival $clock $corner }]
   set own [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
   set line "REFERENCE $clock $name"
-  foreach corner $corners {
-    set mean [mean_clock_arrival $clock $corner]
+  foreach corner $corners mean $means {
     set time [sta::time_sta_ui [dict get $own $corner]]
     append line [format " %s %.6f %.6f" $corner $mean $time]
   }
