@@ -36,9 +36,9 @@ Hand-off
 ========
 
 ``make handoff`` collects the views into ``build/handoff`` from the routed
-results of both levels and from their sign-off runs. It rebuilds nothing, so
-``make lane-handoff``, ``make top-handoff`` and both sign-off runs must have
-run first. A missing view, or a file that differs from the one that sign-off
+results of both levels and from their sign-off runs. It rebuilds nothing but
+the constraints, so ``make lane-handoff``, ``make top-handoff`` and both
+sign-off runs must have run first. A missing view, or a file that differs from the one that sign-off
 judged, stops the collection before the manifest is written.
 
 .. list-table::
@@ -59,7 +59,8 @@ judged, stops the collection before the manifest is written.
      - Sign-off's extraction of each corner (maximum RC at slow, minimum at
        fast), on the names of ``NAME.v``
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
-     - Constraints of the functional and scan shift modes
+     - Constraints of the functional and scan shift modes for the routed
+       netlist, which stand alone (see Port budgets)
    * - ``pin_order.txt`` (top only)
      - The order of the top's pins on the south edge, west to east
 
@@ -292,13 +293,71 @@ and both edges of the data. Clock-to-output is read from the delay tables at
 Port budgets
 ============
 
-Every port budget of the functional constraints counts from the top's mean
-clock arrival at its registers, not from the clock pin. An input delay of
-3.5 ns at the slow corner therefore means data at the pin 3.30 + 3.5 ns after
-the ``clk`` edge at the pin. The constraints express this through the sign-off
-command's procedure ``at_mean_arrival``, which they source from the sign-off
-installation. If you read them without it, add the manifest's arrival of the
-port's clock to every input delay and subtract it from every output delay.
+Every port budget counts from the block's mean clock arrival at its own
+registers, not from the clock pin. The constraints in ``constraints/`` get that
+arrival from the sign-off command's procedure ``at_mean_arrival``, which they
+source from the sign-off installation, so they cannot be read without it.
+``make handoff`` therefore writes the handed-off ``NAME_func.sdc`` and
+``NAME_shift.sdc`` itself (``make handoff-sdc``, ``scripts/write_handoff_sdc``).
+Each contains the same clocks, uncertainty, derates, case analysis, drivers,
+loads, port groups, budgets and exceptions as the file it is written from, in
+the same order and with the same comments. Two lines differ. The ``source``
+line becomes ``set_propagated_clock [all_clocks]``, because the file is for
+the routed netlist, and each call of ``at_mean_arrival`` becomes the register
+clock pin that it returned::
+
+   set outside [list -clock clk -reference_pin [get_pins {u_update/u_moment/m0_r5[2]$_DFF_P_/CLK}]]
+
+Each port delay is then given with ``-reference_pin`` on that pin, and your
+timer counts the delay from the propagated clock arrival at the pin. An input
+delay of 3.5 ns means data at the pin 3.5 ns after the edge reaches the
+reference register, which is about 3.29 + 3.5 ns after the edge at the
+``clk`` pin of the top at slow. A pin is handed off, not a number, because its
+arrival follows the clock tree in your own session, at your corners and with
+your parasitics. The files source nothing and call only OpenSTA's own
+commands.
+
+The reference register is the one whose arrival lies nearest the clock's mean
+at both slow and fast. ``scripts/write_handoff_sdc`` sources the constraints in
+an OpenROAD session that holds the routed database as sign-off exported it,
+with sign-off's slow extraction (maximum RC) and fast extraction (minimum RC)
+loaded together, and takes the pin that ``at_mean_arrival`` picks there. The
+first lines of each file name the script and make target, the commit, the
+routed database and sign-off run, and for each clock the pin with the mean
+arrival and the pin's own arrival at both corners.
+
+``make handoff`` at ``3c52862`` chose these pins, the same in both modes, on
+the sign-off runs of the whole ``make signoff`` at ``2577d9e``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 46 17 17
+
+   * - Level
+     - Clock
+     - Reference pin
+     - Mean arrival, slow / fast (ns)
+     - At the pin, slow / fast (ns)
+   * - ``hxe_top``
+     - ``clk``
+     - ``u_drain_gather/g_lane[0].g_slot[1].value[57]$_DFF_P_/CLK``
+     - 3.3005 / 1.4501
+     - 3.2929 / 1.4585
+   * - ``hxe_top``
+     - ``aclk``
+     - ``u_regfile/edge_frames[1]$_DFF_PN0_/CLK``
+     - 3.4232 / 1.4741
+     - 3.4213 / 1.4740
+   * - ``hxe_lane``
+     - ``clk``
+     - ``u_update/u_moment/m0_r5[2]$_DFF_P_/CLK``
+     - 1.8876 / 0.8155
+     - 1.8872 / 0.8156
+
+No register of the top lies within 8 ps of the mean of ``clk`` at both
+corners. Sign-off's sessions load one corner each, so they pick a register
+nearest the mean at that corner alone, and a different one at slow and at
+fast.
 
 Resets
 ======
@@ -522,6 +581,10 @@ when the hand-off was collected from a tree with changes.
    * - timing
      - The top's Liberty, on a board, meets sign-off's port slacks within the
        tolerance below.
+   * - sdc
+     - Each level's constraints of both modes read alone in plain OpenSTA, and
+       their setup and hold slack at slow and fast agree with that level's
+       sign-off run within 0.3 ns.
 
 The board (``scripts/handoff_board.v``) instantiates ``hxe_top`` and is timed
 at slow and at fast in an OpenROAD session of its own for each corner. It
@@ -573,6 +636,89 @@ difference falls mostly on the clock tree (3.3 ns at slow) and on the wires
 between the pins and the pin registers. The figures of the latest read-back are
 in ``runs/handoff.rst``.
 
+The sdc stage starts a fresh OpenSTA session (``sta -no_init``) for each
+level, mode and timed corner, eight in all. A session loads nothing but the
+hand-off netlist of the level, its extraction of the corner (maximum RC at
+slow, minimum at fast), the kit's cell Liberty of the corner, the lane's
+hand-off Liberty for the top or the kit's SRAM Liberty for the lane, and the
+constraints of the mode. The session fails when the constraints source or
+load any file, call a command that OpenSTA does not have or define one, or
+leave a port delay without a reference pin. It then times as sign-off does,
+with on-chip variation and the recovery, removal and clock gating checks,
+and the stage compares two figures of each mode, corner and side (setup,
+hold) with the sign-off run of the same level:
+
+- the worst slack of the setup or hold checks, against the item
+  ``setup/MODE/CORNER`` or ``hold/MODE/CORNER`` of its ``report.json``
+- the worst slack of the paths from or to each port, against the same
+  figure from its timing table (``timing/MODE/CORNER/sta.tsv``), where a port
+  must be timed in both or in neither
+
+Each of them must agree within 0.3 ns. The difference comes almost entirely
+from the cell Liberty. The kit in ``$PDK_ROOT`` holds revision 0.1.4 of the
+cell library, while the flow and sign-off read revision 0.1.3 from the
+OpenROAD flow's platform, and the newer views are slower on both levels'
+longest register paths. When the stage is run with the cell views that
+sign-off reads, every figure agrees within 0.008 ns, and that remainder is
+the difference between the two reference pins above.
+
+The read-back of the hand-off of ``3c52862`` (``make check-handoff``, sign-off
+runs of ``2577d9e``) gave these setup and hold WNS, each against sign-off's
+figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 9 35 35
+
+   * - Level
+     - Corner
+     - Check
+     - Functional, read-back / sign-off (ns)
+     - Shift, read-back / sign-off (ns)
+   * - ``hxe_top``
+     - slow
+     - setup
+     - -0.148 / 0.104
+     - 17.345 / 17.411
+   * - ``hxe_top``
+     - slow
+     - hold
+     - 0.131 / 0.175
+     - 0.131 / 0.175
+   * - ``hxe_top``
+     - fast
+     - setup
+     - 3.138 / 3.190
+     - 18.791 / 18.843
+   * - ``hxe_top``
+     - fast
+     - hold
+     - 0.018 / 0.065
+     - 0.018 / 0.065
+   * - ``hxe_lane``
+     - slow
+     - setup
+     - 0.044 / 0.203
+     - 0.267 / 0.315
+   * - ``hxe_lane``
+     - slow
+     - hold
+     - 0.137 / 0.184
+     - 0.137 / 0.184
+   * - ``hxe_lane``
+     - fast
+     - setup
+     - 1.138 / 1.169
+     - 1.138 / 1.169
+   * - ``hxe_lane``
+     - fast
+     - hold
+     - 0.011 / 0.040
+     - 0.011 / 0.040
+
+The largest difference is 0.252 ns (the top's functional setup at slow), and
+no port's worst slack differs by more than 0.114 ns (``res_ready`` at slow).
+
 Bad inputs
 ==========
 
@@ -584,10 +730,40 @@ the pin, manifest, layout and collection checks to fail on each fault.
 It replaces one view of the real hand-off at a time (a Liberty set without the
 fast corner, a fast Liberty with the slow corner's timing, two pins swapped,
 the lane's extraction in place of the top's, and the lane's sign-off run) and
-expects each to fail.
+expects each to fail. It also writes four faulty functional constraint files
+from the hand-off's with ``tests/cases/handoff/write_bad_sdc.py`` and expects
+the sdc stage to fail on each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Fault
+     - Level
+     - Change
+   * - outside
+     - ``hxe_top``
+     - ``source /opt/signoff/sdc.tcl`` added ahead of the reference pins
+   * - procedure
+     - ``hxe_lane``
+     - The reference pin asked of ``at_mean_arrival`` again, without the file
+       that defines it
+   * - budget
+     - ``hxe_top``
+     - The fringe input given 5.0 ns outside instead of 3.5 ns
+   * - inside
+     - ``hxe_lane``
+     - The registered ports given 0.5 ns inside instead of 2.0 ns
 
 Limits
 ======
+
+The block is signed off with revision 0.1.3 of the cell Liberty. If you time
+it with the kit's revision 0.1.4, the top's functional setup WNS at slow is
+negative (-0.148 ns against sign-off's +0.104 ns), and the hold WNS at fast
+is 0.018 ns for the top and 0.011 ns for the lane against sign-off's 0.065 and
+0.040 ns (table in Reading the views back). Time the block with revision
+0.1.3, as in the OpenROAD flow's platform.
 
 The top's Liberty reads better than sign-off at every port group compared, by
 up to 0.28 ns at slow and 0.14 ns at fast (``make check-handoff`` in
