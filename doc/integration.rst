@@ -734,26 +734,35 @@ expects each to fail. It also writes four faulty functional constraint files
 from the hand-off's with ``tests/cases/handoff/write_bad_sdc.py`` and expects
 the sdc stage to fail on each of them.
 
+On the hand-off of ``3c52862`` every one of them failed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 12 12 38 38
 
    * - Fault
      - Level
      - Change
+     - Outcome
    * - outside
      - ``hxe_top``
      - ``source /opt/signoff/sdc.tcl`` added ahead of the reference pins
+     - Stopped at the ``source`` line at both corners
    * - procedure
      - ``hxe_lane``
      - The reference pin asked of ``at_mean_arrival`` again, without the file
        that defines it
+     - Stopped at ``at_mean_arrival``, which OpenSTA does not have
    * - budget
      - ``hxe_top``
      - The fringe input given 5.0 ns outside instead of 3.5 ns
+     - 51 fringe ports about 1.55 ns below sign-off at both corners, and the
+       setup WNS at fast 0.555 ns below it
    * - inside
      - ``hxe_lane``
      - The registered ports given 0.5 ns inside instead of 2.0 ns
+     - 202 ports about 1.55 ns below sign-off, and the setup WNS 1.436 ns
+       below it at slow and 1.530 ns at fast
 
 Limits
 ======
