@@ -152,7 +152,7 @@ test-handoff-views:
 	bash scripts/expect_failure "the lane's sign-off run given for the top" \
 	  $(HANDOFF_CHECK) --handoff $(HANDOFF) --signoff $(LANE_SIGNOFF) --out $(HANDOFF_VIEWS_TESTS)/lane_run_check --only timing
 	$(call bad_sdc,sdc_outside,hxe_top,outside)
-	bash scripts/expect_failure "top constraints that source the sign-off helper" \
+	bash scripts/expect_failure "top constraints that source the sign-off sdc.tcl" \
 	  $(call sdc_case,sdc_outside,hxe_top)
 	$(call bad_sdc,sdc_procedure,hxe_lane,procedure)
 	bash scripts/expect_failure "lane constraints that ask at_mean_arrival for the reference pin" \

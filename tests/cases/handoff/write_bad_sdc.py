@@ -7,10 +7,10 @@ import sys
 
 # Each fault: the line that must be found, and what takes its place
 FAULTS = {
-    # The helper comes back in, although nothing below calls it
+    # The sign-off sdc.tcl comes back in, although nothing below calls it
     "outside": (r"^set_propagated_clock \[all_clocks\]$",
                 "source /opt/signoff/sdc.tcl\nset_propagated_clock [all_clocks]"),
-    # The reference pin is asked of the helper's procedure again, without the helper
+    # The reference pin is asked of at_mean_arrival again, without the file that defines it
     "procedure": (r"^set (\w+) \[list -clock (\w+) -reference_pin .*\]$",
                   r"set \1 [at_mean_arrival \2]"),
     # The fringe input gets 5.0 ns outside instead of 3.5 ns, the result ready input keeps its 3.5 ns
