@@ -326,7 +326,7 @@ first lines of each file name the script and make target, the commit, the
 routed database and sign-off run, and for each clock the pin with the mean
 arrival and the pin's own arrival at both corners.
 
-``make handoff`` at ``3c52862`` chose these pins, the same in both modes, on
+``make handoff`` of ``61f8e9b`` on signoff-build-8 chose these pins, the same in both modes, on
 the sign-off runs of the whole ``make signoff`` at ``2577d9e``.
 
 .. list-table::
@@ -662,8 +662,8 @@ longest register paths. When the stage is run with the cell views that
 sign-off reads, every figure agrees within 0.008 ns, and that remainder is
 the difference between the two reference pins above.
 
-The read-back of the hand-off of ``3c52862`` (``make check-handoff``, sign-off
-runs of ``2577d9e``) gave these setup and hold WNS, each against sign-off's
+The read-back of the hand-off of ``61f8e9b`` (``make check-handoff`` on
+signoff-build-8, whose sign-off runs are of ``2577d9e``) gave these setup and hold WNS, each against sign-off's
 figure:
 
 .. list-table::
@@ -734,7 +734,7 @@ expects each to fail. It also writes four faulty functional constraint files
 from the hand-off's with ``tests/cases/handoff/write_bad_sdc.py`` and expects
 the sdc stage to fail on each of them.
 
-On the hand-off of ``3c52862`` every one of them failed.
+On the hand-off of ``61f8e9b`` in signoff-build-8 every one of them failed.
 
 .. list-table::
    :header-rows: 1
@@ -812,3 +812,8 @@ Open items
        each path would keep -0.009 to +0.078 ns of hold slack.
      - signoff-build-7, ``make report-crossing-hold``. Height extraction
        engine specification, section Clock trees
+   * - Cell Liberty revision
+     - Sign-off and the flow read revision 0.1.3 of the cell Liberty, the
+       kit holds 0.1.4. With 0.1.4 the top's functional setup at slow is
+       -0.148 ns and hold at fast is +0.018 ns (top) and +0.011 ns (lane).
+     - signoff-build-8, ``make check-handoff`` (section Limits)

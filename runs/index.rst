@@ -565,6 +565,16 @@ with the tree.
      - not run
      - 638,240 um2 synthesized, 787,145 um2 placed and repaired
      - Top area audit
+   * - signoff-build-8
+     - both
+     - ``make signoff`` of ``2577d9e`` from an empty folder, 24 of 24 steps
+     - lane +0.203, top +0.104
+     - 0
+     - lane +0.040, top +0.065 (fast)
+     - 0
+     - 0
+     - databases equal to signoff-build-7's
+     - signoff-build-8 and the release 1.0.1 hand-off
    * - top-place-a1a
      - ``hxe_top``
      - clock tree, legalization failed (380 um spine, bands at 0.78)
