@@ -32,7 +32,7 @@ TESTS = $(BUILD)/tests
 .PHONY: help kit check-kit synth-lane synth-top cells floorplan-lane place-lane lane-views \
   cts-lane route-lane final-lane eco-lane skew-lane lane-handoff test-skew \
   floorplan-top place-top ci ci-flow check-flow check-floorplan check-withdrawn early test-checks \
-  test-withdrawn test-flow-checks test-floorplan-check synth-top-netlist bench model model-tests four-state test-four-state scan-shift-lane test-scan-shift picture-lane picture-lane-routed clean-lane clean-top
+  test-withdrawn test-flow-checks test-floorplan-check synth-top-netlist bench model model-tests stall-bench test-stall-bench four-state test-four-state scan-shift-lane test-scan-shift picture-lane picture-lane-routed clean-lane clean-top
 
 help:
 	@echo "kit                  platform copy in build/flow/platform, without the withdrawn macro"
@@ -61,6 +61,7 @@ help:
 	@echo "handoff check-handoff   hand-off views and manifest in build/handoff, and their read-back against sign-off"
 	@echo "area-audit-top       top flip-flops, cells and area by module, synthesized and placed"
 	@echo "arm-marker-distance  edges from an arm to its scan's first marker in every top bench run"
+	@echo "stall-bench          result back-pressure bench of the top on a copy of rtl/"
 
 # Kit
 kit: $(PLATFORM_DIR)/config.mk
@@ -263,7 +264,7 @@ early:
 
 # Project checks on bad inputs, each expected to fail
 test-checks: test-withdrawn test-flow-checks test-floorplan-check test-four-state test-scan-shift test-skew test-antenna \
-  test-flat-timing test-em test-ir-split test-handoff test-area-audit test-arm-marker-distance
+  test-flat-timing test-em test-ir-split test-handoff test-area-audit test-arm-marker-distance test-stall-bench
 
 test-withdrawn:
 	@mkdir -p $(TESTS)
@@ -326,6 +327,21 @@ model-tests:
 
 model: model-tests
 	$(MAKE) --no-print-directory -C model/murphi model
+
+# Result back-pressure bench of the top, built and run outside sign-off
+STALL_BUILD = build/stall_bench
+
+stall-bench:
+	$(PYTHON_EXE) scripts/stall_bench --out $(STALL_BUILD)/rtl
+
+# The bench must fail on each faulty result path, and by its own verdict rather than a build error
+test-stall-bench:
+	bash scripts/expect_failure "a result skid that loses the word arriving while it is full" \
+	  $(PYTHON_EXE) scripts/stall_bench --patch tests/cases/stall_skid_overflow.patch --out $(STALL_BUILD)/skid_overflow
+	grep -q "^BENCH FAIL" $(STALL_BUILD)/skid_overflow/run.*.log
+	bash scripts/expect_failure "a result skid that raises res_last one result early" \
+	  $(PYTHON_EXE) scripts/stall_bench --patch tests/cases/stall_last_early.patch --out $(STALL_BUILD)/last_early
+	grep -q "^BENCH FAIL" $(STALL_BUILD)/last_early/run.*.log
 
 # Four-state simulation of the top after reset
 four-state:

@@ -976,6 +976,42 @@ its own scoreboard. The second testbench counts in coverage and mutants.
 Sign-off simulates its mutants as one flat module, in which the checkers find
 no lane, so for mutants it checks the top's ports only.
 
+A third testbench, ``hxe_top_stall_tb``, tests back-pressure on the result
+stream. It plays one short scan again and again and holds ``res_ready`` low
+once in each drain, for 1, 2, 8 or 20 cycles. Every drain is compared with the
+model's results in raster order, so a lost or repeated result fails, and
+``res_last`` must come with the 4N-th result alone. The stall offset counts
+cycles from the first result of a drain run with ``res_ready`` high, which the
+testbench runs first. In the RTL that drain spans 4N + 2 cycles, because two
+cycles without a result follow the first one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - N
+     - Stall lengths
+     - Offsets
+   * - ``n16``
+     - 16
+     - 1, 2, 8, 20
+     - every offset from the first result to the last, and the 20 before
+       the first result (-20 to 65 in the RTL)
+   * - ``n1024_short``
+     - 1,024
+     - 1, 2
+     - one round of the four lanes at the start, in the middle and at the end
+       of the drain (0 to 3, 2,048 to 2,051 and 4,094 to 4,097 in the RTL)
+   * - ``n1024_long``
+     - 1,024
+     - 8, 20
+     - as ``n1024_short``
+
+At N = 1,024 the other offsets are left out to keep the runs short. The
+testbench counts in coverage and mutants like the second one. You can also run
+it outside sign-off with ``make stall-bench``, and ``make test-stall-bench``
+shows that it fails on two faulty result paths.
+
 Two Murphi models of the state store run under ``make model`` in
 ``model/murphi``. One works at message level and treats an event that a state
 does not expect as an error. The other runs cycle by cycle with the banks, the

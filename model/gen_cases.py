@@ -203,6 +203,28 @@ def frame_errors_early():
     return case
 
 
+# Scans for the back-pressure testbench, which drains each of them again under every stall
+
+def stall_n16():
+    rng = random.Random(909)
+    return Case("stall_n16", "back-pressure at N 16: 4 frames, drained again under each res_ready stall",
+                registers_for(beats=16, scan_frames=4, edge_frames=1, lag=0),
+                surface_grid(rng, 16, (0.5, 2.5), (2, 3), (1800, 900, 300)), 910)
+
+
+def stall_n1024():
+    rng = random.Random(1003)
+    return Case("stall_n1024", "back-pressure at N 1,024: 4 frames, drained again under each res_ready stall",
+                registers_for(beats=1024, scan_frames=4, edge_frames=1, lag=0),
+                surface_grid(rng, 1024, (0.5, 2.5), (2, 3), (1800, 900, 300)), 1004)
+
+
+# A lost or repeated result shows only where it differs from its neighbour
+def check_neighbours(case):
+    for index in range(1, len(case.results)):
+        assert case.results[index] != case.results[index - 1], f"{case.name}: results {index - 1} and {index} are equal"
+
+
 # Arithmetic vectors
 
 def reachable_state(rng):
@@ -292,11 +314,13 @@ def refine_vectors(rng):
 def generate(folder):
     # run each group of scans on one engine, in the order the testbench plays them
     groups = ([workload_n16()], [envelope_wide()], list(filter_cases()), [scan_edges()],
-              [frame_errors_late(), first_frame_short(), frame_errors_early()])
+              [frame_errors_late(), first_frame_short(), frame_errors_early()], [stall_n16()], [stall_n1024()])
     for group in groups:
         engine = Engine()
         for case in group:
             case.run(engine)
+            if case.name.startswith("stall_"):
+                check_neighbours(case)
             case.save(folder)
 
     rng = random.Random(808)

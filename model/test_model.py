@@ -552,7 +552,7 @@ def test_core_reset_drops_the_results_inside_and_keeps_the_registers():
 def test_cases_match_the_model(tmp_path):
     gen_cases.generate(tmp_path)
     names = sorted(os.listdir(tmp_path))
-    assert len(names) == 38
+    assert len(names) == 46
     for name in names:
         assert filecmp.cmp(tmp_path / name, os.path.join(CASES, name), shallow=False), name
 

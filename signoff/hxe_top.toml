@@ -103,6 +103,16 @@ files = ["tb/hxe_bench_pkg.sv", "tb/hxe_lane_check.sv", "tb/hxe_axi_master.sv", 
 timescale = "1ns/1ps"
 plusargs = ["+test=core_reset", "+test=random +seed=5"]
 
+# Result back-pressure: res_ready held low for 1, 2, 8 and 20 cycles, one stall in each drain. At N = 16 the
+# stall starts at every offset from 20 cycles before the first result to the last result, at N = 1,024 at every
+# offset of the first, a middle and the last round of the four lanes. Each drain is compared with the model's
+# results in order.
+[[extra_bench]]
+top = "hxe_top_stall_tb"
+files = ["tb/hxe_bench_pkg.sv", "tb/hxe_axi_master.sv", "tb/hxe_top_stall_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=n16", "+test=n1024_short", "+test=n1024_long"]
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
