@@ -523,14 +523,63 @@ Drain and result stream
 The top sends ``drain_start`` to all lanes and then requests one pixel at a
 time from each lane with a one-cycle ``drain_ready`` pulse. Every request gets
 exactly one one-cycle ``drain_valid`` reply a fixed number of cycles later, in
-request order. Each lane's replies go into a gather FIFO of its own in the top,
-and the top requests a pixel from a lane only while that lane's outstanding
-requests and FIFO occupancy leave room for it. It also requests a pixel only
-while the output queue holds a credit for it, counting the pixels in flight
-anywhere between request and queue. The refinement pipeline never stalls.
-Back-pressure on ``res_ready`` only stops the requests. The north lanes
+request order, and a lane cannot hold a reply back. Each lane's replies go into
+a gather FIFO of three entries in the top, and the top requests a pixel from a
+lane only while fewer than three of that lane's requests wait to be taken out
+of its FIFO. Every reply therefore finds a free entry. The north lanes
 (``u_lane1`` and ``u_lane3``) see every signal through one extra register stage
 in the spine, in both directions, and the FIFOs absorb the longer round trip.
+
+The gather takes the words out of the FIFOs in raster order, one per cycle,
+into its output register, which is the refinement unit's input. The result
+queue at the pins grants the refinement pipeline one step per cycle. Without a
+grant the pipeline stops as a whole: the gather's output register and every
+stage of the refinement unit keep their contents, and the gather takes no word
+out and issues no request. Replies that are already on their way still enter
+the FIFOs. A result is passed to the pins only from a stage that has just
+advanced, so a stopped result is never sent twice.
+
+The pipeline stops on two clock gates behind the clock gate wrapper, one for
+the refinement unit and one for the gather's output register, both enabled by
+the gather's registered copy of the grant. Enables would put a multiplexer in
+front of each of the 2,341 flip-flops behind the gates (about 42,400
+um\ :sup:`2` at 18.1 um\ :sup:`2` each), against 31 um\ :sup:`2` for each
+gate. The unit's copies of its settings stay on
+the free-running clock, because they are static during a drain.
+
+The grant takes two registers to reach the pipeline, and a result takes one
+more to reach the queue, so the queue keeps room for every step that it has
+granted but whose result it has not yet seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Register
+     - Place
+     - Role
+   * - Grant (``room``)
+     - result queue, pins
+     - ready path, set from the queue's entries after each edge
+   * - Grant copy (``advance``)
+     - drain gather, mid spine
+     - ready path, enables both clock gates
+   * - Result input register
+     - result queue, pins
+     - result path, one cycle of wire from the refinement unit
+
+A grant made at edge t moves the pipeline at edge t + 2, and its result
+reaches the queue's entries at edge t + 4. The queue grants a step only while
+its entries after the edge, plus the grants of the last three cycles, plus
+this one, number at most its depth. The queue therefore needs one entry plus
+one for each register in the ready and result paths, four in all, to keep one
+result per cycle while ``res_ready`` stays high. A result goes straight from
+the input register to the output stage when the entries are empty. Behind the
+entries a spare register takes the one result that leaves them in the cycle
+in which the pins stall, so the decision to take a result out reads registers
+only and ``res_ready`` reaches the output stage alone. However long
+``res_ready`` stays low, no result is lost or repeated, the results stay in
+raster order and ``res_last`` marks the 4N-th.
 
 ``res_last`` marks the 4N-th result of a drain. While ``res_ready`` stays
 high, the drain issues one request per cycle and takes 4N cycles plus its
@@ -602,6 +651,13 @@ last frame and not at ``drain_start``, because a frame that started during the
 wait for the lanes' write-backs would otherwise overwrite pixels before the
 drain reads them.
 
+The last reply is lane 3's reply for pixel N - 1, because it is requested last
+and the north lanes answer last, so the gather counts lane 3's replies to find
+it. The result queue may still hold the gather's last words back at that
+moment. A drain therefore starts only once the gather has passed every word of
+the drain before it to the refinement unit, so two drains never share the
+gather.
+
 ``STATUS.draining`` and a pending arm follow the result stream instead.
 ``draining`` is set from the end of a scan's last frame until the last result
 of every scan that has ended has been transferred, and a pending arm waits for
@@ -619,7 +675,8 @@ bit.
 
 That next scan can end before the lanes have been read, when ``res_ready``
 holds the drain back for a whole scan. Its own drain is then queued and starts
-once the running drain has read the lanes. Every frame of the queued scan was
+once the running drain has read the lanes and its last word has left the
+gather. Every frame of the queued scan was
 dropped, so every one of its results carries the ``dropped`` bit. Continuous
 mode stops there and the engine goes idle, so later markers are ignored and
 not counted. ``CONTROL.continuous`` keeps its value, and you arm the engine
