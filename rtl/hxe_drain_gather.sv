@@ -1,8 +1,7 @@
 // Drain requests and gather
 
 module hxe_drain_gather #(
-  parameter int LANE_DEPTH = 3,
-  parameter int QUEUE_DEPTH = 40
+  parameter int LANE_DEPTH = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +12,7 @@ module hxe_drain_gather #(
   input  logic [10:0] beats,
   input  logic [10:0] min_beats,
   output logic        done,
+  output logic        idle,
 
   // lanes, with the north replies already through the spine
   output logic        lane_drain_start,
@@ -20,8 +20,9 @@ module hxe_drain_gather #(
   input  logic [3:0]  reply_valid,
   input  logic [81:0] reply_data [4],
 
-  // output queue credits
-  input  logic        credit_return,
+  // refinement steps granted by the result queue
+  input  logic        room,
+  output logic        advance,
 
   // refinement input
   output logic        out_valid,
@@ -36,14 +37,14 @@ module hxe_drain_gather #(
 
   localparam int COUNT_WIDTH = $clog2(LANE_DEPTH + 1);
   localparam int POINTER_WIDTH = (LANE_DEPTH > 1) ? $clog2(LANE_DEPTH) : 1;
-  localparam int CREDIT_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
   logic [12:0]              issue_left;
   logic [1:0]               issue_lane;
-  logic [CREDIT_WIDTH-1:0]  queue_credit;
   logic [12:0]              pop_left;
   logic [1:0]               pop_lane;
   logic [9:0]               pop_pixel;
+  logic [10:0]              replies_left;
+  logic                     last_reply;
   logic [COUNT_WIDTH-1:0]   lane_used [4];
   logic [COUNT_WIDTH-1:0]   fill [4];
   logic [POINTER_WIDTH-1:0] write_pointer [4];
@@ -56,13 +57,23 @@ module hxe_drain_gather #(
   logic                     pop;
   logic [3:0]               issue_select;
   logic [3:0]               pop_select;
+  logic                     stage_clk;
 
-  // Request the next pixel in raster order while its lane and the queue have room
-  assign issue = (issue_left != 13'd0) & (lane_used[issue_lane] < COUNT_WIDTH'(LANE_DEPTH)) & (queue_credit != '0);
+  // Copy the result queue's grant next to the refinement
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= room;
+    end
+  end
+
+  // Request the next pixel in raster order while its lane has room and the pipeline moves
+  assign issue = (issue_left != 13'd0) & (lane_used[issue_lane] < COUNT_WIDTH'(LANE_DEPTH)) & advance;
   assign issue_select = issue ? (4'b0001 << issue_lane) : 4'b0000;
 
   // Take the replies back in the same order
-  assign pop = (pop_left != 13'd0) & (fill[pop_lane] != '0);
+  assign pop = (pop_left != 13'd0) & (fill[pop_lane] != '0) & advance;
   assign pop_select = pop ? (4'b0001 << pop_lane) : 4'b0000;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,11 +85,9 @@ module hxe_drain_gather #(
       pop_left <= 13'd0;
       pop_lane <= 2'd0;
       pop_pixel <= 10'd0;
-      done <= 1'b0;
     end else begin
       lane_drain_start <= start;
       lane_drain_ready <= issue_select;
-      done <= pop & (pop_left == 13'd1);
       if (start) begin
         issue_left <= {beats, 2'b00};
         issue_lane <= 2'd0;
@@ -101,16 +110,28 @@ module hxe_drain_gather #(
     end
   end
 
-  // Reserve a queue slot for every request, returned when the result leaves the queue
+  // End the drain at lane 3's last reply, when the lanes have been read
+  // Lane 3 gets the last request and a north lane answers last, so its N-th
+  // reply is the drain's last. Done follows it by one edge, as it followed the
+  // last word into the refinement while the pipeline moves.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_credit <= CREDIT_WIDTH'(QUEUE_DEPTH);
-    end else if (issue & ~credit_return) begin
-      queue_credit <= queue_credit - 1'b1;
-    end else if (credit_return & ~issue) begin
-      queue_credit <= queue_credit + 1'b1;
+      replies_left <= 11'd0;
+      last_reply <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      if (start) begin
+        replies_left <= beats;
+      end else if (reply_valid[3]) begin
+        replies_left <= replies_left - 11'd1;
+      end
+      last_reply <= reply_valid[3] & (replies_left == 11'd1);
+      done <= last_reply;
     end
   end
+
+  // Hold the next drain back until every word of this one has left
+  assign idle = pop_left == 13'd0;
 
   // Keep one gather FIFO per lane
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -164,10 +185,17 @@ module hxe_drain_gather #(
     assert property (@(posedge clk) disable iff (!rst_n) !(reply_valid[lane] & (fill[lane] == COUNT_WIDTH'(LANE_DEPTH))));
   end
 
-  // Register the gathered pixel for the refinement
+  // Register the gathered pixel for the refinement, as its first stage
   assign selected = head[pop_lane];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  hxe_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .test_mode (test_mode),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_dropped <= 1'b0;
@@ -179,7 +207,7 @@ module hxe_drain_gather #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     out_peak_frame <= selected[11:0];
     out_peak_i <= selected[27:12];
     out_peak_q <= selected[43:28];

@@ -36,6 +36,7 @@ module hxe_frame_ctrl #(
   output logic        drain_start,
   output logic [10:0] drain_min_beats,
   input  logic        drain_done,
+  input  logic        gather_idle,
   input  logic        last_result_taken,
 
   // status and events
@@ -281,7 +282,9 @@ module hxe_frame_ctrl #(
   assign phase_advance = next_frame;
 
   // Start the drain once the lanes have written back. A scan that ends during a drain queues its own.
-  assign start_drain = drain_pending & (drain_wait == '0) & ~lanes_busy;
+  // The gather may still hold the last drain's words while the result queue
+  // holds the refinement, so the next drain also waits for the gather.
+  assign start_drain = drain_pending & (drain_wait == '0) & ~lanes_busy & gather_idle;
   assign drain_start = start_drain;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,6 +5,10 @@ module hxe_refine #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
+
+  // pipeline step granted by the result queue
+  input  logic               advance,
 
   // gathered pixel
   input  logic               in_valid,
@@ -26,7 +30,7 @@ module hxe_refine #(
   input  logic [7:0]         order_margin,
   input  logic [12:0]        scan_frames,
 
-  // result, written into the output queue at the next edge
+  // result, written into the result queue at the next edge
   output logic               out_valid,
   output logic [23:0]        out_height,
   output logic [7:0]         out_quality,
@@ -61,6 +65,26 @@ module hxe_refine #(
   // Add the lag and the phase reference once, since both are static
   always_ff @(posedge clk) begin
     reference_q <= $signed({10'd0, lag_q, 4'd0}) + $signed({{2{z0_q[19]}}, z0_q, 4'd0});
+  end
+
+  // Stop every stage together while the result queue grants no step
+  logic                    stage_clk;
+  logic                    advanced;
+
+  hxe_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .test_mode (test_mode),
+    .gated_clk (stage_clk)
+  );
+
+  // Mark the edges at which the stages moved, so a held result leaves once
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advanced <= 1'b0;
+    end else begin
+      advanced <= advance;
+    end
   end
 
   // The divider and the vectoring CORDIC both finish BITS + 1 stages after the input
@@ -114,14 +138,14 @@ module hxe_refine #(
 
   // Compute the centroid offset and the phase at the peak side by side
   hxe_divider #(.BITS(BITS)) u_divider (
-    .clk         (clk),
+    .clk         (stage_clk),
     .numerator   (in_m1),
     .denominator (in_m0),
     .quotient    (offset)
   );
 
   hxe_cordic_vector #(.BITS(BITS)) u_cordic (
-    .clk   (clk),
+    .clk   (stage_clk),
     .in_i  (in_peak_i),
     .in_q  (in_peak_q),
     .angle (theta)
@@ -143,7 +167,7 @@ module hxe_refine #(
       assign last_in = last_delay[stage-1];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_delay[stage] <= 1'b0;
       end else begin
@@ -151,7 +175,7 @@ module hxe_refine #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       dropped_delay[stage] <= dropped_in;
       last_delay[stage] <= last_in;
     end
@@ -159,11 +183,11 @@ module hxe_refine #(
 
   for (genvar stage = 1; stage <= ALIGN; stage++) begin : g_frame
     if (stage == 1) begin : g_first
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         peak_frame_delay[stage] <= in_peak_frame;
       end
     end else begin : g_next
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         peak_frame_delay[stage] <= peak_frame_delay[stage-1];
       end
     end
@@ -171,7 +195,7 @@ module hxe_refine #(
 
   // Compute the envelope at the peak
   hxe_envelope u_envelope (
-    .clk      (clk),
+    .clk      (stage_clk),
     .in_i     (in_peak_i),
     .in_q     (in_peak_q),
     .envelope (envelope)
@@ -194,19 +218,19 @@ module hxe_refine #(
   assign edge_limit = $signed({1'b0, scan_frames_q}) - 14'sd1 - $signed({6'd0, edge_frames_q});
   assign peak_edge = (peak_frame_delay[GRADE_STAGE-1] < {4'd0, edge_frames_q}) | ($signed({2'b00, peak_frame_delay[GRADE_STAGE-1]}) > edge_limit);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     grade_delay[0] <= {level, low, peak_edge};
   end
 
   for (genvar stage = 1; stage <= LATENCY - GRADE_STAGE; stage++) begin : g_grade
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       grade_delay[stage] <= grade_delay[stage-1];
     end
   end
 
   // Multiply the period by the phase
   hxe_multiplier #(.A_WIDTH(17), .B_WIDTH(BITS)) u_phase (
-    .clk     (clk),
+    .clk     (stage_clk),
     .a       ($signed({1'b0, period_q})),
     .b       (theta),
     .product (phase_product)
@@ -215,7 +239,7 @@ module hxe_refine #(
   assign phase_frames = 21'(phase_product >>> PHASE_SHIFT);
 
   // Correct the centroid for the lag and subtract the phase reference
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     centroid_base <= $signed({2'b00, peak_frame_delay[ALIGN], 12'd0}) - reference_q;
     offset_held <= offset;
     centroid <= centroid_base + (26'(offset_held) <<< OFFSET_SHIFT);
@@ -223,13 +247,13 @@ module hxe_refine #(
   end
 
   // Multiply the distance by the reciprocal period, low and high byte
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     product_low <= distance * $signed({1'b0, period_recip_q[7:0]});
     product_high <= distance * $signed({1'b0, period_recip_q[15:8]});
   end
 
   // Add the partial products in two steps, the bits below 28 first
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     order_low <= {1'b0, product_low[27:0]} + {1'b0, product_high[19:0], 8'd0};
     order_high_low <= product_low[33:28];
     order_high_high <= product_high[33:20];
@@ -240,7 +264,7 @@ module hxe_refine #(
   assign fraction_offset = $signed({1'b0, fraction}) - 13'sd2048;
   assign fraction_distance = fraction_offset[12] ? 13'(-fraction_offset) : 13'(fraction_offset);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     order <= 15'(order_high_low) + 15'(order_high_high) + 15'(order_low[28]) + 15'(order_low[27]);
     near_delay[0] <= fraction_distance < {1'b0, order_margin_q, 4'd0};
     near_delay[1] <= near_delay[0];
@@ -250,14 +274,14 @@ module hxe_refine #(
 
   // Multiply the order by the period
   hxe_multiplier #(.A_WIDTH(15), .B_WIDTH(17)) u_order (
-    .clk     (clk),
+    .clk     (stage_clk),
     .a       (order),
     .b       ($signed({1'b0, period_q})),
     .product (order_product)
   );
 
   // Carry the phase term to the height sum
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     phase_frames_delay[0] <= phase_frames;
     for (int index = 1; index < 5; index++) begin
       phase_frames_delay[index] <= phase_frames_delay[index-1];
@@ -266,7 +290,7 @@ module hxe_refine #(
   end
 
   // Add the order term in two steps, the low 24 bits first
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     height_low <= {1'b0, height_base[23:0]} + {1'b0, order_product[19:0], 4'd0};
     height_base_high <= {12{height_base[24]}};
     order_product_high <= order_product[31:20];
@@ -287,7 +311,7 @@ module hxe_refine #(
     end
   end
 
-  assign out_valid = valid_delay[LATENCY];
+  assign out_valid = valid_delay[LATENCY] & advanced;
   assign out_last = last_delay[LATENCY];
   assign out_quality = {grade_delay[LATENCY-GRADE_STAGE], near_delay[3], negative | overflow, dropped_delay[LATENCY]};
 

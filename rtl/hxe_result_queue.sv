@@ -1,7 +1,7 @@
-// Result queue and output stream
+// Result skid and output stream
 
 module hxe_result_queue #(
-  parameter int DEPTH = 40
+  parameter int DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,6 +12,7 @@ module hxe_result_queue #(
   input  logic [23:0] push_height,
   input  logic [7:0]  push_quality,
   input  logic        push_last,
+  output logic        room,
 
   // result stream pins
   output logic        res_valid,
@@ -21,7 +22,6 @@ module hxe_result_queue #(
   output logic        res_last,
 
   // events
-  output logic        credit_return,
   output logic        result_taken,
   output logic        last_result_taken
 );
@@ -30,10 +30,18 @@ module hxe_result_queue #(
 
   logic [32:0]            entry [DEPTH + 1];
   logic [COUNT_WIDTH-1:0] count;
+  logic [COUNT_WIDTH-1:0] count_next;
+  logic [COUNT_WIDTH+1:0] reserved;
+  logic                   stored;
+  logic                   head_valid;
+  logic [32:0]            head;
   logic                   pop;
+  logic                   leave;
+  logic                   enter;
   logic                   output_free;
   logic                   spare_valid;
   logic [32:0]            spare;
+  logic [1:0]             room_delay;
   logic                   ready_q;
   logic                   valid_q;
   logic                   last_q;
@@ -42,7 +50,7 @@ module hxe_result_queue #(
 
   // Register each result at the queue's input
   // The refinement unit sits at mid spine, so the result crosses the spine
-  // to this register and fans out to the entries in the next cycle.
+  // to this register and reaches the entries in the next cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_q <= 1'b0;
@@ -55,13 +63,17 @@ module hxe_result_queue #(
     push_value_q <= {push_last, push_quality, push_height};
   end
 
-  // Take the head into the output stage while its spare register is empty
+  // Take the head from slot 0, or from the input register while the slots are empty
   // The decision uses registers only, so the ready pin never reaches the
   // entries. The spare holds the one result taken while the pins stall.
-  assign pop = (count != '0) & ~spare_valid;
+  assign stored = count != '0;
+  assign head_valid = stored | push_q;
+  assign head = stored ? entry[0] : push_value_q;
+  assign pop = head_valid & ~spare_valid;
+  assign leave = pop & stored;
+  assign enter = push_q & ~(pop & ~stored);
 
   // Shift the entries toward slot 0 on each pop and write behind the last one
-  // Slot 0 is the head, so no read multiplexer spans the queue.
   assign entry[DEPTH] = push_value_q;
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
@@ -70,8 +82,8 @@ module hxe_result_queue #(
     logic        write;
     logic [32:0] value;
 
-    assign shift = pop & (count > COUNT_WIDTH'(slot));
-    assign write = push_q & (pop ? (count == COUNT_WIDTH'(slot + 1)) : (count == COUNT_WIDTH'(slot)));
+    assign shift = leave & (count > COUNT_WIDTH'(slot));
+    assign write = enter & (leave ? (count == COUNT_WIDTH'(slot + 1)) : (count == COUNT_WIDTH'(slot)));
 
     hxe_clock_gate u_gate (
       .clk       (clk),
@@ -90,10 +102,33 @@ module hxe_result_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (push_q & ~pop) begin
-      count <= count + 1'b1;
-    end else if (pop & ~push_q) begin
-      count <= count - 1'b1;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+  always_comb begin
+    count_next = count;
+    if (enter & ~leave) begin
+      count_next = count + 1'b1;
+    end else if (leave & ~enter) begin
+      count_next = count - 1'b1;
+    end
+  end
+
+  // Grant a refinement step while the entries can take every granted result
+  // A grant reaches the refinement two edges later through the gather's copy,
+  // and its result reaches the entries two edges after that, so the grants of
+  // the last three cycles are still owed a place.
+  assign reserved = (COUNT_WIDTH+2)'(count_next) + (COUNT_WIDTH+2)'(room) + (COUNT_WIDTH+2)'(room_delay[0]) + (COUNT_WIDTH+2)'(room_delay[1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+      room_delay <= 2'b00;
+    end else begin
+      room <= reserved < (COUNT_WIDTH+2)'(DEPTH);
+      room_delay <= {room_delay[0], room};
     end
   end
 
@@ -113,9 +148,9 @@ module hxe_result_queue #(
         res_quality <= spare[31:24];
         res_last <= spare[32];
       end else if (pop) begin
-        res_height <= entry[0][23:0];
-        res_quality <= entry[0][31:24];
-        res_last <= entry[0][32];
+        res_height <= head[23:0];
+        res_quality <= head[31:24];
+        res_last <= head[32];
       end
     end
   end
@@ -133,7 +168,7 @@ module hxe_result_queue #(
 
   always_ff @(posedge clk) begin
     if (pop & ~output_free) begin
-      spare <= entry[0];
+      spare <= head;
     end
   end
 
@@ -143,19 +178,17 @@ module hxe_result_queue #(
       ready_q <= 1'b0;
       valid_q <= 1'b0;
       last_q <= 1'b0;
-      credit_return <= 1'b0;
     end else begin
       ready_q <= res_ready;
       valid_q <= res_valid;
       last_q <= res_last;
-      credit_return <= pop;
     end
   end
 
   assign result_taken = ready_q & valid_q;
   assign last_result_taken = result_taken & last_q;
 
-  // Credits keep the queue from overflowing
-  assert property (@(posedge clk) disable iff (!rst_n) !(push_q & ~pop & (count == COUNT_WIDTH'(DEPTH))));
+  // Grants keep the entries from overflowing
+  assert property (@(posedge clk) disable iff (!rst_n) !(enter & ~leave & (count == COUNT_WIDTH'(DEPTH))));
 
 endmodule

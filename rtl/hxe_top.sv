@@ -58,8 +58,10 @@ module hxe_top #(
   // Cover one lane's request round trip through the spine, with a request to it every fourth cycle
   localparam int GATHER_DEPTH = (DRAIN_LATENCY + 9) / 4;
 
-  // Reserve a queue slot from each request until its result leaves for the pins
-  localparam int QUEUE_DEPTH = DRAIN_LATENCY + REFINE_BITS + 21;
+  // Hold one result plus one for each register in the grant and result paths
+  // The grant crosses the spine in the result queue's register and the
+  // gather's copy, and the result in the queue's input register.
+  localparam int RESULT_DEPTH = 4;
 
   // Start the drain 24 cycles after the last beat reached the lanes, after its write-back
   localparam int DRAIN_WAIT = STREAM_DELAY + 24;
@@ -134,6 +136,7 @@ module hxe_top #(
   logic         drain_start;
   logic [10:0]  drain_min_beats;
   logic         drain_done;
+  logic         gather_idle;
   logic         shadow_load;
   logic         engine_active;
   logic         draining;
@@ -220,7 +223,8 @@ module hxe_top #(
   logic [19:0]  gather_m1;
   logic         gather_dropped;
   logic         gather_last;
-  logic         credit_return;
+  logic         result_room;
+  logic         refine_advance;
 
   logic         result_valid;
   logic [23:0]  result_height;
@@ -416,6 +420,7 @@ module hxe_top #(
     .drain_start           (drain_start),
     .drain_min_beats       (drain_min_beats),
     .drain_done            (drain_done),
+    .gather_idle           (gather_idle),
     .last_result_taken     (last_result_taken),
     .shadow_load           (shadow_load),
     .engine_active         (engine_active),
@@ -667,10 +672,7 @@ module hxe_top #(
   assign reply_data[3] = lane3_drain_data[127:46];
 
   // Request the drain and gather the replies in raster order
-  hxe_drain_gather #(
-    .LANE_DEPTH  (GATHER_DEPTH),
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_drain_gather (
+  hxe_drain_gather #(.LANE_DEPTH(GATHER_DEPTH)) u_drain_gather (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
@@ -678,11 +680,13 @@ module hxe_top #(
     .beats            (beats_shadow),
     .min_beats        (drain_min_beats),
     .done             (drain_done),
+    .idle             (gather_idle),
     .lane_drain_start (lane_drain_start),
     .lane_drain_ready (lane_drain_ready),
     .reply_valid      (reply_valid),
     .reply_data       (reply_data),
-    .credit_return    (credit_return),
+    .room             (result_room),
+    .advance          (refine_advance),
     .out_valid        (gather_valid),
     .out_peak_frame   (gather_peak_frame),
     .out_peak_i       (gather_peak_i),
@@ -697,6 +701,8 @@ module hxe_top #(
   hxe_refine #(.BITS(REFINE_BITS)) u_refine (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .advance       (refine_advance),
     .in_valid      (gather_valid),
     .in_peak_frame (gather_peak_frame),
     .in_peak_i     (gather_peak_i),
@@ -719,8 +725,8 @@ module hxe_top #(
     .out_last      (result_last)
   );
 
-  // Queue the results for the output stream
-  hxe_result_queue #(.DEPTH(QUEUE_DEPTH)) u_result_queue (
+  // Hold the results for the output stream and grant the refinement its steps
+  hxe_result_queue #(.DEPTH(RESULT_DEPTH)) u_result_queue (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
@@ -728,12 +734,12 @@ module hxe_top #(
     .push_height       (result_height),
     .push_quality      (result_quality),
     .push_last         (result_last),
+    .room              (result_room),
     .res_valid         (res_valid),
     .res_ready         (res_ready),
     .res_height        (res_height),
     .res_quality       (res_quality),
     .res_last          (res_last),
-    .credit_return     (credit_return),
     .result_taken      (result_taken),
     .last_result_taken (last_result_taken)
   );
