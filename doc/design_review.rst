@@ -3,7 +3,8 @@ Design review findings
 ======================
 
 The table lists every fault found in the engine's plan with a concrete failing
-case (R1 to R13 before design work, S1 to S19 in later passes), with its fix
+case (R1 to R13 before design work, S1 to S20 in later passes, R15 and R17
+from the review of release 1.1), with its fix
 and the test or run that covers it. Testbench runs are named by their
 ``+test=`` argument, as runs of the top testbench or of the lane testbench.
 Murphi runs carry their name under ``make model`` and are described in
@@ -421,3 +422,28 @@ or to sign-off and has not been run yet.
        signoff-build-6's folder and in an empty clone with a stand-in for
        the routed top
        (``runs/signoff_build_6.rst``).
+   * - R15
+     - A two-entry skid in place of the 40-entry result queue loses drain
+       words. The lanes cannot hold their replies back, and eight to ten
+       registers lie between a drain request and the refinement input. A
+       one-cycle dip of ``res_ready`` loses a pixel, a longer one up to
+       eight, and ``res_last`` comes early.
+     - serious
+     - The gather's FIFOs of three entries per lane keep every word in
+       flight, because a lane gets a request only while fewer than three of
+       its words wait in its FIFO. Without a grant from the result queue the
+       gather takes no word out and issues no request, and the refinement
+       stops as a whole on its clock gate.
+     - Top ``+test=backpressure`` and ``+test=drain_hold``. The cases that
+       hold ``res_ready`` low for 1, 2, 8 and 20 cycles at every phase of a
+       drain at N = 16 and 1,024 are to be run.
+   * - R17
+     - With the ready signal registered twice to reach the refinement unit
+       at mid spine, two skid entries overflow, because the pipeline still
+       moves at c + 1 and c + 2 after ``res_ready`` falls at c.
+     - minor
+     - The skid holds one entry plus one for each register in the grant and
+       result paths, four in all, besides its spare and output registers. It
+       grants a step only while its entries can take the result of every
+       step already granted.
+     - As R15, and the queue's assertion that its entries never overflow.

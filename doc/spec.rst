@@ -544,8 +544,8 @@ the refinement unit and one for the gather's output register, both enabled by
 the gather's registered copy of the grant. Enables would put a multiplexer in
 front of each of the 2,341 flip-flops behind the gates (about 42,400
 um\ :sup:`2` at 18.1 um\ :sup:`2` each), against 31 um\ :sup:`2` for each
-gate. The unit's copies of its settings stay on
-the free-running clock, because they are static during a drain.
+gate. The unit's copies of its settings stay on the free-running clock,
+because they are static during a drain.
 
 The grant takes two registers to reach the pipeline, and a result takes one
 more to reach the queue, so the queue keeps room for every step that it has
@@ -578,8 +578,8 @@ the input register to the output stage when the entries are empty. Behind the
 entries a spare register takes the one result that leaves them in the cycle
 in which the pins stall, so the decision to take a result out reads registers
 only and ``res_ready`` reaches the output stage alone. However long
-``res_ready`` stays low, no result is lost or repeated, the results stay in
-raster order and ``res_last`` marks the 4N-th.
+``res_ready`` stays low, no result is lost or repeated, and the results stay
+in raster order.
 
 ``res_last`` marks the 4N-th result of a drain. While ``res_ready`` stays
 high, the drain issues one request per cycle and takes 4N cycles plus its
@@ -1123,6 +1123,12 @@ arithmetic run, which settles I and then Q of every pixel between 4,400 and
 ``overrun_history`` never reset (``hxe_shadow.sv``) fails the ``core_reset``
 run, which reads ``STATUS.overrun`` back after markers 0 to 3 cycles before
 ``rst_n`` (see Resets).
+
+With the result skid in place of the 40-entry result queue (Drain and result
+stream), the top's run gives 28 of 30, 16 of 20, 98.4% of lines and 96.4% of
+branches, and every mutant drawn in the changed modules is caught. Its six
+survivors are the six of the top below. None of them lies in a module that
+the skid changed, so their copies were not run again.
 
 Each survivor below was also built as a copy of the RTL outside ``rtl/``, with
 the change made on every instance of its module, and run with sign-off's

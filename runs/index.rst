@@ -596,6 +596,17 @@ with the tree.
      - not run
      - 748,605 um2 placed, 853,372 um2 after the clock tree
      - Top at 1.33 : 1, floorplan alone
+   * - top-audit-2
+     - ``hxe_top``
+     - synthesized netlist of the result skid counted by module instance
+       (no flow run after synthesis)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 539,757 um2 synthesized
+     - Result skid
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
