@@ -131,7 +131,25 @@ The locked testbench passes unchanged, ``signoff run signoff/hxe_top.toml
    figures: bench_pixels_per_cycle=4 bench_dropped_pixels=0 bench_buffer_overflows=0 bench_cycles=2175
 
 In ``+test=backpressure`` the drain with ``res_ready`` high throughout still
-sends its 192 results within 4N + 8 cycles. ``make four-state`` passes, and
+sends its 192 results within 4N + 8 cycles. A scratch probe in the frame
+control saw 75 cycles from ``drain_start`` to the drain's end at N = 16 in
+``+test=workload``, ``+test=frames`` and ``+test=envelope``, before and after
+the change, so the shortest retrace is unchanged.
+
+A scratch copy of the testbench, kept outside the repository, drove
+``res_ready`` low for 1, 2, 3, 8 or 20 cycles at a time, with the high gaps
+between them stepping from 1 to 13 cycles so that the stalls fall at every
+phase of a drain. Its ``drain_hold``, ``continuous``, ``workload``,
+``frames``, ``core_reset`` and two ``random`` runs passed at each length,
+with assertions compiled in. A probe saw the entries reach four and never
+overflow, and in ``continuous`` it saw drains held back by the gather for up
+to 18 cycles in all. The copy's ``backpressure`` run failed only on its check
+that the drain with ``res_ready`` high takes at most 4N + 8 cycles, because
+the copy stalls that drain too. On
+the synthesized netlist, with the lanes as RTL and cell models read from the
+slow Liberty, the copy's ``drain_hold``, ``continuous``, ``core_reset`` and
+``random`` (seed 5) runs passed at 1, 2, 8 and 20 cycles, and so did the 11
+runs of the locked testbench. ``make four-state`` passes, and
 ``make test-four-state`` fails as expected on the queue's count without
 reset.
 
@@ -180,4 +198,7 @@ Not run
   placement the placed saving would be about 120,000 um\ :sup:`2`, which is
   an estimate.
 * The testbench cases that hold ``res_ready`` low at every phase of a drain
-  are not part of the locked testbench and were not run here.
+  are not part of the locked testbench and were not run here. No scratch run
+  used N = 1,024.
+* Sign-off's ``gatesim`` needs the lane's Liberty views and the final
+  netlist, which this build does not have, so it could not run.
