@@ -3,7 +3,7 @@ Design review findings
 ======================
 
 The table lists every fault found in the engine's plan with a concrete failing
-case (R1 to R13 before design work, S1 to S20 in later passes, R15 and R17
+case (R1 to R13 before design work, S1 to S20 in later passes, R14 to R18
 from the review of release 1.1), with its fix
 and the test or run that covers it. Testbench runs are named by their
 ``+test=`` argument, as runs of the top testbench or of the lane testbench.
@@ -422,6 +422,20 @@ or to sign-off and has not been run yet.
        signoff-build-6's folder and in an empty clone with a stand-in for
        the routed top
        (``runs/signoff_build_6.rst``).
+   * - R14
+     - Cosine and sine computed a frame ahead are late for a scan's first
+       frame. At N = 16 without blanking, the arm loads the shadows at one
+       edge and the next marker can reach the pin register at the next, so
+       most beats of the first frame would see stale values. The same holds
+       after a core reset with an arm pending, and in continuous mode.
+     - serious
+     - The 16-cycle stream delay stays, so no first frame is early. The
+       locked bench keeps at least 18 edges between a shadow load and the
+       next marker, but the interface lets a marker follow an arm at once,
+       and the generator needs 16 edges.
+     - ``make arm-marker-distance`` (18 edges at the closest over the locked
+       bench's 49 armed scans) and the area audit (``runs/top_area_audit.rst``).
+       No RTL change, so no new case.
    * - R15
      - A two-entry skid in place of the 40-entry result queue loses drain
        words. The lanes cannot hold their replies back, and eight to ten
@@ -434,9 +448,13 @@ or to sign-off and has not been run yet.
        its words wait in its FIFO. Without a grant from the result queue the
        gather takes no word out and issues no request, and the refinement
        stops as a whole on its clock gate.
-     - Top ``+test=backpressure`` and ``+test=drain_hold``. The cases that
-       hold ``res_ready`` low for 1, 2, 8 and 20 cycles at every phase of a
-       drain at N = 16 and 1,024 are to be run.
+     - Top ``+test=backpressure`` and ``+test=drain_hold``, and the
+       back-pressure bench ``hxe_top_stall_tb`` (runs ``n16``,
+       ``n1024_short`` and ``n1024_long``), which holds ``res_ready`` low for
+       1, 2, 8 and 20 cycles at every phase of a drain at N = 16 and at the
+       first, middle and last rounds of lanes at N = 1,024, against the
+       model. ``make test-stall-bench`` shows it failing on a skid that
+       loses a word and on an early ``res_last``.
    * - R17
      - With the ready signal registered twice to reach the refinement unit
        at mid spine, two skid entries overflow, because the pipeline still
@@ -447,3 +465,19 @@ or to sign-off and has not been run yet.
        grants a step only while its entries can take the result of every
        step already granted.
      - As R15, and the queue's assertion that its entries never overflow.
+   * - R16
+     - A band under the south lanes makes the die 64.26 um taller than
+       release 1.0's (2,725.38 against 2,661.12 um), although its area fits
+       the locked limit, so the top no longer fits its footprint on the chip.
+     - serious
+     - Each die dimension stays within release 1.0's. The spine alone sets
+       the aspect, and no band is placed under the lanes.
+     - ``make check-floorplan-top`` judges the die against 3,619.20 x
+       2,661.12 um, and ``make test-floorplan-top`` shows it failing on a die
+       one row taller.
+   * - R18
+     - A band under the south lanes would take only about 84,000 of the
+       top's 744,000 um\ :sup:`2`, leaving the spine near 0.70.
+     - minor
+     - The band is dropped (R16).
+     - None needed.
