@@ -596,6 +596,17 @@ with the tree.
      - not run
      - 748,605 um2 placed, 853,372 um2 after the clock tree
      - Top at 1.33 : 1, floorplan alone
+   * - top-place-a2
+     - ``hxe_top``
+     - global route, no overflow (380 um spine, result skid of ``ae9b8a5``,
+       shared tie cells, bands at 0.64)
+     - -3.18 (global route)
+     - -18.48
+     - not read
+     - 0, Metal2 at 55.33%
+     - not run
+     - 632,667 um2 placed, 723,931 um2 after the clock tree
+     - Top at 1.33 : 1, with the result skid
    * - top-audit-2
      - ``hxe_top``
      - synthesized netlist of the result skid counted by module instance
