@@ -49,7 +49,7 @@ module hxe_refine #(
   logic [7:0]              edge_frames_q;
   logic [7:0]              order_margin_q;
   logic [12:0]             scan_frames_q;
-  logic signed [25:0]      reference_q;
+  logic signed [25:0]      neg_reference_q;
 
   always_ff @(posedge clk) begin
     period_q <= period;
@@ -62,9 +62,9 @@ module hxe_refine #(
     scan_frames_q <= scan_frames;
   end
 
-  // Add the lag and the phase reference once, since both are static
+  // Negate the sum of the lag and the phase reference once, since both are static
   always_ff @(posedge clk) begin
-    reference_q <= $signed({10'd0, lag_q, 4'd0}) + $signed({{2{z0_q[19]}}, z0_q, 4'd0});
+    neg_reference_q <= -$signed({10'd0, lag_q, 4'd0}) - $signed({{2{z0_q[19]}}, z0_q, 4'd0});
   end
 
   // Stop every stage together while the result queue grants no step
@@ -239,8 +239,11 @@ module hxe_refine #(
   assign phase_frames = 21'(phase_product >>> PHASE_SHIFT);
 
   // Correct the centroid for the lag and subtract the phase reference
+  // The frame number has no bits below 12, so the low 12 bits of the sum are
+  // the negated reference's and only the upper 14 bits need an adder.
   always_ff @(posedge stage_clk) begin
-    centroid_base <= $signed({2'b00, peak_frame_delay[ALIGN], 12'd0}) - reference_q;
+    centroid_base[11:0] <= neg_reference_q[11:0];
+    centroid_base[25:12] <= {2'b00, peak_frame_delay[ALIGN]} + neg_reference_q[25:12];
     offset_held <= offset;
     centroid <= centroid_base + (26'(offset_held) <<< OFFSET_SHIFT);
     distance <= centroid - 26'(phase_frames);
