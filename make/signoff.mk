@@ -13,7 +13,7 @@ check-floorplan-top:
 
 test-floorplan-top:
 	@mkdir -p $(TESTS)
-	for fault in channel pin order die; do \
+	for fault in channel pin order die aspect; do \
 	  GOOD_DATABASE=$(TOP_PLACED) BAD_DATABASE=$(TESTS)/bad_top_$$fault.odb FAULT=$$fault \
 	  $(OPENROAD_RUN) -threads 1 tests/cases/floorplan_check/bad_top.tcl || exit 1; \
 	done
@@ -28,6 +28,9 @@ test-floorplan-top:
 	  $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
 	bash scripts/expect_failure "a die 3.78 um taller than the footprint" \
 	  env FP_DB=$(TESTS)/bad_top_die.odb FP_CONFIG=flow/hxe_top/config.mk \
+	  $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
+	bash scripts/expect_failure "a core one row shorter, above 1.33:1" \
+	  env FP_DB=$(TESTS)/bad_top_aspect.odb FP_CONFIG=flow/hxe_top/config.mk \
 	  $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
 	bash scripts/expect_failure "settings with the aclk chain first and two lane chains swapped" \
 	  env FP_DB=$(TOP_PLACED) FP_CONFIG=tests/cases/floorplan_check/top_wrong_chains.mk \

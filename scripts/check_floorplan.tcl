@@ -15,10 +15,11 @@ set supply_pin_layer TopMetal1
 set column_orients {MX R0 MX R0}
 
 # Top targets
-# The top's aspect is reported, not judged, because its outline follows the
-# lanes and the spine. A supply shape on a signal layer no longer than a via
-# stack's landing is part of that stack.
+# The top's core is planned at about 1.3:1, and release 1.1 brings it to
+# 1.33:1 or less; the outline follows the lanes and the spine. A supply shape
+# on a signal layer no longer than a via stack's landing is part of that stack.
 set target_top_aspect 1.3
+set max_top_aspect 1.33
 # The die must fit the footprint that the chip holds for it, in each
 # dimension and not only in area.
 set max_top_die {3619.20 2661.12}
@@ -288,8 +289,13 @@ if {$level eq "lane"} {
 } else {
   # Outline, width over height
   set aspect [expr {double([$core dx]) / [$core dy]}]
-  pass [format "core %s x %s um, width:height %.3f (planned about %.1f, reported only); die %s x %s um" \
-    [um [$core dx]] [um [$core dy]] $aspect $target_top_aspect [um [$die dx]] [um [$die dy]]]
+  if {$aspect > $max_top_aspect} {
+    fail [format "core %s x %s um, width:height %.5f above %.2f (planned about %.1f); die %s x %s um" \
+      [um [$core dx]] [um [$core dy]] $aspect $max_top_aspect $target_top_aspect [um [$die dx]] [um [$die dy]]]
+  } else {
+    pass [format "core %s x %s um, width:height %.5f, at most %.2f (planned about %.1f); die %s x %s um" \
+      [um [$core dx]] [um [$core dy]] $aspect $max_top_aspect $target_top_aspect [um [$die dx]] [um [$die dy]]]
+  }
 
   # Die within the frozen footprint
   lassign $max_top_die max_die_width max_die_height

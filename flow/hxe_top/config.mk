@@ -39,9 +39,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export POST_SYNTH_TCL = $(FLOW_DIR)/common/free_test_pins.tcl
 
 # Floorplan
-# The spine is 480 um wide, not 320, because the top's own cells take about
-# 720,000 um2 and a 320 um spine holds 837,000 um2 in all.
-export TOP_LANE_SPINE ?= 480
+# Release 1.0's spine was 480 um wide for about 744,000 um2 of the top's own
+# cells after repair. With the four-entry result skid in place of the
+# 40-entry queue the top's cells fit a 380 um spine (core 1.33:1) at the
+# same region density; release 1.0's netlist did not route there.
+export TOP_LANE_SPINE ?= 380
 export TOP_LANE_CHANNEL ?= 20
 export TOP_MARGIN ?= 20.16 22.68
 export TOP_PIN_ORDER = $(FLOW_DIR)/pin_order.txt
@@ -59,9 +61,10 @@ export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
 
 # Tie cells
-# Set TOP_TIE_FANOUT to give that many tied pins one tie cell instead of one
-# each, in place of the flow's own repair.
-export TOP_TIE_FANOUT ?=
+# TOP_TIE_FANOUT tied pins share one tie cell, in place of the flow's own
+# repair, which gives each pin its own (44,489 um2 of tie cells at release
+# 1.0's 6,119 tied pins). Set it empty for the flow's repair.
+export TOP_TIE_FANOUT ?= 8
 ifneq ($(strip $(TOP_TIE_FANOUT)),)
 export SKIP_REPAIR_TIE_FANOUT = 1
 export FOOTPRINT_TCL = $(FLOW_DIR)/hxe_top/ties.tcl

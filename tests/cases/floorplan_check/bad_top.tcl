@@ -56,6 +56,21 @@ switch $::env(FAULT) {
     $block setDieArea $taller
     puts "die raised by 3.78 um"
   }
+  aspect {
+    # Take out the northmost rows, as a core one row shorter would have
+    set top 0
+    foreach row [$block getRows] {
+      set top [expr {max($top, [[$row getBBox] yMin])}]
+    }
+    set count 0
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $top} {
+        odb::dbRow_destroy $row
+        incr count
+      }
+    }
+    puts "took out $count rows at the core's north edge"
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }
