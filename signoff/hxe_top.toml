@@ -32,56 +32,56 @@ sdc = ["constraints/hxe_top_shift.sdc"]
 
 # The top is fed at both ends of every TopMetal2 strap, on the west and east
 # die edges: 3 um in from the west edge and 3.96 um in from the east edge of
-# the 3,519.36 um die. Straps alternate every 30 um from the core's foot: VSS
+# the 3,518.88 um die. Straps alternate every 30 um from the core's foot: VSS
 # at 52.68 um and VDD at 82.68 um, then every 60 um.
 [power]
 sources.VDD = [
-  ["TopMetal2", 3.0, 82.68], ["TopMetal2", 3515.40, 82.68], ["TopMetal2", 3.0, 142.68], ["TopMetal2", 3515.40, 142.68],
-  ["TopMetal2", 3.0, 202.68], ["TopMetal2", 3515.40, 202.68], ["TopMetal2", 3.0, 262.68], ["TopMetal2", 3515.40, 262.68],
-  ["TopMetal2", 3.0, 322.68], ["TopMetal2", 3515.40, 322.68], ["TopMetal2", 3.0, 382.68], ["TopMetal2", 3515.40, 382.68],
-  ["TopMetal2", 3.0, 442.68], ["TopMetal2", 3515.40, 442.68], ["TopMetal2", 3.0, 502.68], ["TopMetal2", 3515.40, 502.68],
-  ["TopMetal2", 3.0, 562.68], ["TopMetal2", 3515.40, 562.68], ["TopMetal2", 3.0, 622.68], ["TopMetal2", 3515.40, 622.68],
-  ["TopMetal2", 3.0, 682.68], ["TopMetal2", 3515.40, 682.68], ["TopMetal2", 3.0, 742.68], ["TopMetal2", 3515.40, 742.68],
-  ["TopMetal2", 3.0, 802.68], ["TopMetal2", 3515.40, 802.68], ["TopMetal2", 3.0, 862.68], ["TopMetal2", 3515.40, 862.68],
-  ["TopMetal2", 3.0, 922.68], ["TopMetal2", 3515.40, 922.68], ["TopMetal2", 3.0, 982.68], ["TopMetal2", 3515.40, 982.68],
-  ["TopMetal2", 3.0, 1042.68], ["TopMetal2", 3515.40, 1042.68], ["TopMetal2", 3.0, 1102.68], ["TopMetal2", 3515.40, 1102.68],
-  ["TopMetal2", 3.0, 1162.68], ["TopMetal2", 3515.40, 1162.68], ["TopMetal2", 3.0, 1222.68], ["TopMetal2", 3515.40, 1222.68],
-  ["TopMetal2", 3.0, 1282.68], ["TopMetal2", 3515.40, 1282.68], ["TopMetal2", 3.0, 1342.68], ["TopMetal2", 3515.40, 1342.68],
-  ["TopMetal2", 3.0, 1402.68], ["TopMetal2", 3515.40, 1402.68], ["TopMetal2", 3.0, 1462.68], ["TopMetal2", 3515.40, 1462.68],
-  ["TopMetal2", 3.0, 1522.68], ["TopMetal2", 3515.40, 1522.68], ["TopMetal2", 3.0, 1582.68], ["TopMetal2", 3515.40, 1582.68],
-  ["TopMetal2", 3.0, 1642.68], ["TopMetal2", 3515.40, 1642.68], ["TopMetal2", 3.0, 1702.68], ["TopMetal2", 3515.40, 1702.68],
-  ["TopMetal2", 3.0, 1762.68], ["TopMetal2", 3515.40, 1762.68], ["TopMetal2", 3.0, 1822.68], ["TopMetal2", 3515.40, 1822.68],
-  ["TopMetal2", 3.0, 1882.68], ["TopMetal2", 3515.40, 1882.68], ["TopMetal2", 3.0, 1942.68], ["TopMetal2", 3515.40, 1942.68],
-  ["TopMetal2", 3.0, 2002.68], ["TopMetal2", 3515.40, 2002.68], ["TopMetal2", 3.0, 2062.68], ["TopMetal2", 3515.40, 2062.68],
-  ["TopMetal2", 3.0, 2122.68], ["TopMetal2", 3515.40, 2122.68], ["TopMetal2", 3.0, 2182.68], ["TopMetal2", 3515.40, 2182.68],
-  ["TopMetal2", 3.0, 2242.68], ["TopMetal2", 3515.40, 2242.68], ["TopMetal2", 3.0, 2302.68], ["TopMetal2", 3515.40, 2302.68],
-  ["TopMetal2", 3.0, 2362.68], ["TopMetal2", 3515.40, 2362.68], ["TopMetal2", 3.0, 2422.68], ["TopMetal2", 3515.40, 2422.68],
-  ["TopMetal2", 3.0, 2482.68], ["TopMetal2", 3515.40, 2482.68], ["TopMetal2", 3.0, 2542.68], ["TopMetal2", 3515.40, 2542.68],
-  ["TopMetal2", 3.0, 2602.68], ["TopMetal2", 3515.40, 2602.68]
+  ["TopMetal2", 3.0, 82.68], ["TopMetal2", 3514.92, 82.68], ["TopMetal2", 3.0, 142.68], ["TopMetal2", 3514.92, 142.68],
+  ["TopMetal2", 3.0, 202.68], ["TopMetal2", 3514.92, 202.68], ["TopMetal2", 3.0, 262.68], ["TopMetal2", 3514.92, 262.68],
+  ["TopMetal2", 3.0, 322.68], ["TopMetal2", 3514.92, 322.68], ["TopMetal2", 3.0, 382.68], ["TopMetal2", 3514.92, 382.68],
+  ["TopMetal2", 3.0, 442.68], ["TopMetal2", 3514.92, 442.68], ["TopMetal2", 3.0, 502.68], ["TopMetal2", 3514.92, 502.68],
+  ["TopMetal2", 3.0, 562.68], ["TopMetal2", 3514.92, 562.68], ["TopMetal2", 3.0, 622.68], ["TopMetal2", 3514.92, 622.68],
+  ["TopMetal2", 3.0, 682.68], ["TopMetal2", 3514.92, 682.68], ["TopMetal2", 3.0, 742.68], ["TopMetal2", 3514.92, 742.68],
+  ["TopMetal2", 3.0, 802.68], ["TopMetal2", 3514.92, 802.68], ["TopMetal2", 3.0, 862.68], ["TopMetal2", 3514.92, 862.68],
+  ["TopMetal2", 3.0, 922.68], ["TopMetal2", 3514.92, 922.68], ["TopMetal2", 3.0, 982.68], ["TopMetal2", 3514.92, 982.68],
+  ["TopMetal2", 3.0, 1042.68], ["TopMetal2", 3514.92, 1042.68], ["TopMetal2", 3.0, 1102.68], ["TopMetal2", 3514.92, 1102.68],
+  ["TopMetal2", 3.0, 1162.68], ["TopMetal2", 3514.92, 1162.68], ["TopMetal2", 3.0, 1222.68], ["TopMetal2", 3514.92, 1222.68],
+  ["TopMetal2", 3.0, 1282.68], ["TopMetal2", 3514.92, 1282.68], ["TopMetal2", 3.0, 1342.68], ["TopMetal2", 3514.92, 1342.68],
+  ["TopMetal2", 3.0, 1402.68], ["TopMetal2", 3514.92, 1402.68], ["TopMetal2", 3.0, 1462.68], ["TopMetal2", 3514.92, 1462.68],
+  ["TopMetal2", 3.0, 1522.68], ["TopMetal2", 3514.92, 1522.68], ["TopMetal2", 3.0, 1582.68], ["TopMetal2", 3514.92, 1582.68],
+  ["TopMetal2", 3.0, 1642.68], ["TopMetal2", 3514.92, 1642.68], ["TopMetal2", 3.0, 1702.68], ["TopMetal2", 3514.92, 1702.68],
+  ["TopMetal2", 3.0, 1762.68], ["TopMetal2", 3514.92, 1762.68], ["TopMetal2", 3.0, 1822.68], ["TopMetal2", 3514.92, 1822.68],
+  ["TopMetal2", 3.0, 1882.68], ["TopMetal2", 3514.92, 1882.68], ["TopMetal2", 3.0, 1942.68], ["TopMetal2", 3514.92, 1942.68],
+  ["TopMetal2", 3.0, 2002.68], ["TopMetal2", 3514.92, 2002.68], ["TopMetal2", 3.0, 2062.68], ["TopMetal2", 3514.92, 2062.68],
+  ["TopMetal2", 3.0, 2122.68], ["TopMetal2", 3514.92, 2122.68], ["TopMetal2", 3.0, 2182.68], ["TopMetal2", 3514.92, 2182.68],
+  ["TopMetal2", 3.0, 2242.68], ["TopMetal2", 3514.92, 2242.68], ["TopMetal2", 3.0, 2302.68], ["TopMetal2", 3514.92, 2302.68],
+  ["TopMetal2", 3.0, 2362.68], ["TopMetal2", 3514.92, 2362.68], ["TopMetal2", 3.0, 2422.68], ["TopMetal2", 3514.92, 2422.68],
+  ["TopMetal2", 3.0, 2482.68], ["TopMetal2", 3514.92, 2482.68], ["TopMetal2", 3.0, 2542.68], ["TopMetal2", 3514.92, 2542.68],
+  ["TopMetal2", 3.0, 2602.68], ["TopMetal2", 3514.92, 2602.68]
 ]
 sources.VSS = [
-  ["TopMetal2", 3.0, 52.68], ["TopMetal2", 3515.40, 52.68], ["TopMetal2", 3.0, 112.68], ["TopMetal2", 3515.40, 112.68],
-  ["TopMetal2", 3.0, 172.68], ["TopMetal2", 3515.40, 172.68], ["TopMetal2", 3.0, 232.68], ["TopMetal2", 3515.40, 232.68],
-  ["TopMetal2", 3.0, 292.68], ["TopMetal2", 3515.40, 292.68], ["TopMetal2", 3.0, 352.68], ["TopMetal2", 3515.40, 352.68],
-  ["TopMetal2", 3.0, 412.68], ["TopMetal2", 3515.40, 412.68], ["TopMetal2", 3.0, 472.68], ["TopMetal2", 3515.40, 472.68],
-  ["TopMetal2", 3.0, 532.68], ["TopMetal2", 3515.40, 532.68], ["TopMetal2", 3.0, 592.68], ["TopMetal2", 3515.40, 592.68],
-  ["TopMetal2", 3.0, 652.68], ["TopMetal2", 3515.40, 652.68], ["TopMetal2", 3.0, 712.68], ["TopMetal2", 3515.40, 712.68],
-  ["TopMetal2", 3.0, 772.68], ["TopMetal2", 3515.40, 772.68], ["TopMetal2", 3.0, 832.68], ["TopMetal2", 3515.40, 832.68],
-  ["TopMetal2", 3.0, 892.68], ["TopMetal2", 3515.40, 892.68], ["TopMetal2", 3.0, 952.68], ["TopMetal2", 3515.40, 952.68],
-  ["TopMetal2", 3.0, 1012.68], ["TopMetal2", 3515.40, 1012.68], ["TopMetal2", 3.0, 1072.68], ["TopMetal2", 3515.40, 1072.68],
-  ["TopMetal2", 3.0, 1132.68], ["TopMetal2", 3515.40, 1132.68], ["TopMetal2", 3.0, 1192.68], ["TopMetal2", 3515.40, 1192.68],
-  ["TopMetal2", 3.0, 1252.68], ["TopMetal2", 3515.40, 1252.68], ["TopMetal2", 3.0, 1312.68], ["TopMetal2", 3515.40, 1312.68],
-  ["TopMetal2", 3.0, 1372.68], ["TopMetal2", 3515.40, 1372.68], ["TopMetal2", 3.0, 1432.68], ["TopMetal2", 3515.40, 1432.68],
-  ["TopMetal2", 3.0, 1492.68], ["TopMetal2", 3515.40, 1492.68], ["TopMetal2", 3.0, 1552.68], ["TopMetal2", 3515.40, 1552.68],
-  ["TopMetal2", 3.0, 1612.68], ["TopMetal2", 3515.40, 1612.68], ["TopMetal2", 3.0, 1672.68], ["TopMetal2", 3515.40, 1672.68],
-  ["TopMetal2", 3.0, 1732.68], ["TopMetal2", 3515.40, 1732.68], ["TopMetal2", 3.0, 1792.68], ["TopMetal2", 3515.40, 1792.68],
-  ["TopMetal2", 3.0, 1852.68], ["TopMetal2", 3515.40, 1852.68], ["TopMetal2", 3.0, 1912.68], ["TopMetal2", 3515.40, 1912.68],
-  ["TopMetal2", 3.0, 1972.68], ["TopMetal2", 3515.40, 1972.68], ["TopMetal2", 3.0, 2032.68], ["TopMetal2", 3515.40, 2032.68],
-  ["TopMetal2", 3.0, 2092.68], ["TopMetal2", 3515.40, 2092.68], ["TopMetal2", 3.0, 2152.68], ["TopMetal2", 3515.40, 2152.68],
-  ["TopMetal2", 3.0, 2212.68], ["TopMetal2", 3515.40, 2212.68], ["TopMetal2", 3.0, 2272.68], ["TopMetal2", 3515.40, 2272.68],
-  ["TopMetal2", 3.0, 2332.68], ["TopMetal2", 3515.40, 2332.68], ["TopMetal2", 3.0, 2392.68], ["TopMetal2", 3515.40, 2392.68],
-  ["TopMetal2", 3.0, 2452.68], ["TopMetal2", 3515.40, 2452.68], ["TopMetal2", 3.0, 2512.68], ["TopMetal2", 3515.40, 2512.68],
-  ["TopMetal2", 3.0, 2572.68], ["TopMetal2", 3515.40, 2572.68], ["TopMetal2", 3.0, 2632.68], ["TopMetal2", 3515.40, 2632.68]
+  ["TopMetal2", 3.0, 52.68], ["TopMetal2", 3514.92, 52.68], ["TopMetal2", 3.0, 112.68], ["TopMetal2", 3514.92, 112.68],
+  ["TopMetal2", 3.0, 172.68], ["TopMetal2", 3514.92, 172.68], ["TopMetal2", 3.0, 232.68], ["TopMetal2", 3514.92, 232.68],
+  ["TopMetal2", 3.0, 292.68], ["TopMetal2", 3514.92, 292.68], ["TopMetal2", 3.0, 352.68], ["TopMetal2", 3514.92, 352.68],
+  ["TopMetal2", 3.0, 412.68], ["TopMetal2", 3514.92, 412.68], ["TopMetal2", 3.0, 472.68], ["TopMetal2", 3514.92, 472.68],
+  ["TopMetal2", 3.0, 532.68], ["TopMetal2", 3514.92, 532.68], ["TopMetal2", 3.0, 592.68], ["TopMetal2", 3514.92, 592.68],
+  ["TopMetal2", 3.0, 652.68], ["TopMetal2", 3514.92, 652.68], ["TopMetal2", 3.0, 712.68], ["TopMetal2", 3514.92, 712.68],
+  ["TopMetal2", 3.0, 772.68], ["TopMetal2", 3514.92, 772.68], ["TopMetal2", 3.0, 832.68], ["TopMetal2", 3514.92, 832.68],
+  ["TopMetal2", 3.0, 892.68], ["TopMetal2", 3514.92, 892.68], ["TopMetal2", 3.0, 952.68], ["TopMetal2", 3514.92, 952.68],
+  ["TopMetal2", 3.0, 1012.68], ["TopMetal2", 3514.92, 1012.68], ["TopMetal2", 3.0, 1072.68], ["TopMetal2", 3514.92, 1072.68],
+  ["TopMetal2", 3.0, 1132.68], ["TopMetal2", 3514.92, 1132.68], ["TopMetal2", 3.0, 1192.68], ["TopMetal2", 3514.92, 1192.68],
+  ["TopMetal2", 3.0, 1252.68], ["TopMetal2", 3514.92, 1252.68], ["TopMetal2", 3.0, 1312.68], ["TopMetal2", 3514.92, 1312.68],
+  ["TopMetal2", 3.0, 1372.68], ["TopMetal2", 3514.92, 1372.68], ["TopMetal2", 3.0, 1432.68], ["TopMetal2", 3514.92, 1432.68],
+  ["TopMetal2", 3.0, 1492.68], ["TopMetal2", 3514.92, 1492.68], ["TopMetal2", 3.0, 1552.68], ["TopMetal2", 3514.92, 1552.68],
+  ["TopMetal2", 3.0, 1612.68], ["TopMetal2", 3514.92, 1612.68], ["TopMetal2", 3.0, 1672.68], ["TopMetal2", 3514.92, 1672.68],
+  ["TopMetal2", 3.0, 1732.68], ["TopMetal2", 3514.92, 1732.68], ["TopMetal2", 3.0, 1792.68], ["TopMetal2", 3514.92, 1792.68],
+  ["TopMetal2", 3.0, 1852.68], ["TopMetal2", 3514.92, 1852.68], ["TopMetal2", 3.0, 1912.68], ["TopMetal2", 3514.92, 1912.68],
+  ["TopMetal2", 3.0, 1972.68], ["TopMetal2", 3514.92, 1972.68], ["TopMetal2", 3.0, 2032.68], ["TopMetal2", 3514.92, 2032.68],
+  ["TopMetal2", 3.0, 2092.68], ["TopMetal2", 3514.92, 2092.68], ["TopMetal2", 3.0, 2152.68], ["TopMetal2", 3514.92, 2152.68],
+  ["TopMetal2", 3.0, 2212.68], ["TopMetal2", 3514.92, 2212.68], ["TopMetal2", 3.0, 2272.68], ["TopMetal2", 3514.92, 2272.68],
+  ["TopMetal2", 3.0, 2332.68], ["TopMetal2", 3514.92, 2332.68], ["TopMetal2", 3.0, 2392.68], ["TopMetal2", 3514.92, 2392.68],
+  ["TopMetal2", 3.0, 2452.68], ["TopMetal2", 3514.92, 2452.68], ["TopMetal2", 3.0, 2512.68], ["TopMetal2", 3514.92, 2512.68],
+  ["TopMetal2", 3.0, 2572.68], ["TopMetal2", 3514.92, 2572.68], ["TopMetal2", 3.0, 2632.68], ["TopMetal2", 3514.92, 2632.68]
 ]
 
 [[macro]]

@@ -41,9 +41,11 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/common/free_test_pins.tcl
 # Floorplan
 # Release 1.0's spine was 480 um wide for about 744,000 um2 of the top's own
 # cells after repair. With the four-entry result skid in place of the
-# 40-entry queue the top's cells fit a 380 um spine (core 1.33:1) at the
-# same region density; release 1.0's netlist did not route there.
-export TOP_LANE_SPINE ?= 380
+# 40-entry queue the top's cells fit a 380 um spine at the same region
+# density (top-place-a3); release 1.0's netlist did not route there. A
+# 380 um spine rounds to a core 3,479.04 um wide, 1.33003:1, so the spine is
+# one site narrower: core 3,478.56 x 2,615.76 um, 1.32985:1.
+export TOP_LANE_SPINE ?= 379.68
 export TOP_LANE_CHANNEL ?= 20
 export TOP_MARGIN ?= 20.16 22.68
 export TOP_PIN_ORDER = $(FLOW_DIR)/pin_order.txt
