@@ -29,7 +29,7 @@ test-floorplan-top:
 	bash scripts/expect_failure "a die 3.78 um taller than the footprint" \
 	  env FP_DB=$(TESTS)/bad_top_die.odb FP_CONFIG=flow/hxe_top/config.mk \
 	  $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
-	bash scripts/expect_failure "a core one row shorter, above 1.33:1" \
+	bash scripts/expect_failure "a core one site wider, above 1.33:1" \
 	  env FP_DB=$(TESTS)/bad_top_aspect.odb FP_CONFIG=flow/hxe_top/config.mk \
 	  $(OPENROAD_RUN) -threads 1 scripts/check_floorplan.tcl
 	bash scripts/expect_failure "settings with the aclk chain first and two lane chains swapped" \

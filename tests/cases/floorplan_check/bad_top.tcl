@@ -57,19 +57,12 @@ switch $::env(FAULT) {
     puts "die raised by 3.78 um"
   }
   aspect {
-    # Take out the northmost rows, as a core one row shorter would have
-    set top 0
-    foreach row [$block getRows] {
-      set top [expr {max($top, [[$row getBBox] yMin])}]
-    }
-    set count 0
-    foreach row [$block getRows] {
-      if {[[$row getBBox] yMin] == $top} {
-        odb::dbRow_destroy $row
-        incr count
-      }
-    }
-    puts "took out $count rows at the core's north edge"
+    # Widen the core by one site to the east, as a 380 um spine gives
+    set core [$block getCoreArea]
+    set wider [odb::Rect]
+    $wider init [$core xMin] [$core yMin] [expr {[$core xMax] + round(0.48 * $dbu)}] [$core yMax]
+    $block setCoreArea $wider
+    puts "core widened by 0.48 um"
   }
   default {
     error "unknown fault $::env(FAULT)"
