@@ -186,46 +186,6 @@ proc remove_stage {branches} {
   return $previous
 }
 
-# Take one of the tree builder's delay buffers out of each top branch
-# A branch load that is a delay buffer (*delaybuf_*) driving a single pin is
-# bypassed: its pin moves to the branch net and the buffer goes. Returns the
-# count taken out and the branches with their new loads.
-proc remove_delay_stage {branches} {
-  set removed 0
-  set next {}
-  foreach branch $branches {
-    lassign $branch net loads
-    set new_loads {}
-    foreach load $loads {
-      set inst [$load getInst]
-      set output [$inst getFirstOutput]
-      set sinks {}
-      if {[string match *delaybuf_* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-        foreach iterm [[$output getNet] getITerms] {
-          if {[$iterm isInputSignal]} {
-            lappend sinks $iterm
-          }
-        }
-      }
-      if {[llength $sinks] == 1 && [llength [[$output getNet] getBTerms]] == 0} {
-        set sink [lindex $sinks 0]
-        set output_net [$output getNet]
-        $sink disconnect
-        $load disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output_net
-        $sink connect $net
-        lappend new_loads $sink
-        incr removed
-      } else {
-        lappend new_loads $load
-      }
-    }
-    lappend next [list $net $new_loads]
-  }
-  return [list $removed $next]
-}
-
 # Delay the top's sinks behind the lanes
 # The lanes' timing views carry their own tree, so the tree builder hangs them
 # early, but it balances them on the mean of their earliest (memory) and latest
@@ -247,24 +207,6 @@ while {$out_of - $into > 0.05 && $lane_stages < 12} {
   set out_of [lane_hold_slack output]
   puts [format "Clock tree: %d stages ahead of the top's clk sinks, lane hold slack in %.3f ns, out %.3f ns" \
     $lane_stages $into $out_of]
-}
-
-# Where the builder has put the top's sinks behind the lanes instead, so
-# that hold out of the lanes is short (top-place-a2: in 0.200 ns, out
-# -0.268 ns, and 1,156 hold buffers on the drain words), its delay buffers
-# ahead of the top's branches are taken out one per branch at a time.
-set removed_stages 0
-while {$into - $out_of > 0.05 && $lane_stages == 0 && $removed_stages < 12} {
-  lassign [remove_delay_stage $branches] removed branches
-  if {$removed == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  incr removed_stages
-  set into [lane_hold_slack input]
-  set out_of [lane_hold_slack output]
-  puts [format "Clock tree: %d delay buffers taken out in round %d ahead of the top's clk sinks, lane hold slack in %.3f ns, out %.3f ns" \
-    $removed $removed_stages $into $out_of]
 }
 
 # Pair the registers on each side of the aclk and clk crossing
