@@ -3,7 +3,7 @@ Design review findings
 ======================
 
 The table lists every fault found in the engine's plan with a concrete failing
-case (R1 to R13 before design work, S1 to S20 in later passes, R14 to R18
+case (R1 to R13 before design work, S1 to S22 in later passes, R14 to R18
 from the review of release 1.1), with its fix
 and the test or run that covers it. Testbench runs are named by their
 ``+test=`` argument, as runs of the top testbench or of the lane testbench.
@@ -219,12 +219,14 @@ or to sign-off and has not been run yet.
        which fill a 320 um spine to 86% before repair, and placement cannot
        legalize it.
      - serious
-     - The spine is 480 um wide and the top core 3,577.92 x 2,615.76 um
-       (1.37 : 1 against about 1.3 : 1). The ratio is an open item for the
-       customer. A smaller top needs a smaller refinement unit or result
-       queue, which would change the specification.
+     - Release 1.0: the spine is 480 um wide and the top core 3,577.92 x
+       2,615.76 um (1.37 : 1 against about 1.3 : 1). Release 1.1: the
+       result skid (rows R15 and R17) and shared tie cells take the top's
+       cells to a 379.68 um spine and a core of 3,478.56 x 2,615.76 um
+       (1.32985 : 1).
      - Top placement run top-place-3 (60% of the spine's rows after repair).
-       The wire per cycle is row S9.
+       Release 1.1: top-place-a4 and signoff-build-9, ``make
+       check-floorplan-top``. The wire per cycle is row S9.
    * - S9
      - The plan registers every signal to or from the north lanes at mid
        spine, but not the paths inside the spine. In top-place-3, 706
@@ -422,6 +424,28 @@ or to sign-off and has not been run yet.
        signoff-build-6's folder and in an empty clone with a stand-in for
        the routed top
        (``runs/signoff_build_6.rst``).
+   * - S21
+     - Once the refinement stalls on its gated clock (R15), the paths from
+       its settings copies on ``clk`` into its stages cross from the free to
+       the gated branch. The 26-bit subtraction of the lag and phase
+       reference from the peak frame read -3.18 ns at global route
+       (top-place-a2), a ripple of 26 gates spread over 230 um.
+     - serious
+     - The negated reference is registered once from the static settings,
+       and only its upper 14 bits are added to the frame number, which has
+       no bits below 12 (commit ``141962c``, specification section
+       Refinement).
+     - The locked bench and the back-pressure bench at ``141962c``. Global
+       route timing of top-place-a3 and top-place-a4b
+       (``runs/top_attempt3.rst``), and the top's sign-off in
+       signoff-build-9.
+   * - S22
+     - A 380 um spine rounds to a core 3,479.04 um wide, 1.33003 : 1, above
+       the release's 1.33 : 1.
+     - minor
+     - The spine is 379.68 um, one site narrower (1.32985 : 1).
+     - ``make check-floorplan-top`` on top-place-a3 (fails) and top-place-a4
+       (passes), and ``make test-floorplan-top`` with a core one site wider.
    * - R14
      - Cosine and sine computed a frame ahead are late for a scan's first
        frame. At N = 16 without blanking, the arm loads the shadows at one

@@ -472,6 +472,12 @@ frames carry 12 fractional bits.
     low    = Ep < MOD_THRESHOLD
     edge   = fp < EDGE_FRAMES or fp > S - 1 - EDGE_FRAMES
 
+The unit forms ``(fp << 12) - (LAG << 4) - (Z0 << 4)`` first. The settings
+are static while results are computed, so ``-(LAG << 4) - (Z0 << 4)`` is
+registered once on ``clk``. ``fp << 12`` has no bits below 12, so the low 12
+bits of the sum are those of the registered term and a 14-bit adder gives
+the rest.
+
 The height ``h`` is sent on ``res_height`` as an unsigned 12.12 frame
 position. It cannot hold a position below frame 0 or at frame 4,096 and above,
 so such a height is clamped and flagged. The quality code on ``res_quality``
@@ -817,12 +823,19 @@ Top
 
 The lanes sit as a 2 x 2 array. ``u_lane0`` (south-west) and ``u_lane1``
 (north-west) are placed in R0, ``u_lane2`` (south-east) and ``u_lane3``
-(north-east) in MY, so that all four pin edges face a central spine. The plan
-gave the spine 320 um, sized for about 15,000 top cells. The top's own logic
-synthesized to about 32,000 cells of about 719,000 um\ :sup:`2`, which would
-fill a 320 um spine to 86% before any repair buffer, so the spine is 480 um
-wide. The south and north lanes of each column are separated by a plain
-channel of 20 um, below the specification's maximum of 40 um.
+(north-east) in MY, so that all four pin edges face a central spine. The
+south and north lanes of each column are separated by a plain channel of
+20 um, below the specification's maximum of 40 um.
+
+The plan gave the spine 320 um, sized for about 15,000 top cells. Release
+1.0's top synthesized to 37,200 cells of 638,240 um\ :sup:`2` and placed at
+744,435 um\ :sup:`2` after repair, which needed a 480 um spine (core
+1.37 : 1). Release 1.1 replaces the 40-entry result queue by a four-entry
+skid (Drain and result stream) and lets eight tied pins share one tie cell.
+The top's own logic then synthesizes to 31,623 cells of 540,938
+um\ :sup:`2` (commit ``141962c``). At the band density of 0.64 that release
+1.0 routed, these fit a spine of 379.68 um, one site under 380 um, which
+brings the core to 1.33 : 1 or just under.
 
 .. list-table::
    :header-rows: 1
@@ -830,14 +843,19 @@ channel of 20 um, below the specification's maximum of 40 um.
 
    * - Quantity
      - Value
-   * - Core width, 2 x 1,548.96 (lane die) + 480
-     - 3,577.92 um
+   * - Core width, 2 x 1,549.44 (lane die) + 379.68
+     - 3,478.56 um
    * - Core height, 2 x 1,296.54 (lane die) + 20, on the row grid
      - 2,615.76 um
-   * - Aspect ratio of the core, 3,577.92 / 2,615.76
-     - 1.37 : 1
-   * - Top cells after placement and repair
-     - 744,435 um\ :sup:`2`, 60% of the spine's rows
+   * - Aspect ratio of the core, 3,478.56 / 2,615.76
+     - 1.32985 : 1
+   * - Die, with margins of 20.16 um east and west and 22.68 um north and south
+     - 3,518.88 x 2,661.12 um
+   * - Top cells after placement and repair (top-place-a4)
+     - 633,705 um\ :sup:`2`, 62.4% of the spine's rows
+
+A 380 um spine would round to a core 3,479.04 um wide, 1.33003 : 1, which
+is above 1.33 : 1.
 
 The south margin carries the pin row's access routing. The spine holds the
 top's logic. The pin registers, the stream splitter, the phase generator and
@@ -846,11 +864,9 @@ spine. The drain gather and the refinement unit sit at mid height, between the
 four pin edges. One pipeline register stage at mid height carries every signal
 to or from the north lanes (stream, configuration, status and drain). No top
 path then carries more than about 1,500 um of wire in one cycle. About 400
-nets run up the spine to the north lanes, and the 480 um width gives about
-1,000 vertical tracks on each of Metal2 and Metal4 at a pitch of 0.48 um. The
-top pins fit the spine's foot at a pitch of 1.44 um. The wider spine leaves the
-top at 1.37 : 1 against the specification's "about 1.3 : 1", which is stated as
-an open item for the customer.
+nets run up the spine to the north lanes, and the 379.68 um width gives about
+790 vertical tracks on each of Metal2 and Metal4 at a pitch of 0.48 um. The
+222 top pins take 319.68 um of the spine's foot at a pitch of 1.44 um.
 
 Aspect ratio reading
 --------------------
@@ -1011,6 +1027,11 @@ top's own logic synthesized to 32,003 cells at 14, 33,736 at 16 and 36,888 at
 18 (buffers and ties left out), so 14 comes nearest the plan and is the
 default. The model studies show no loss of height accuracy at 14.
 
+Those counts are release 1.0's. In release 1.1 the result skid takes the
+top's own logic to 31,623 cells, 6,239 flip-flops and 540,938
+um\ :sup:`2` (commit ``141962c``), against 37,200 cells, 7,420 flip-flops
+and 638,240 um\ :sup:`2` with the result queue (``make area-audit-top``).
+
 Verification
 ============
 
@@ -1128,7 +1149,9 @@ With the result skid in place of the 40-entry result queue (Drain and result
 stream), the top's run gives 28 of 30, 16 of 20, 98.4% of lines and 96.4% of
 branches, and every mutant drawn in the changed modules is caught. Its six
 survivors are the six of the top below. None of them lies in a module that
-the skid changed, so their copies were not run again.
+the skid changed, so their copies were not run again. The run on commit
+``141962c``, whose refinement adds only the upper 14 bits of its reference
+(Refinement), gives the same figures and the same six survivors.
 
 Each survivor below was also built as a copy of the RTL outside ``rtl/``, with
 the change made on every instance of its module, and run with sign-off's

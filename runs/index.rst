@@ -618,6 +618,38 @@ with the tree.
      - not run
      - 539,757 um2 synthesized
      - Result skid
+   * - top-place-a3
+     - ``hxe_top``
+     - global route, no overflow (380 um spine, reference adder of
+       ``141962c``, delay buffers taken out ahead of the top's branches)
+     - -0.05 (global route)
+     - -0.09
+     - -0.07 (scan input, fast)
+     - 0, Metal2 at 55.30%
+     - not run
+     - 633,619 um2 placed, 722,255 um2 after the clock tree
+     - Top at 1.33 : 1, attempt 3
+   * - top-place-a4
+     - ``hxe_top``
+     - clock tree (379.68 um spine, delay buffers taken out)
+     - +0.18 (placement)
+     - 0
+     - not read
+     - not run
+     - not run
+     - 633,705 um2 placed, 727,992 um2 after the clock tree
+     - Top at 1.33 : 1, attempt 3
+   * - top-place-a4b
+     - ``hxe_top``
+     - global route, no overflow (top-place-a4's placement, release 1.0's
+       clock tree finish)
+     - -0.41 (global route)
+     - -1.95
+     - not read
+     - 0, Metal2 at 55.74%
+     - not run
+     - 730,405 um2 after the clock tree
+     - Top at 1.33 : 1, attempt 3
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
