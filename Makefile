@@ -264,7 +264,8 @@ early:
 
 # Project checks on bad inputs, each expected to fail
 test-checks: test-withdrawn test-flow-checks test-floorplan-check test-four-state test-scan-shift test-skew test-antenna \
-  test-flat-timing test-em test-ir-split test-handoff test-area-audit test-arm-marker-distance test-stall-bench
+  test-flat-timing test-em test-ir-split test-handoff test-area-audit test-arm-marker-distance test-stall-bench \
+  test-compare-gds
 
 test-withdrawn:
 	@mkdir -p $(TESTS)

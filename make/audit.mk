@@ -1,6 +1,6 @@
 # Area audit of the top
 
-.PHONY: area-audit-top test-area-audit arm-marker-distance test-arm-marker-distance
+.PHONY: area-audit-top test-area-audit arm-marker-distance test-arm-marker-distance compare-lane-gds test-compare-gds
 
 # The netlist run counts the synthesized top by module instance, and the
 # placed run adds each module's area after placement and repair. The placed
@@ -58,3 +58,17 @@ arm-marker-distance:
 test-arm-marker-distance:
 	bash scripts/expect_failure "a bench run that does not exist" \
 	  $(PYTHON_EXE) scripts/arm_marker_distance --out $(TESTS)/arm_marker --plusargs +test=no_such_test
+
+# Lane GDS against another build's, record by record with the dates left out
+compare-lane-gds:
+	@test -n "$(GDS_REFERENCE)" || { echo "compare-lane-gds: set GDS_REFERENCE to the other build's lane GDS"; exit 1; }
+	$(PYTHON_EXE) scripts/compare_gds $(LANE_FINAL)/6_final.gds $(GDS_REFERENCE)
+
+test-compare-gds:
+	@mkdir -p $(TESTS)/gds_compare
+	$(PYTHON_EXE) tests/cases/gds_compare/write_gds.py $(TESTS)/gds_compare
+	$(PYTHON_EXE) scripts/compare_gds $(TESTS)/gds_compare/reference.gds $(TESTS)/gds_compare/dates.gds
+	bash scripts/expect_failure "a layout with one edge moved by 5 nm" \
+	  $(PYTHON_EXE) scripts/compare_gds $(TESTS)/gds_compare/reference.gds $(TESTS)/gds_compare/moved.gds
+	bash scripts/expect_failure "a truncated layout" \
+	  $(PYTHON_EXE) scripts/compare_gds $(TESTS)/gds_compare/reference.gds $(TESTS)/gds_compare/truncated.gds
