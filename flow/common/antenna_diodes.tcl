@@ -98,6 +98,18 @@ dict for {iterm inst} $found {
     set x [expr {$x + [[$inst getMaster] getWidth]}]
   }
   $diode setLocation $x $y
+
+  # Take the orientation of the row that the diode stands in
+  # Created in R0 in a flipped row, a diode that needs no legalizing keeps its
+  # supply pins on the wrong rails (top-eco2 of signoff-build-9: PSM-0069,
+  # antenna_eco_diode_5/VDD unconnected).
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == $y && [$row_box xMin] <= $x && $x < [$row_box xMax]} {
+      $diode setOrient [$row getOrient]
+      break
+    }
+  }
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
   puts "ECO: diode $name on [$net getName] at [[$inst getMaster] getName] [$inst getName]/[[$iterm getMTerm] getName]"
