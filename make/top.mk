@@ -19,9 +19,8 @@ final-top: route-top
 	$(TOP) finish
 
 # Closing round on the routed top, against sign-off's parasitics
-# The flow repairs no timing after the tree (its buffers and diodes overflowed
-# global routing over the result queue), so this round is where the routed
-# top is closed.
+# The flow repairs timing after the tree and at global route, against its
+# own estimates, so this round is where the routed top is closed.
 TOP_ECO1 = $(BUILD)/results/ihp-sg13g2/hxe_top/eco
 # Defined ahead of the rules, since make expands a rule's target as it reads
 # it: defined after, the second round's rule had an empty folder and make

@@ -102,9 +102,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/hxe_top/clock_tree.tcl
-# The setup margin covers the routed parasitics, because no repair runs at
-# global route and sign-off's extraction read long lane paths about 0.4 ns
-# slower than the flow's estimate. The hold margin stays small: at 0.15 ns,
+# The setup margin covers the routed parasitics, because sign-off's
+# extraction read long lane paths about 0.4 ns slower than the flow's
+# estimate. The hold margin stays small: at 0.15 ns,
 # repair after the tree added 2,367 hold buffers, most of them on scan inputs
 # over the result queue, and global routing there no longer converged.
 export SETUP_SLACK_MARGIN = 0.4
@@ -116,11 +116,14 @@ export HOLD_SLACK_MARGIN = 0.1
 # abstracts carry no antenna figures. Fill is plain fill cells, because the
 # kit's decap cells break rule M1.b.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hxe_top/global_route.tcl
-# Timing is repaired with margin after the tree, not again at global route,
-# and antennas only after detailed routing: the buffers and diodes of those
-# repairs land over the result queue, and the incremental global route that
-# follows each of them overflowed there.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again at global route, because the refinement's
+# multiplier stages read up to 0.8 ns worse there than at placement
+# (top-place-a4b: -0.41 ns at global route after +0.4 ns of margin at the
+# tree). Release 1.0 skipped that repair, since its buffers landed over the
+# result queue and the incremental global route overflowed there; with the
+# skid it ends at +0.30 ns without overflow (top-place-a7). Antennas are
+# repaired only after detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
 # Antennas left after detailed routing get diodes and an incremental detailed
 # route, at most twice. A closing round on the routed top could not route its
