@@ -650,6 +650,37 @@ with the tree.
      - not run
      - 730,405 um2 after the clock tree
      - Top at 1.33 : 1, attempt 3
+   * - top-place-a5
+     - ``hxe_top``
+     - global route, no overflow (Booth multipliers)
+     - -0.35 (global route)
+     - -2.89
+     - not read
+     - 0
+     - not run
+     - not read
+     - Top at 1.33 : 1, attempt 3
+   * - top-place-a6
+     - ``hxe_top``
+     - detailed placement failed (timing-driven global placement,
+       DPL-0017)
+     - not reached
+     - not reached
+     - not read
+     - not run
+     - not run
+     - not read
+     - Top at 1.33 : 1, attempt 3
+   * - top-place-a7
+     - ``hxe_top``
+     - global route with repair, no overflow (top-place-a4b's tree)
+     - +0.30 (global route)
+     - 0
+     - +0.09 (worst listed path)
+     - 0
+     - not run
+     - not read
+     - Top at 1.33 : 1, attempt 3
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and

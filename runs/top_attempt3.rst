@@ -161,6 +161,30 @@ round, as in release 1.0.
      - -0.05
      - -0.41
 
+Setup at global route
+---------------------
+
+Three runs on the 379.68 um spine looked for the cause of top-place-a4b's
+-0.41 ns, judged at global route with 4 threads:
+
+* top-place-a5 maps the top's multipliers to Booth multipliers (Yosys
+  ``booth`` in the synthesis hook, on all six of them). The area stayed
+  within 800 um\ :sup:`2`, but global route read -0.35 ns (TNS -2.89 ns)
+  from ``u_refine/distance[2]`` to ``u_refine/product_low[33]``.
+* top-place-a6 turns on timing-driven global placement. Legalization then
+  failed (``[ERROR DPL-0017] cannot place instance u_refine/_6408_``).
+* top-place-a7 repairs timing at global route (``SKIP_INCREMENTAL_REPAIR``
+  = 0) on top-place-a4b's tree. The repair resized 70 cells, added 12
+  buffers and 115 hold buffers, and the incremental global route ended
+  without overflow. Its timing report reads +0.30 ns of setup with no
+  failing endpoint, and +0.09 ns on the worst hold path it lists.
+
+Release 1.0 skipped that repair because its buffers landed over the
+40-entry result queue and global routing overflowed there. The skid has
+removed that crowding, so commit ``2f48d05`` repairs at global route
+again. A detailed route and the closing rounds with it have not been run
+yet.
+
 Verdict
 -------
 
