@@ -242,6 +242,33 @@ proc place_and_route {before incremental reports} {
   } else {
     detailed_placement
   }
+
+  # Flip cells that legalizing moved into a row of the other orientation
+  # The incremental legalizer moves a cell across rows without flipping it,
+  # and its supply pins then lie on the wrong rails (signoff-build-9's third
+  # round: antenna_eco_diode_8 in MX in an R0 row, PSM-0069).
+  set row_orients [dict create]
+  foreach row [$block getRows] {
+    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+  }
+  set flips {R0 MX MX R0 MY R180 R180 MY}
+  set flipped 0
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {![dict exists $row_orients $y]} {
+      continue
+    }
+    set orient [$inst getOrient]
+    set upright [expr {$orient in {R0 MY}}]
+    if {$upright != ([dict get $row_orients $y] eq "R0")} {
+      $inst setOrient [dict get $flips $orient]
+      incr flipped
+    }
+  }
+  puts "ECO: $flipped cells flipped to their rows' orientation"
   check_placement
 
   # Take the wires off every net whose pins changed or moved
