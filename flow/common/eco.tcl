@@ -265,6 +265,7 @@ proc place_and_route {before incremental reports} {
     set upright [expr {$orient in {R0 MY}}]
     if {$upright != ([dict get $row_orients $y] eq "R0")} {
       $inst setOrient [dict get $flips $orient]
+      $inst setLocation $x $y
       incr flipped
     }
   }
