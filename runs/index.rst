@@ -650,6 +650,17 @@ with the tree.
      - not run
      - 730,405 um2 after the clock tree
      - Top at 1.33 : 1, attempt 3
+   * - signoff-build-9
+     - both
+     - ``make signoff`` of ``4bc302f``; top's closing rounds run again at
+       ``477f1bd`` and ``4c606c3``; top sign-off fails clock slew
+     - +0.059 (sign-off)
+     - 0
+     - +0.064 (sign-off, fast)
+     - 0
+     - 0
+     - 739,212 um2 of top cells
+     - signoff-build-9: the top at 1.32985 : 1
    * - top-place-a5
      - ``hxe_top``
      - global route, no overflow (Booth multipliers)

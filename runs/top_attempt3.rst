@@ -188,8 +188,10 @@ yet.
 Verdict
 -------
 
-The recovered netlist routes at 1.32985 : 1 with no overflow and global
-route timing within the range that release 1.0's closing rounds closed.
-It is built to GDS and signed off by a whole ``make signoff`` of
-``4bc302f`` from a clean clone into an empty folder (signoff-build-9,
-``runs/signoff_build_9.rst``).
+The recovered netlist routes at 1.32985 : 1 with no overflow. signoff-build-9,
+a ``make signoff`` of ``4bc302f``, built it to GDS (``runs/signoff_build_9.rst``).
+Its closing rounds needed two corrections to their antenna diodes, and the
+top's sign-off then failed only clock slew at 2 of 6,130 pins, with +0.059
+ns of setup. The attempt is not closed: the long clock leaf, the setup
+margin (repair at global route, top-place-a7) and a whole ``make signoff``
+remain.
