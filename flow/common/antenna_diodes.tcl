@@ -100,10 +100,15 @@ dict for {iterm inst} $found {
   $diode setLocation $x $y
 
   # Take the orientation of the row that the diode stands in
-  # Created in R0 in a flipped row, a diode that needs no legalizing keeps its
-  # supply pins on the wrong rails (top-eco2 of signoff-build-9: PSM-0069,
-  # antenna_eco_diode_5/VDD unconnected).
-  foreach row [$block getRows] {
+  # Created in R0 in a flipped row, a diode that the incremental legalizer
+  # leaves in place keeps its supply pins on the wrong rails (top-eco2 of
+  # signoff-build-9: PSM-0069, antenna_eco_diode_5/VDD unconnected). A full
+  # legalization, as at the lane, orients every cell by its row.
+  set rows {}
+  if {[info exists ::env(ECO_KEEP_PLACED)] && $::env(ECO_KEEP_PLACED) eq "1"} {
+    set rows [$block getRows]
+  }
+  foreach row $rows {
     set row_box [$row getBBox]
     if {[$row_box yMin] == $y && [$row_box xMin] <= $x && $x < [$row_box xMax]} {
       $diode setOrient [$row getOrient]

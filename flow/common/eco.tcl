@@ -237,7 +237,8 @@ proc place_and_route {before incremental reports} {
   # Cells left in place keep their wires. At the top, a round that let every
   # cell move took the wires off 2,501 nets, and their global route did not
   # finish.
-  if {[info exists ::env(ECO_KEEP_PLACED)] && $::env(ECO_KEEP_PLACED) eq "1"} {
+  set incremental_placement [expr {[info exists ::env(ECO_KEEP_PLACED)] && $::env(ECO_KEEP_PLACED) eq "1"}]
+  if {$incremental_placement} {
     detailed_placement -incremental
   } else {
     detailed_placement
@@ -246,10 +247,13 @@ proc place_and_route {before incremental reports} {
   # Flip cells that legalizing moved into a row of the other orientation
   # The incremental legalizer moves a cell across rows without flipping it,
   # and its supply pins then lie on the wrong rails (signoff-build-9's third
-  # round: antenna_eco_diode_8 in MX in an R0 row, PSM-0069).
+  # round: antenna_eco_diode_8 in MX in an R0 row, PSM-0069). A full
+  # legalization orients every cell by its row.
   set row_orients [dict create]
-  foreach row [$block getRows] {
-    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+  if {$incremental_placement} {
+    foreach row [$block getRows] {
+      dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+    }
   }
   set flips {R0 MX MX R0 MY R180 R180 MY}
   set flipped 0
