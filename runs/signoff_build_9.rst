@@ -54,7 +54,9 @@ the round failed once more. On the third round's database the flip turns
 that diode and no other cell, so the first two rounds' databases were kept:
 the date of ``flow/common/eco.tcl`` was set back so that make ran only the
 third round again. signoff-build-9 is therefore not one ``make signoff`` of
-one commit from the closing rounds on.
+one commit from the closing rounds on. Commit ``21755a4`` applies both
+corrections only where a level keeps its cells in place (the top), so the
+lane's rounds, which legalize every cell, run as in release 1.0.
 
 The rounds' own extractions read, at slow for setup and fast for hold::
 
