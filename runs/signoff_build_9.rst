@@ -101,7 +101,20 @@ top and not release 1.0's (whose synthesis had 37,200 cells). Release
 2,661.12 um within the footprint), and ``make scan-shift-top`` shifts all
 nine chains (2,719 or 2,720 flops on ``clk`` through the lanes, 341 on
 ``aclk``). The routed picture is ``hxe_top_1_1_routed.png`` (``make
-picture-top``). Not run on this build before the record was written: the
-strict antenna deck (``make antenna-top``), ``make skew-top``, ``make
-flat-timing``, ``make check-em``, ``make check-ir-split``, the hand-off and
-its read-back.
+picture-top``).
+
+The strict antenna deck (``make antenna-top``) fails on the third round's
+GDS::
+
+   hxe_top gate shape at 1502.5, 1411.6 um: cumulative ratio 254.5 (Ant.b_Metal3), over the limit
+   hxe_top gate shape at 1502.5, 1413.6 um: cumulative ratio 254.5 (Ant.b_Metal3), over the limit
+   FAIL 2 gate shapes over a cumulative ratio of 220
+
+Both lie inside ``u_lane1``, on nets that the second and third rounds
+gave diodes (``lane1_in_sin[5]`` and ``lane1_in_sin[9]``). A round puts
+the diode of a block's pin at the block's south or north edge, which
+suits a memory with its pins on one long edge but, for a lane whose pins
+face east, leaves the diode far from the pin. The diode must go beside the
+pin, outside the lane's east edge. Not run on this build: ``make
+skew-top``, ``make flat-timing``, ``make check-em``, ``make
+check-ir-split``, the hand-off and its read-back.
