@@ -78,6 +78,7 @@ foreach inst [$block getInsts] {
 # makes no instance.
 set diodes 0
 set number 0
+set keep_placed [expr {[info exists ::env(ECO_KEEP_PLACED)] && $::env(ECO_KEEP_PLACED) eq "1"}]
 dict for {iterm inst} $found {
   set net [$iterm getNet]
   while {[$block findInst "antenna_eco_diode_$number"] ne "NULL"} {
@@ -88,10 +89,42 @@ dict for {iterm inst} $found {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     lassign [$iterm getAvgXY] ok x y
     set box [$inst getBBox]
+    # Where cells keep their places (the top), the diode goes outside the
+    # block's edge that is nearest to the pin: a lane's pins face east or
+    # west, and a diode at the lane's south or north edge left the strict
+    # deck's gates on lane1_in_sin[5] and [9] at 254.5 (signoff-build-9).
+    # The lane's rounds keep release 1.0's placement, south or north, since
+    # its memories have their pins on one long edge.
     if {$y - [$box yMin] < [$box yMax] - $y} {
-      set y [expr {[$box yMin] - [$diode_master getHeight]}]
+      set edge south
+      set nearest [expr {$y - [$box yMin]}]
     } else {
-      set y [$box yMax]
+      set edge north
+      set nearest [expr {[$box yMax] - $y}]
+    }
+    if {$keep_placed} {
+      foreach {side distance} [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]] {
+        if {$distance < $nearest} {
+          set edge $side
+          set nearest $distance
+        }
+      }
+    }
+    switch $edge {
+      south {set y [expr {[$box yMin] - [$diode_master getHeight]}]}
+      north {set y [$box yMax]}
+      west {set x [expr {[$box xMin] - [$diode_master getWidth]}]}
+      east {set x [$box xMax]}
+    }
+    # A diode beside an east or west edge stands in the row at the pin's height.
+    if {$edge in {west east}} {
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] <= $y && $y < [$row_box yMax]} {
+          set y [$row_box yMin]
+          break
+        }
+      }
     }
   } else {
     lassign [$inst getLocation] x y
@@ -105,12 +138,12 @@ dict for {iterm inst} $found {
   # signoff-build-9: PSM-0069, antenna_eco_diode_5/VDD unconnected). A full
   # legalization, as at the lane, orients every cell by its row.
   set rows {}
-  if {[info exists ::env(ECO_KEEP_PLACED)] && $::env(ECO_KEEP_PLACED) eq "1"} {
+  if {$keep_placed} {
     set rows [$block getRows]
   }
   foreach row $rows {
     set row_box [$row getBBox]
-    if {[$row_box yMin] == $y && [$row_box xMin] <= $x && $x < [$row_box xMax]} {
+    if {[$row_box yMin] == $y} {
       $diode setOrient [$row getOrient]
       break
     }
