@@ -11,6 +11,19 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Buffer the tree's long wires
+# The tree builder puts the branch buffers of the spine's tall, narrow
+# clk_regs tree near its south end, and its own wire repair cuts wires only
+# above 1,156 um, so a level-6 net ran about 1,000 um to its loads: at the
+# placement estimate 0.82 ns of slew at u_spine1/lane_in_frame[9] (typical
+# corner), and 350 ps after routing, against sign-off's 150 ps
+# (signoff-build-9). With buffers every TOP_CLOCK_MAX_WIRE um the worst clock
+# pin reads 0.090 ns there (top-cts-b1); this runs first, so that the stages
+# below are measured with them.
+repair_clock_nets -max_wire_length $::env(TOP_CLOCK_MAX_WIRE)
+detailed_placement
+estimate_parasitics -placement
+
 # Count the lanes and the top's own sinks below a clock pin
 # The walk passes through the tree's buffers and inverters only, so a clock
 # gate counts as one top sink.

@@ -102,6 +102,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/hxe_top/clock_tree.tcl
+# Longest clock wire between buffers after the tree is built, in um
+# (clock_tree.tcl). On signoff-build-9's tree, 400 um was the longest of 200
+# to 800 um that left every clock pin below 0.1 ns of slew at the typical
+# corner at the placement estimate; 500 um left two pins over 0.12 ns.
+export TOP_CLOCK_MAX_WIRE ?= 400
 # The setup margin covers the routed parasitics, because sign-off's
 # extraction read long lane paths about 0.4 ns slower than the flow's
 # estimate. The hold margin stays small: at 0.15 ns,
