@@ -3,7 +3,7 @@ Design review findings
 ======================
 
 The table lists every fault found in the engine's plan with a concrete failing
-case (R1 to R13 before design work, S1 to S22 in later passes, R14 to R18
+case (R1 to R13 before design work, S1 to S24 in later passes, R14 to R18
 from the review of release 1.1), with its fix
 and the test or run that covers it. Testbench runs are named by their
 ``+test=`` argument, as runs of the top testbench or of the lane testbench.
@@ -446,6 +446,31 @@ or to sign-off and has not been run yet.
      - The spine is 379.68 um, one site narrower (1.32985 : 1).
      - ``make check-floorplan-top`` on top-place-a3 (fails) and top-place-a4
        (passes), and ``make test-floorplan-top`` with a core one site wider.
+   * - S23
+     - On the 379.68 um spine the tree builder puts the branch buffers of
+       the spine's register tree near its south end, and its own wire
+       repair cuts only wires above 1,156 um. One level-6 net ran about
+       1,400 um to its loads, and sign-off read 350.22 ps of clock slew at
+       ``u_spine1/lane_in_frame[9]`` against 150 ps (signoff-build-9).
+     - serious
+     - The top's tree finish first buffers every clock wire longer than
+       400 um (commit ``87375f3``), before the lane, crossing and aclk
+       stages are set.
+     - top-cts-b1: worst clock pin 0.090 ns at typical at the placement
+       estimate (``runs/top_closing_1_1.rst``). Sign-off's clocks check on
+       the routed top: to be run.
+   * - S24
+     - A closing round puts the diode of a hardened block's pin at the
+       block's south or north edge. A lane's pins face east or west, so two
+       diodes of ``u_lane1`` stood 70 um from their pins and the strict
+       antenna deck kept both gates at 254.5 (signoff-build-9).
+     - minor
+     - At the top, the diode goes outside the block's edge nearest to the
+       pin, in the row at the pin's height (commit ``a2418d4``); the lane's
+       rounds are unchanged.
+     - The placement checked on top-cts-b1's database with a report of
+       those two gates (``runs/top_closing_1_1.rst``). ``make antenna-top``
+       on the next build: to be run.
    * - R14
      - Cosine and sine computed a frame ahead are late for a scan's first
        frame. At N = 16 without blanking, the arm loads the shadows at one

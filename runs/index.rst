@@ -692,6 +692,27 @@ with the tree.
      - not run
      - not read
      - Top at 1.33 : 1, attempt 3
+   * - top-cts-b1
+     - ``hxe_top``
+     - clock tree of ``87375f3`` (clock wires cut at 400 um) on
+       signoff-build-9's placement
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Release 1.1 top: clock slew, lane pin diodes and setup
+   * - top-grt-b1
+     - ``hxe_top``
+     - global route with repair on top-cts-b1, no overflow
+     - +0.28 (global route)
+     - 0
+     - 0 violations
+     - 0
+     - not run
+     - not read
+     - Release 1.1 top: clock slew, lane pin diodes and setup
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
