@@ -112,3 +112,34 @@ both diodes are placed at x = 1,569.6 um, ``u_lane1``'s east edge, at
 y = 1,406.16 um in an MX row; with the level's cells not kept in place they
 are placed as before, at 1,569.24, 1,335.44 um below the lane's south edge.
 Whether the strict deck then passes is read on the next build.
+
+Routing and closing rounds
+--------------------------
+
+top-eco-b1 routed top-grt-b1 at 6 threads and ran the three closing rounds
+at 6 threads (``make eco-top``). Detailed routing ended with 0 violations.
+Its routed database and its first round's database have the same SHA-1
+as those of signoff-build-10, which routed at 11 threads (``6_final.odb``
+53c7bf86, ``eco/6_final.odb`` 9f327eaa). The rounds' own extractions read,
+at slow for setup and fast for hold::
+
+   round 1, pass 1: setup -0.955 ns, hold +0.054 ns  (43 nets routed again)
+   round 1, pass 2: setup -0.362 ns, hold +0.054 ns  (5 nets)
+   round 2, pass 1: setup +0.085 ns, hold +0.067 ns  (61 nets, two diodes)
+   round 2, pass 2: setup +0.104 ns, hold +0.063 ns  (12 nets)
+   round 3, pass 1: setup +0.104 ns, hold +0.063 ns  (no diode, no change)
+
+The first round began at -0.15 ns of setup on sign-off's parasitics,
+repaired four slew, two fanout and two capacitance faults (9 buffers in 7
+nets, 4 cells resized) and setup (+0.225 ns on its estimate). On its own
+extraction after routing, ``u_drain_gather/pop_pixel[4]`` read -0.955 ns,
+and the round ended at -0.362 ns; the second round brought the top to
++0.104 ns. The strict antenna deck on the first round's layout found the two
+gates of ``lane1_in_sin[5]`` and ``[9]`` at 266.4, the second round put
+their diodes beside the pins on ``u_lane1``'s east edge, and the deck on
+the second round's layout found no gate (``scripts/check_antenna_report``:
+0 gate shapes reported), so the third round added none.
+
+Sign-off's clocks check on the third round's database (``signoff run
+signoff/hxe_top.toml --only clocks``) passes all 16 items, with the worst
+clock pin at 81.8 ps at typical (limit 150 ps).
