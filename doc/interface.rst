@@ -253,7 +253,8 @@ AXI4-Lite port
 * The slave handles one write and one read at a time, independently of each
   other.
 * It accepts AW and W together or in either order. Once it has both, it
-  accepts no further AW or W until that write's response has been taken.
+  accepts no further AW or W until a later ``aclk`` edge than the one at which
+  that write's response is taken.
 * Each ready output is raised for one cycle at a time, so a master that holds
   its valid high is accepted within two ``aclk`` cycles.
 * The write takes effect at the end of the ``aclk`` cycle that follows the
@@ -261,13 +262,15 @@ AXI4-Lite port
   high until ``s_axi_bready``.
 * A read samples the register in the cycle that follows its AR handshake.
   ``s_axi_rvalid`` stays high until ``s_axi_rready``, and no further AR is
-  accepted before that.
+  accepted before a later ``aclk`` edge than the one at which R is taken.
 * A write with all four strobes set writes the whole register. Partial strobes
   write only the selected bytes, and the range checks below apply to the value
-  that results. A write with no strobe set changes nothing and gets OKAY.
+  that results. A write with no strobe set to ``CONTROL``, ``STATUS`` or a
+  configuration register changes nothing and gets OKAY.
 * A refused write, a write to a read-only register (except the W1C bits of
   ``STATUS``) and a write to an unmapped address get SLVERR and change nothing.
-  Only a refused write sets ``STATUS.config_error``.
+  Only a refused write sets ``STATUS.config_error``. A write to ``STATUS`` gets
+  OKAY and acts only on its W1C bits.
 * A read of an unmapped address returns 0 with SLVERR. Unused bits of a mapped
   register read 0.
 * Registers are matched on the whole 12-bit byte address, so an address with
@@ -370,7 +373,8 @@ the ``clk`` domain and are read through a timed path.
      - ``FRAME``
      - RO
      - 0x00000000
-     - [11:0] frame index ``f`` of the current or last scan
+     - [11:0] frame index ``f`` of the current scan, or of the last one until
+       the next scan's first marker
    * - 0x044
      - ``PROCESSED_PIXELS``
      - RO
@@ -408,8 +412,10 @@ Control
 Writing 1 to ``arm`` arms the engine (see Arm). Writing 1 to
 ``clear_counters`` clears every counter at the first ``clk`` edge at which the
 write is seen. Both bits read 0. ``continuous`` is stored and read back, and
-the engine reads it at the end of each scan's last frame. The three bits of one
-write act independently.
+the engine reads it at the end of each scan's last frame. It uses the value
+that has taken effect in the register file by the ``clk`` edge at which the
+pins capture the beat or marker that ends that frame, or its ``TIMEOUT``-th
+cycle without a beat. The three bits of one write act independently.
 
 Status
 ------
@@ -730,7 +736,8 @@ Resets
 
 Each reset is synchronized by two flip-flops on its own clock, so its
 assertion and its release reach the logic at the second edge of that clock
-after the pin changes. An access that meets a reset is accepted later, because
+after the pin changes. Hold each reset low across at least one rising edge of
+its own clock. An access that meets a reset is accepted later, because
 every port holds its ready or valid low while the logic behind it is in
 reset.
 
@@ -751,7 +758,9 @@ reset.
      - ``awready``, ``wready`` and ``arready`` are low. Accepted transfers
        complete and their responses are held until taken.
      - Every ready and valid output is low, and transfers in progress are
-       abandoned.
+       abandoned. A write that would take effect at or after the ``aclk``
+       edge at which the reset reaches the register file is lost, an arm or
+       counter clear included.
    * - Register file
      - Keeps its values
      - Returns to the reset values

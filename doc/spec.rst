@@ -589,13 +589,15 @@ in raster order.
 
 ``res_last`` marks the 4N-th result of a drain. While ``res_ready`` stays
 high, the drain issues one request per cycle and takes 4N cycles plus its
-pipeline latency. The shortest retrace, from the last beat of a scan to the
+pipeline latency. The shortest retrace, from the end of a scan's last frame to the
 first marker of the next scan whose frame is still processed, is therefore 4N
 cycles plus the pipeline latency. That latency covers the pin registers, the
 wait of at least 24 cycles for the lanes' write-backs, the lane's drain latency
 and the spine stage of the north lanes, and it is 53 cycles in the RTL. The
 next scan's first marker must therefore come at least 4N + 53 cycles after the
-last beat of a scan (117 cycles at N = 16), or its frame is dropped.
+end of a scan's last frame (its N-th beat, the marker that ends it, or its
+``TIMEOUT``-th cycle without a beat), which is 117 cycles at N = 16, or its
+frame is dropped.
 
 Frames out of the ordinary
 ==========================
@@ -639,7 +641,8 @@ Dropped pixels
 Only frames of a scan count dropped pixels. At the end of each frame the top
 adds 4 x (N - beats processed) to ``DROPPED_PIXELS``, which is 4N for a frame
 dropped whole. It adds 4 for every beat that arrives while no frame of the scan
-is open, which includes beats after a frame closed by the timeout. Beats after
+is open, which includes beats after a frame closed by the timeout. Beats before
+a scan's first marker are not counted either. Beats after
 the scan's last frame are not counted, because the scan is over. The top also keeps ``min_beats``, the smallest number of beats
 processed in any frame of the scan (0 for a frame dropped whole). The result of
 pixel ``k`` (beat index ``k``) carries the ``dropped`` quality bit if
