@@ -3,7 +3,7 @@ Design review findings
 ======================
 
 The table lists every fault found in the engine's plan with a concrete failing
-case (R1 to R13 before design work, S1 to S24 in later passes, R14 to R18
+case (R1 to R13 before design work, S1 to S25 in later passes, R14 to R18
 from the review of release 1.1), with its fix
 and the test or run that covers it. Testbench runs are named by their
 ``+test=`` argument, as runs of the top testbench or of the lane testbench.
@@ -470,7 +470,31 @@ or to sign-off and has not been run yet.
        rounds are unchanged.
      - The placement checked on top-cts-b1's database with a report of
        those two gates (``runs/top_closing_1_1.rst``). ``make antenna-top``
-       on the next build: to be run.
+       in signoff-build-10: 0 gates over the limit.
+   * - S25
+     - The AXI port takes a transfer after the core has entered reset. With
+       ``aresetn`` high, ``rst_n`` captured low at an ``aclk`` edge P and
+       AW and W of ``CONTROL.arm`` waiting, the engine enters reset at
+       R = P + 1 and the handshake comes at R + 1. The write gets OKAY, but
+       the arm reaches a frame controller in reset and is lost. Handshakes
+       can come up to R + 4, because the port sees the reset through
+       ``core_alive`` and ``core_up``.
+     - serious
+     - Not fixed. The port can come to one ``aclk`` edge after R, but not to
+       none. Under the 8.7 ns output budget the ready that the master
+       samples at P + 2 must leave its register at P, when only the
+       asynchronous ``rst_n`` pin holds the news. Clearing the ready
+       registers with the synchronized reset moves them 8.695 ns minus the
+       reset's delay before P + 2, so the master could see a handshake that
+       the slave never records. Entering reset later fails the
+       specification's reset timing in the top testbench. With one more
+       ``clk`` stage ahead of the core, ``+test=core_reset`` fails on
+       "overrun 1 cycles before rst_n: STATUS.overrun 1, expected 0". With
+       two, it fails on "res_valid high while the core domain is in reset".
+       The window is stated in the interface specification, section Where
+       requests meet.
+     - No test of the window. The two failing runs of the top testbench
+       named here were made on copies of the RTL with those stages.
    * - R14
      - Cosine and sine computed a frame ahead are late for a scan's first
        frame. At N = 16 without blanking, the arm loads the shadows at one

@@ -723,6 +723,14 @@ resource or cycle.
        refused.
    * - A core reset while an AXI transfer is accepted but not answered
      - The transfer completes, and its response is held until it is taken.
+   * - An AXI transfer presented as the core enters reset. Take edge R as
+       the ``clk`` edge at which the synchronized reset reaches the engine.
+     - A ready raised before the port has seen the reset can still be taken
+       at either of the first two ``aclk`` edges after R (up to R + 4 when R
+       is an ``aclk`` edge, R + 3 otherwise), and no handshake is taken
+       after that until the release. The transfer completes with its usual
+       response. A write taken after R updates the register file, but an
+       arm in it is lost, because the engine is in reset.
    * - A core reset after AW is accepted and before W is
      - ``s_axi_wready`` stays low during the reset. W is accepted after the
        reset, and the write completes normally.
@@ -755,8 +763,10 @@ reset.
      - ``res_valid`` is low. Results inside the engine are lost.
      - Not affected
    * - AXI port
-     - ``awready``, ``wready`` and ``arready`` are low. Accepted transfers
-       complete and their responses are held until taken.
+     - ``awready``, ``wready`` and ``arready`` are low from the third
+       ``aclk`` edge after the engine enters reset (see Where requests
+       meet). Accepted transfers complete and their responses are held
+       until taken.
      - Every ready and valid output is low, and transfers in progress are
        abandoned. A write that would take effect at or after the ``aclk``
        edge at which the reset reaches the register file is lost, an arm or

@@ -732,9 +732,13 @@ its overrun this way, and the interface specification gives the cycles in its
 table Where requests meet. ``res_valid`` stays low and beats are ignored while the
 core is in reset. The SRAM contents are kept, but the first-frame rule
 restarts every pixel at the next scan. The register file keeps its values. The
-AXI port accepts no new transfer while the core is in reset, but it completes
-every transfer that it has already accepted and holds the response until it
-is taken.
+AXI port learns of the core reset through ``core_up``, an ``aclk`` register of
+the core's ``core_alive``, so a ready that it has already raised can still be
+taken at the first two ``aclk`` edges after the engine enters reset. After
+that it accepts no new transfer until the release. It completes every
+transfer that it has accepted and holds the response until it is taken. A
+write taken after the engine has entered reset updates the register file, but
+an arm in it is lost.
 
 An AXI reset alone returns the register file and the AXI port to their reset
 values, with every ready and valid output low, and clears the sticky status
