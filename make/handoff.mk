@@ -163,3 +163,9 @@ test-handoff-views:
 	$(call bad_sdc,sdc_inside,hxe_lane,inside)
 	bash scripts/expect_failure "lane constraints that leave registered ports 0.5 ns inside instead of 2.0 ns" \
 	  $(call sdc_case,sdc_inside,hxe_lane)
+	rm -rf $(HANDOFF_VIEWS_TESTS)/signoff_no_inputs
+	$(PYTHON_EXE) $(HANDOFF_CASES)/write_bad_signoff.py $(TOP_SIGNOFF) $(HANDOFF_VIEWS_TESTS)/signoff_no_inputs
+	bash scripts/expect_failure "a top sign-off run whose tables lose every endpoint reached from an input port" \
+	  $(HANDOFF_CHECK) --handoff $(HANDOFF) --signoff $(HANDOFF_VIEWS_TESTS)/signoff_no_inputs \
+	  --lane-signoff $(LANE_SIGNOFF) --out $(HANDOFF_VIEWS_TESTS)/signoff_no_inputs_check --only sdc --levels hxe_top \
+	  --modes func

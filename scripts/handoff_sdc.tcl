@@ -106,6 +106,10 @@ sta::set_gated_clk_checks_enabled 1
 # Report the worst slack of each kind of check, and of each port's paths
 # Each endpoint counts with its worst path alone, as in sign-off's timing
 # table, so a port that no endpoint's worst path starts from is not listed.
+# Every endpoint's worst slack goes to a file, so that a port listed on one
+# side only can be compared at its endpoint.
+set ends_file [file join $::env(SDC_OUT) "ends_[string map {" " _} $label].tsv"]
+set ends_channel [open $ends_file w]
 foreach side {max min} {
   set worst {}
   set ports {}
@@ -117,6 +121,8 @@ foreach side {max min} {
     }
     set pin [$end pin]
     set start [get_property $end startpoint]
+    puts $ends_channel [format "%s\t%s\t%.6f\t%s" $side [get_full_name $pin] [expr {$slack * 1e9}] \
+      [get_full_name $start]]
     if {[$pin is_top_level_port]} {
       set port [get_full_name $pin]
     } elseif {[$start is_top_level_port]} {
@@ -124,16 +130,29 @@ foreach side {max min} {
     } else {
       continue
     }
-    if {![dict exists $ports $port] || $slack < [dict get $ports $port]} {
-      dict set ports $port $slack
+    if {![dict exists $ports $port] || $slack < [lindex [dict get $ports $port] 0]} {
+      dict set ports $port [list $slack [get_full_name $pin]]
     }
   }
   dict for {role slack} $worst {
     puts [format "SLACK %s %s %.6f" $side $role [expr {$slack * 1e9}]]
   }
-  dict for {port slack} $ports {
-    puts [format "PORT %s %s %.6f" $side $port [expr {$slack * 1e9}]]
+  dict for {port entry} $ports {
+    lassign $entry slack pin
+    puts [format "PORT %s %s %.6f %s" $side $port [expr {$slack * 1e9}] $pin]
   }
   puts [format "WORST %s %.6f" $side [expr {[sta::worst_slack_cmd $side] * 1e9}]]
+
+  # Give the worst path from each data input, whether or not it is the worst at its endpoint
+  foreach port [all_inputs -no_clocks] {
+    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      continue
+    }
+    set path [lindex $paths 0]
+    puts [format "FROM %s %s %.6f %s" $side [get_full_name $port] [expr {[$path slack] * 1e9}] \
+      [get_full_name [$path pin]]]
+  }
 }
+close $ends_channel
 puts "SDC DONE $label"
