@@ -32,6 +32,19 @@ The ports, registers and protocols are specified in the
 Height extraction engine interface, and the function in the Height extraction
 engine specification.
 
+Release 1.1 narrows the top to a die of 3,518.88 x 2,661.12 um with a core
+of 3,478.56 x 2,615.76 um (1.32985 : 1), on a 379.68 um spine, from
+signoff-build-11 (record signoff-build-11: release 1.1 signed off). Its
+lanes, pins, pin order, supply pins, clocks, modes and port budgets are
+those described below, and its lane views are the same files. The top's
+figures below (abstract outline, Liberty arcs, clock arrivals, IR, EM and
+crossing skew) were read on release 1.0's layout and have not been re-read
+on release 1.1, apart from these. In signoff-build-11 the top's setup slack
+is +0.1035 ns at slow and its hold slack +0.063 ns at fast, the worst
+crossing skew is 0.134 ns at slow and 0.038 ns at fast, the IR drop 0.31%
+(0.87% with the lane's), and the worst electromigration ratio 0.436 on
+Metal1. ``make check-handoff`` passed on release 1.1's hand-off.
+
 Hand-off
 ========
 

@@ -713,6 +713,16 @@ with the tree.
      - not run
      - not read
      - Release 1.1 top: clock slew, lane pin diodes and setup
+   * - signoff-build-11
+     - ``hxe_top``
+     - GDS after the third closing round, SIGNOFF PASS, all 24 steps
+     - +0.1035 (sign-off)
+     - 0
+     - +0.063 (fast, sign-off)
+     - 0
+     - 0
+     - 735,993 um\ :sup:`2` of cells
+     - signoff-build-11: release 1.1 signed off, every step passing
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
