@@ -26,6 +26,7 @@
     "rtl/hxe_pixel_pins.sv",
     "rtl/hxe_refine.sv",
     "rtl/hxe_regfile.sv",
+    "rtl/hxe_reset_delay.sv",
     "rtl/hxe_reset_sync.sv",
     "rtl/hxe_result_queue.sv",
     "rtl/hxe_shadow.sv",

@@ -3,6 +3,7 @@
 module hxe_axi_slave (
   input  logic        aclk,
   input  logic        rst_n,
+  input  logic        core_released,
   input  logic        core_alive,
 
   input  logic        s_axi_awvalid,
@@ -106,6 +107,8 @@ module hxe_axi_slave (
   end
 
   // Offer ready for one cycle at a time, because the valid inputs are seen a cycle late
+  // The synchronized core reset closes the port two clk cycles before the
+  // engine enters reset, so a ready already raised is taken in time.
   always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_awready <= 1'b0;
@@ -115,9 +118,9 @@ module hxe_axi_slave (
       wready_last <= 1'b0;
       arready_last <= 1'b0;
     end else begin
-      s_axi_awready <= core_up & ~s_axi_awready & ~address_present & ~s_axi_bvalid;
-      s_axi_wready <= core_up & ~s_axi_wready & ~data_present & ~s_axi_bvalid;
-      s_axi_arready <= core_up & ~s_axi_arready & ~read_accepted & ~s_axi_rvalid;
+      s_axi_awready <= core_up & core_released & ~s_axi_awready & ~address_present & ~s_axi_bvalid;
+      s_axi_wready <= core_up & core_released & ~s_axi_wready & ~data_present & ~s_axi_bvalid;
+      s_axi_arready <= core_up & core_released & ~s_axi_arready & ~read_accepted & ~s_axi_rvalid;
       awready_last <= s_axi_awready;
       wready_last <= s_axi_wready;
       arready_last <= s_axi_arready;

@@ -66,6 +66,7 @@ module hxe_top #(
   // Start the drain 24 cycles after the last beat reached the lanes, after its write-back
   localparam int DRAIN_WAIT = STREAM_DELAY + 24;
 
+  logic         core_released;
   logic         core_rst_n;
   logic         axi_rst_n;
 
@@ -248,7 +249,18 @@ module hxe_top #(
     .clk       (clk),
     .raw_rst_n (rst_n),
     .test_mode (test_mode),
-    .rst_n     (core_rst_n)
+    .rst_n     (core_released)
+  );
+
+  // Reset the engine two cycles after the AXI port closes
+  // The AXI ready outputs leave their registers an aclk edge before they are
+  // sampled, so the port sees the synchronized reset first and the engine
+  // enters reset only once no ready raised before it can still be taken.
+  hxe_reset_delay u_core_reset_delay (
+    .clk                (clk),
+    .synchronized_rst_n (core_released),
+    .test_mode          (test_mode),
+    .rst_n              (core_rst_n)
   );
 
   hxe_reset_sync u_axi_reset (
@@ -276,6 +288,7 @@ module hxe_top #(
   hxe_axi_slave u_axi_slave (
     .aclk          (aclk),
     .rst_n         (axi_rst_n),
+    .core_released (core_released),
     .core_alive    (core_alive),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),

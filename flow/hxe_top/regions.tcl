@@ -82,7 +82,7 @@ proc fence {name members left bottom right top} {
 # crossing, register file, frame control, phase generator, stream split and
 # status counters
 set foot [region_members {
-  u_pixel_pins/* u_core_reset/* u_axi_reset/* u_axi_slave/* u_regfile/* u_shadow/*
+  u_pixel_pins/* u_core_reset/* u_core_reset_delay/* u_axi_reset/* u_axi_slave/* u_regfile/* u_shadow/*
   u_frame_ctrl/* u_phase_gen/* u_stream_split/* u_*_counter/*
 }]
 foreach bterm [$block getBTerms] {
