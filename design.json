@@ -79,6 +79,7 @@
       "+test=filters",
       "+test=drain_hold",
       "+test=core_reset",
+      "+test=reset_transfers",
       "+test=axi_reset",
       "+test=frames",
       "+test=continuous",

@@ -288,9 +288,9 @@ module hxe_top_tb;
     results_count = 0;
     expected.delete();
 
-    // An overrun event survives only if it reaches the register file by the edge after this one,
-    // at which the synchronized reset clears the core
-    foreach (overrun_due[i]) if (overrun_due[i] <= cycle + 1) overrun_recorded = 1;
+    // An overrun event survives only if it reaches the register file by this edge, just after which the
+    // core is cleared
+    foreach (overrun_due[i]) if (overrun_due[i] <= cycle) overrun_recorded = 1;
     overrun_due.delete();
     overrun = overrun_recorded;
   endfunction
@@ -626,13 +626,16 @@ module hxe_top_tb;
   bit hold_markers;
   int ready_percent;
   longint valid_beats;
-  int core_reset_cycles;
+  // rst_n as the pins captured it at the last nine clk edges, the latest in bit 0. Below, C and E are the
+  // first edges at which the pins capture rst_n low and high again.
+  logic [8:0] core_pins;
   int core_release_cycles;
   int axi_release_cycles;
-  bit was_in_reset;
   longint drain_result_start;
   longint drain_span;
   bit forked_done;
+  logic [31:0] transfer_data;
+  logic [1:0] transfer_response;
   bit drain_released;
 
   // Hold a marker back while results of a drain are leaving and while an arm is in flight, because the
@@ -667,15 +670,15 @@ module hxe_top_tb;
     else res_ready <= chance(ready_percent);
   end
 
-  // Feed the scoreboard with what crossed the pins
+  // Feed the scoreboard with what crossed the pins. The engine still works at C + 3 and is cleared just
+  // after it, and its first working edge after the release is E + 4.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      core_reset_cycles <= core_reset_cycles + 1;
-      core_release_cycles <= 0;
+    core_pins <= {core_pins[7:0], rst_n};
+    if (!rst_n) core_release_cycles <= 0;
+    else core_release_cycles <= core_release_cycles + 1;
+    if (!core_pins[2]) begin
       model_core_reset();
-    end else begin
-      core_reset_cycles <= 0;
-      core_release_cycles <= core_release_cycles + 1;
+    end else if (core_pins[3]) begin
       while (overrun_due.size() > 0 && overrun_due[0] <= cycle) begin
         overrun_recorded = 1;
         void'(overrun_due.pop_front());
@@ -771,15 +774,9 @@ module hxe_top_tb;
                    res_valid && !res_ready |=> res_valid && $stable({res_last, res_quality, res_height}))
     else fail("res_valid dropped or the result changed while res_ready was low");
 
-  // No result while the core domain is in reset
-  assert property (@(posedge clk) disable iff (!checks_on)
-                   (!rst_n && core_reset_cycles >= 3) || (rst_n && was_in_reset && core_release_cycles < 2) |-> !res_valid)
+  // No result from C + 4 to E + 4
+  assert property (@(posedge clk) disable iff (!checks_on) core_pins[4:3] != 2'b11 |-> !res_valid)
     else fail("res_valid high while the core domain is in reset");
-
-  always @(posedge clk) begin
-    if (!rst_n && core_reset_cycles >= 3) was_in_reset <= 1;
-    else if (rst_n && core_release_cycles >= 2) was_in_reset <= 0;
-  end
 
   // No AXI transfer is accepted while either domain is in reset
   always @(posedge aclk) begin
@@ -788,15 +785,27 @@ module hxe_top_tb;
     if (checks_on && !aresetn) model_axi_reset();
   end
 
+  // The ready outputs are low from the first aclk edge after C + 1 until the second aclk edge after E + 4,
+  // so they are checked at the aclk edges from C + 4 to E + 8
   assert property (@(posedge aclk) disable iff (!checks_on)
-                   core_reset_cycles >= 8 || (was_in_reset && rst_n && core_release_cycles < 2)
-                   |-> !(s_axi_awready || s_axi_wready || s_axi_arready))
+                   core_pins[8:3] != 6'b111111 |-> !(s_axi_awready || s_axi_wready || s_axi_arready))
     else fail("AXI ready high while the core domain is in reset");
 
   assert property (@(posedge aclk) disable iff (!checks_on)
                    aresetn && axi_release_cycles == 0 && axi.reset_cycles >= 3
                    |-> !(s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
     else fail("AXI ready or valid high in the first cycle after aresetn");
+
+  // Note the aclk edge of the latest handshake on each request channel
+  longint aw_handshake_edge;
+  longint w_handshake_edge;
+  longint ar_handshake_edge;
+
+  always @(posedge aclk) begin
+    if (s_axi_awvalid && s_axi_awready) aw_handshake_edge = cycle;
+    if (s_axi_wvalid && s_axi_wready) w_handshake_edge = cycle;
+    if (s_axi_arvalid && s_axi_arready) ar_handshake_edge = cycle;
+  end
 
   // Register access
 
@@ -1599,22 +1608,24 @@ module hxe_top_tb;
       note("core_reset: rst_n asserted at four successive cycles of a drain");
       check_counters();
 
-      // frame markers that set the overrun status shortly before a core reset
-      overrun_near_reset(0, 0, 0);
-      overrun_near_reset(1, 0, 0);
-      overrun_near_reset(2, 1, 0);
-      overrun_near_reset(2, 0, 1);
-      overrun_near_reset(3, 1, 1);
+      // frame markers that set the overrun status just before, at and just after the capture of rst_n low
+      overrun_near_reset(-1, 0, 0);
+      overrun_near_reset(-1, 1, 0);
+      overrun_near_reset(0, 0, 1);
+      overrun_near_reset(0, 1, 0);
+      overrun_near_reset(1, 0, 1);
+      overrun_near_reset(1, 1, 1);
       ready_percent = 100;
     endtask
 
     // Send a marker while an arm waits behind a held drain, which sets STATUS.overrun, and capture rst_n
-    // low the given number of cycles after it. The marker's own capture edge is or is not an aclk edge,
-    // and the bit must then read as kept.
-    static task automatic overrun_near_reset(input int cycles_before, input bit on_aclk_edge, input bit kept);
+    // low the given number of cycles after it, or before it when negative. The marker's own capture edge
+    // is or is not an aclk edge, and the bit must then read as kept.
+    static task automatic overrun_near_reset(input int cycles_after, input bit on_aclk_edge, input bit kept);
       beat_t entry;
       logic [31:0] data;
       string where;
+      int gap;
 
       // one scan of one frame, its results held, and an arm behind them
       reg_write(STATUS, 32'h08);
@@ -1625,17 +1636,19 @@ module hxe_top_tb;
       arm(0);
       wait_cycles(CONTROL_GUARD);
 
-      // the marker, then rst_n at a falling edge of clk
+      // the marker behind idle cycles when rst_n goes first, then rst_n at a falling edge of clk
+      gap = cycles_after < 0 ? -cycles_after : 0;
       @(posedge aclk);
-      if (on_aclk_edge) @(posedge clk);
+      if (on_aclk_edge != (gap % 2 == 1)) @(posedge clk);
       if (!marker_safe() || beat_queue.size() != 0) fail("overrun: the marker cannot go out");
+      push_gap(gap);
       entry.valid = 1;
       entry.frame_start = 1;
       entry.line_start = 1;
       entry.data = beat_data(0, 0);
       beat_queue.push_back(entry);
       @(negedge clk);
-      repeat (cycles_before) @(negedge clk);
+      repeat (gap + cycles_after) @(negedge clk);
       rst_n = 0;
       wait_cycles(8);
       if (beat_queue.size() != 0) fail("overrun: the marker was held back");
@@ -1645,12 +1658,139 @@ module hxe_top_tb;
       // the overrun reads as the rule has it, and the engine is idle with every count cleared
       reg_read(STATUS, data);
       where = on_aclk_edge ? "on" : "off";
-      note($sformatf("core_reset: marker %0d cycles before rst_n, captured %s an aclk edge: STATUS %08h", cycles_before,
-                     where, data));
-      if (data[3] !== kept) fail($sformatf("overrun %0d cycles before rst_n: STATUS.overrun %0d, expected %0d", cycles_before,
-                                           data[3], kept));
+      note($sformatf("core_reset: rst_n captured low %0d cycles after a marker captured %s an aclk edge: STATUS %08h",
+                     cycles_after, where, data));
+      if (data[3] !== kept) fail($sformatf("rst_n %0d cycles after an overrun marker: STATUS.overrun %0d, expected %0d",
+                                           cycles_after, data[3], kept));
       check_register(STATUS, "STATUS after an overrun next to a core reset");
       check_counters();
+    endtask
+
+    // R5: a CONTROL arm, and on its own a STATUS read, first sampled at every aclk edge from nine clk cycles
+    // before to six after the capture of rst_n low, so at both aclk phases. An idle port offers ready every
+    // other aclk cycle, so each offset is run with ready high and with ready low at that first edge. Reads
+    // go first, while the engine stays idle.
+    static task automatic test_reset_transfers();
+      int early;
+      int late;
+      string kind_name;
+      axi.response_delay = 8;
+      for (int kind = 0; kind < 2; kind++) begin
+        early = 0;
+        late = 0;
+        for (int offset = -9; offset <= 6; offset++) begin
+          transfer_at_reset(kind == 1, offset, 1, early, late);
+          transfer_at_reset(kind == 1, offset, 0, early, late);
+        end
+        kind_name = kind == 1 ? "arms" : "reads";
+        note($sformatf("reset_transfers: %0d %s accepted before the engine's reset, %0d after the release", early,
+                       kind_name, late));
+        if (early == 0 || late == 0) fail("reset_transfers: the offsets do not reach both sides of the reset");
+      end
+      axi.response_delay = 0;
+    endtask
+
+    static function automatic string from_reset(longint edge_at, longint reset_edge);
+      longint offset;
+      offset = edge_at - reset_edge;
+      return $sformatf("C%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+    endfunction
+
+    // A handshake may come up to the engine's reset edge C + 3, and again once the ready outputs may rise
+    static function automatic void check_handshake(string what, string channel, longint edge_at, longint reset_edge,
+                                                   longint ready_edge);
+      if (edge_at < 0) fail($sformatf("%s: %s never accepted", what, channel));
+      else if (edge_at > reset_edge + 3 && edge_at <= ready_edge)
+        fail($sformatf("%s: %s handshake at %s, after the engine's reset edge C+3 and not after %s (%s)", what,
+                       channel, from_reset(edge_at, reset_edge), from_reset(ready_edge, reset_edge),
+                       "the second aclk edge after E+4"));
+    endfunction
+
+    // Present one transfer first at aclk edge C + offset, with rst_n captured low at C and high again at
+    // E = C + 40. An arm accepted at H reaches the engine at H + 3, so it takes effect only from the
+    // engine's first working edge E + 4 on.
+    static task automatic transfer_at_reset(input bit arm, input int offset, input bit offered, inout int early,
+                                            inout int late);
+      longint present_edge;
+      longint reset_edge;
+      longint release_edge;
+      longint ready_edge;
+      longint accepted_edge;
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [31:0] want;
+      string phase;
+      string what;
+
+      // place the edges from a falling clk edge in the high half of aclk, where ready holds the value that
+      // the next aclk edge samples
+      @(negedge clk);
+      if (!aclk) @(negedge clk);
+      present_edge = cycle + 17;
+      if ((arm ? s_axi_awready : s_axi_arready) != offered) present_edge += 2;
+      reset_edge = present_edge - offset;
+      release_edge = reset_edge + 40;
+      ready_edge = release_edge + ((release_edge - present_edge) % 2 == 0 ? 8 : 7);
+      phase = offset % 2 == 0 ? "on" : "off";
+      what = $sformatf("%s first sampled at %s, C %s an aclk edge, ready %0d", arm ? "CONTROL arm" : "STATUS read",
+                       from_reset(present_edge, reset_edge), phase, offered);
+      aw_handshake_edge = -1;
+      w_handshake_edge = -1;
+      ar_handshake_edge = -1;
+      forked_done = 0;
+
+      // drive rst_n and the transfer at falling clk edges
+      while (cycle != release_edge) begin
+        @(negedge clk);
+        if (cycle == reset_edge) rst_n = 0;
+        if (cycle == release_edge) rst_n = 1;
+        if (cycle == present_edge - 1) begin
+          fork
+            begin
+              if (arm) axi.write(CONTROL, 32'h1, 4'hF, 1, transfer_response);
+              else axi.read(STATUS, 1, transfer_data, transfer_response);
+              forked_done = 1;
+            end
+          join_none
+        end
+      end
+
+      // every accepted transfer is answered
+      while (!forked_done && cycle < release_edge + 100) @(posedge clk);
+      if (!forked_done) begin
+        fail($sformatf("%s: no response by %s", what, from_reset(cycle, reset_edge)));
+        axi.abort = 1;
+        while (!forked_done) @(posedge clk);
+        axi.abort = 0;
+      end else if (transfer_response !== OKAY) begin
+        fail($sformatf("%s: response %0d, expected OKAY", what, transfer_response));
+      end else if (!arm && transfer_data !== model_register_value(STATUS)) begin
+        fail($sformatf("%s: STATUS %08h, expected %08h", what, transfer_data, model_register_value(STATUS)));
+      end
+
+      // no handshake between the engine's reset edge and the release
+      if (arm) begin
+        check_handshake(what, "AW", aw_handshake_edge, reset_edge, ready_edge);
+        check_handshake(what, "W", w_handshake_edge, reset_edge, ready_edge);
+        accepted_edge = aw_handshake_edge > w_handshake_edge ? aw_handshake_edge : w_handshake_edge;
+        if (aw_handshake_edge < 0 || w_handshake_edge < 0) accepted_edge = -1;
+      end else begin
+        check_handshake(what, "AR", ar_handshake_edge, reset_edge, ready_edge);
+        accepted_edge = ar_handshake_edge;
+      end
+      if (accepted_edge >= 0 && accepted_edge <= reset_edge + 3) early++;
+      if (accepted_edge > ready_edge) late++;
+
+      // the engine is busy after the release only when the arm reached it at a working edge
+      if (arm && accepted_edge >= 0 && accepted_edge + 3 >= release_edge + 4) model_arm();
+      wait_cycles(4);
+      axi.read(STATUS, 0, data, response);
+      want = model_register_value(STATUS);
+      note($sformatf("reset_transfers: %s, accepted at %s, STATUS %08h after the release", what,
+                     accepted_edge < 0 ? "none" : from_reset(accepted_edge, reset_edge), data));
+      if (response !== OKAY || data !== want)
+        fail($sformatf("%s: STATUS after the release %08h response %0d, expected %08h (%s)", what, data, response, want,
+                       want[0] ? "busy" : "idle"));
     endtask
 
     // R5: AXI reset alone in mid-traffic, access in the first cycle after
@@ -2253,10 +2393,9 @@ module hxe_top_tb;
     hold_markers = 0;
     ready_percent = 100;
     valid_beats = 0;
-    core_reset_cycles = 0;
+    core_pins = '1;
     core_release_cycles = 0;
     axi_release_cycles = 0;
-    was_in_reset = 0;
     drain_result_start = -1;
     drain_span = 0;
     blank_percent = 20;
@@ -2268,6 +2407,9 @@ module hxe_top_tb;
     foreach (store_valid[lane, k]) store_valid[lane][k] = 0;
     foreach (store_scan[lane, k]) store_scan[lane][k] = 0;
     scan_id = 0;
+    aw_handshake_edge = -1;
+    w_handshake_edge = -1;
+    ar_handshake_edge = -1;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2284,6 +2426,7 @@ module hxe_top_tb;
       "filters": Bench::test_filters();
       "drain_hold": Bench::test_drain_hold();
       "core_reset": Bench::test_core_reset();
+      "reset_transfers": Bench::test_reset_transfers();
       "axi_reset": Bench::test_axi_reset();
       "frames": Bench::test_frames();
       "continuous": Bench::test_continuous();
