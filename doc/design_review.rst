@@ -480,21 +480,25 @@ or to sign-off and has not been run yet.
        can come up to R + 4, because the port sees the reset through
        ``core_alive`` and ``core_up``.
      - serious
-     - Not fixed. The port can come to one ``aclk`` edge after R, but not to
-       none. Under the 8.7 ns output budget the ready that the master
-       samples at P + 2 must leave its register at P, when only the
-       asynchronous ``rst_n`` pin holds the news. Clearing the ready
-       registers with the synchronized reset moves them 8.695 ns minus the
-       reset's delay before P + 2, so the master could see a handshake that
-       the slave never records. Entering reset later fails the
-       specification's reset timing in the top testbench. With one more
-       ``clk`` stage ahead of the core, ``+test=core_reset`` fails on
-       "overrun 1 cycles before rst_n: STATUS.overrun 1, expected 0". With
-       two, it fails on "res_valid high while the core domain is in reset".
-       The window is stated in the interface specification, section Where
-       requests meet.
-     - No test of the window. The two failing runs of the top testbench
-       named here were made on copies of the RTL with those stages.
+     - Fixed. The AXI ready registers take the synchronized core reset,
+       and the engine takes it through two more ``clk`` flip-flops
+       (``hxe_reset_delay``), for assertion and release alike. With C the
+       edge at which the pins capture ``rst_n`` low, the ready outputs are
+       low after the first ``aclk`` edge after C + 1 and the engine enters
+       reset just after C + 3, so a ready raised before is taken at C + 3 at
+       the latest and the outputs stay on ``aclk`` registers. The
+       specification's reset timing moved by two ``clk`` edges, and the top
+       testbench's core-reset expectations with it (specification, section
+       Resets).
+     - ``+test=reset_transfers``: a ``CONTROL`` arm and, apart, a
+       ``STATUS`` read first presented at every ``aclk`` edge from C - 9 to
+       C + 6, at both phases, with ready high and low at that edge. It
+       checks that no handshake comes after C + 3 until the release, that
+       each transfer is answered, and ``STATUS`` after the release. On the
+       RTL before the fix it fails on "AXI ready high while the core domain
+       is in reset", and with that check taken out of a copy on "AR
+       handshake at C+4, after the engine's reset edge C+3". An arm that
+       takes effect after a reset of one or two cycles is not tested.
    * - R14
      - Cosine and sine computed a frame ahead are late for a scan's first
        frame. At N = 16 without blanking, the arm loads the shadows at one

@@ -379,8 +379,10 @@ Resets
 domain. Both are active low and asynchronous at the pin. Each passes through
 its own two-flip-flop synchronizer on its own clock, and that clock must keep
 running while the reset is asserted. The assertion and the release reach the
-logic at the second edge of that clock after the pin changes. The lanes get the
-synchronized core reset from the top. Either reset can be asserted alone, also
+logic at the second edge of that clock after the pin changes, except that
+the engine behind the AXI port takes the core reset two ``clk`` edges later,
+so that the port has closed first. The lanes get this delayed core reset from
+the top. The interface specification, section Resets, gives the edges. Either reset can be asserted alone, also
 in mid-traffic. The top testbench covers both cases (``+test=core_reset`` and
 ``+test=axi_reset``, which pass in the sign-off of signoff-build-5).
 

@@ -681,17 +681,18 @@ resource or cycle.
    * - A write of ``STATUS`` that clears a bit in the cycle in which the
        engine sets it
      - The bit stays set.
-   * - A frame marker that sets ``STATUS.overrun``, followed closely by a
-       core reset. Take edge M as the ``clk`` edge at which the pins capture
-       the marker and edge M + k as the first one at which they capture
+   * - A frame marker that sets ``STATUS.overrun``, close to a core reset.
+       Take edge M as the ``clk`` edge at which the pins capture the marker
+       and edge M + k as edge C, the first one at which they capture
        ``rst_n`` low.
      - The register file takes the overrun at the first ``aclk`` edge from
-       M + 3 on. The synchronized reset reaches the engine just after edge
-       M + k + 1 and clears an overrun that has not been taken by then.
-       ``STATUS.overrun`` is therefore set for k of 3 or more, and for k = 2
-       when M is not an ``aclk`` edge. For k of 0 or 1, and for k = 2 when M
-       is an ``aclk`` edge, the overrun is lost and the bit keeps the value
-       it had. ``OVERRUN_FRAMES`` reads 0 after the reset in every case.
+       M + 3 on. The engine enters reset just after edge M + k + 3 and
+       clears an overrun that has not been taken by then.
+       ``STATUS.overrun`` is therefore set for k of 1 or more, and for k = 0
+       when M is not an ``aclk`` edge. For k = 0 when M is an ``aclk`` edge,
+       and for a marker captured after edge C, the overrun is lost and the
+       bit keeps the value it had. ``OVERRUN_FRAMES`` reads 0 after the
+       reset in every case.
    * - ``clear_counters`` in the cycle in which a counter counts
      - The counter is cleared, and the count of that cycle is lost.
    * - A configuration register written during a scan or drain
@@ -723,14 +724,19 @@ resource or cycle.
        refused.
    * - A core reset while an AXI transfer is accepted but not answered
      - The transfer completes, and its response is held until it is taken.
-   * - An AXI transfer presented as the core enters reset. Take edge R as
-       the ``clk`` edge at which the synchronized reset reaches the engine.
-     - A ready raised before the port has seen the reset can still be taken
-       at either of the first two ``aclk`` edges after R (up to R + 4 when R
-       is an ``aclk`` edge, R + 3 otherwise), and no handshake is taken
-       after that until the release. The transfer completes with its usual
-       response. A write taken after R updates the register file, but an
-       arm in it is lost, because the engine is in reset.
+   * - An AXI transfer presented as the core enters reset (edges C and E
+       as in Resets)
+     - The last handshake can come at the first ``aclk`` edge after C + 1,
+       which is C + 2 when C is an ``aclk`` edge and C + 3 otherwise. The
+       engine enters reset just after C + 3, so no handshake comes after
+       that until the release. Each accepted transfer completes with its
+       usual response. The arm of a write whose later handshake is at
+       ``aclk`` edge H reaches the engine at ``clk`` edge H + 3. An arm that
+       reaches it by C + 3 is cancelled by the reset, and one that reaches
+       it in reset is lost, so after a reset of more than two cycles the
+       engine is idle. Only after a reset so short that the engine works
+       again at H + 3 (E + 4 at or before H + 3) does such an arm take
+       effect after the release.
    * - A core reset after AW is accepted and before W is
      - ``s_axi_wready`` stays low during the reset. W is accepted after the
        reset, and the write completes normally.
@@ -744,10 +750,14 @@ Resets
 
 Each reset is synchronized by two flip-flops on its own clock, so its
 assertion and its release reach the logic at the second edge of that clock
-after the pin changes. Hold each reset low across at least one rising edge of
-its own clock. An access that meets a reset is accepted later, because
-every port holds its ready or valid low while the logic behind it is in
-reset.
+after the pin changes. The engine behind the core reset takes it two
+``clk`` edges later, after the AXI port has closed. Take edge C as the
+first ``clk`` edge at which the pins capture ``rst_n`` low and edge E as
+the first at which they capture it high again. The engine is in reset from
+just after C + 3 to just after E + 3. Hold each reset low across at least
+one rising edge of its own clock. An access that meets a reset is accepted
+later, because every port holds its ready or valid low while the logic
+behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -763,10 +773,10 @@ reset.
      - ``res_valid`` is low. Results inside the engine are lost.
      - Not affected
    * - AXI port
-     - ``awready``, ``wready`` and ``arready`` are low from the third
-       ``aclk`` edge after the engine enters reset (see Where requests
-       meet). Accepted transfers complete and their responses are held
-       until taken.
+     - ``awready``, ``wready`` and ``arready`` are low after the first
+       ``aclk`` edge after C + 1 and can rise again at the second ``aclk``
+       edge after E + 4 (see Where requests meet). Accepted transfers
+       complete and their responses are held until taken.
      - Every ready and valid output is low, and transfers in progress are
        abandoned. A write that would take effect at or after the ``aclk``
        edge at which the reset reaches the register file is lost, an arm or
@@ -788,9 +798,9 @@ reset.
 After each reset you can expect the following in the first cycle in which the
 pins show the reset released.
 
-* After ``rst_n`` rises, the engine is idle. A beat is ignored, ``res_valid``
-  stays low and the AXI ready outputs rise once the core's release has
-  crossed to the AXI domain. An AXI access presented in that first cycle is
+* After ``rst_n`` rises, the engine is idle. Beats up to edge E + 3 are
+  ignored, ``res_valid`` stays low and the AXI ready outputs rise at the
+  second ``aclk`` edge after E + 4. An AXI access presented in that first cycle is
   accepted then and completes normally. An arm written then takes effect at
   once. The counters read 0, and the register file reads the values written
   before the reset.

@@ -715,30 +715,44 @@ own clock, which runs during reset. The synchronizer is two flip-flops whose
 data input is the raw reset, so the reset is synchronous both for assertion and
 for release, and no register sees an asynchronous edge from the other domain.
 The synchronized resets drive the asynchronous reset pins of their own
-domain's registers and are timed for recovery and removal. The lanes receive
-the synchronized core reset on their ``rst_n`` port and do not synchronize it
-again. Each domain learns the other domain's reset state only through a timed
+domain's registers and are timed for recovery and removal. The core's
+synchronized reset reaches the engine through two more flip-flops
+(``hxe_reset_delay``), for assertion and release alike, so that the AXI port
+closes before the engine enters reset. The lanes receive this delayed reset
+on their ``rst_n`` port and do not synchronize it again. Each domain learns the other domain's reset state only through a timed
 register path. In ``shift`` mode ``test_mode`` forces every synchronized reset
 inactive and every clock gate open.
 
 A core reset alone returns the engine to idle. It cancels the running scan,
 the drain and any pending arm, clears the lanes' pipelines and collision
 buffers, discards the results inside the engine and clears the counters. The
-sticky status bits are kept. An overrun is stretched over two ``clk`` cycles
-on its way to the ``aclk`` register file, and one that has not reached it
-when the synchronized reset clears the core is lost. Only a frame marker that
-the pins capture at most two cycles before they capture ``rst_n`` low can lose
-its overrun this way, and the interface specification gives the cycles in its
-table Where requests meet. ``res_valid`` stays low and beats are ignored while the
-core is in reset. The SRAM contents are kept, but the first-frame rule
-restarts every pixel at the next scan. The register file keeps its values. The
-AXI port learns of the core reset through ``core_up``, an ``aclk`` register of
-the core's ``core_alive``, so a ready that it has already raised can still be
-taken at the first two ``aclk`` edges after the engine enters reset. After
-that it accepts no new transfer until the release. It completes every
-transfer that it has accepted and holds the response until it is taken. A
-write taken after the engine has entered reset updates the register file, but
-an arm in it is lost.
+sticky status bits are kept. ``res_valid`` stays low and beats are ignored
+while the engine is in reset. The SRAM contents are kept, but the first-frame
+rule restarts every pixel at the next scan. The register file keeps its
+values.
+
+Take C as the ``clk`` edge at which the pins capture ``rst_n`` low and E as
+the edge at which they capture it high again. The engine enters reset just
+after edge C + 3, and it leaves reset just after edge E + 3, so E + 4 is its
+first working edge. A one-edge ``rst_n`` pulse resets it for one cycle. The
+AXI port takes the synchronized reset two edges earlier, at its ready
+registers. The ready outputs leave those registers at an ``aclk`` edge and
+are sampled by the master at the next one, so a ready raised before the
+port has seen the reset is taken at edge C + 3 at the latest, at either
+phase of ``aclk``, and no AW, W or AR handshake comes after the engine has
+entered reset. The port then accepts nothing until the release has crossed
+back through ``core_up``, an ``aclk`` register of the core's ``core_alive``.
+It completes every transfer that it has accepted and holds the response
+until it is taken. A core reset cancels an arm whose write is accepted
+before the engine enters reset, as it cancels a pending arm. The interface
+specification gives the edges of the ready outputs in its Resets table and
+the cases at the boundary in its table Where requests meet.
+
+An overrun is stretched over two ``clk`` cycles on its way to the ``aclk``
+register file, and one that has not reached it when the engine enters reset
+is lost. Only a frame marker that the pins capture at the edge at which they
+capture ``rst_n`` low, or later, can lose its overrun this way (table Where
+requests meet).
 
 An AXI reset alone returns the register file and the AXI port to their reset
 values, with every ready and valid output low, and clears the sticky status
@@ -1149,8 +1163,10 @@ operand of the peak envelope's square (``hxe_lane_envelope.sv``) fails the
 arithmetic run, which settles I and then Q of every pixel between 4,400 and
 8,000, where the peak must stay once the envelope stops rising. At the top,
 ``overrun_history`` never reset (``hxe_shadow.sv``) fails the ``core_reset``
-run, which reads ``STATUS.overrun`` back after markers 0 to 3 cycles before
-``rst_n`` (see Resets).
+run, which reads ``STATUS.overrun`` back after markers that the pins capture
+from one cycle before to one cycle after ``rst_n`` low (see Resets). The run
+with the testbench of commit ``736e471``, on an engine that enters a core
+reset two edges later, still catches it.
 
 With the result skid in place of the 40-entry result queue (Drain and result
 stream), the top's run gives 28 of 30, 16 of 20, 98.4% of lines and 96.4% of
