@@ -69,13 +69,17 @@ $(TOP_ECO2)/6_final.gds: $(TOP_ECO1)/6_final.gds $(STRICT_DECK)
 # lane drives, and those get no diode from the routing step (signoff-build-4:
 # two delay cells on lane2_drain_data[109] at ratios of 261 and 226).
 # The crossing trim is left out, because the second round has set it.
+# The cells within 20 um of a changed cell may move with it, because the
+# spine around the divider was full in signoff-build-12 and the legalizer
+# put the round's buffers out of reach of the path that they were to speed up.
 TOP_ECO3_MARGINS = slew 20 setup 0.1 hold 0.055 hold_setup 0.1
+TOP_ECO3_ROOM = 20
 $(ANTENNA)/hxe_top_eco2.lyrdb: $(TOP_ECO2)/6_final.gds $(STRICT_DECK)
 	$(call strict_antenna,hxe_top,$(TOP_ECO2)/6_final.gds,$@)
 
 $(TOP_FINAL)/6_final.gds: $(ANTENNA)/hxe_top_eco2.lyrdb
 	$(call eco_round,hxe_top,eco2,eco3,$(TOP_ECO3_MARGINS),ECO_ANTENNA_REPORT=$(ANTENNA)/hxe_top_eco2.lyrdb \
-	  ECO_CLOCK_TCL= ECO_ACCEPT="$(TOP_ECO2_ACCEPT)" ECO_PASSES=3)
+	  ECO_CLOCK_TCL= ECO_ACCEPT="$(TOP_ECO2_ACCEPT)" ECO_PASSES=3 ECO_ROOM=$(TOP_ECO3_ROOM))
 
 # Hand-off views of the routed top, one corner a session
 # The constraints are copied without the input driving cell, which the timing

@@ -79,6 +79,16 @@ foreach net [$block getNets] {
   }
 }
 
+# Record every cell's master and place, to find the cells that a repair adds or resizes
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+set ::cells_before [cell_places]
+
 # Take the fill out before any parasitics are set
 # Removed once they stood, the fillers left the estimator with changed nets
 # that it had not updated, and the first repair stopped (EST-0104).
@@ -229,6 +239,56 @@ repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin [dict get $margins hold] -setup_margin [dict get $margins hold_setup]
 
+# Legalize the cells that the repair added or resized, with their neighbours
+# Where the spine is full, the incremental legalizer moves a new cell to the
+# nearest free sites, however far. In signoff-build-12's second top round it
+# put two new buffers 128 um from the divider path that they were to speed
+# up, and each pass read that path worse once routed (-0.616, -0.626 and
+# -0.685 ns). Here the cells within the given distance of a changed cell may
+# move as well, so the legalizer can shift a few neighbours in their rows,
+# and every other cell stays where it is.
+proc make_room {distance} {
+  set block [ord::get_db_block]
+  set margin [expr {round($distance * [$block getDbUnitsPerMicron])}]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $::cells_before $name] || [dict get $::cells_before $name] ne $now} {
+      if {[string match CORE* [[$inst getMaster] getType]] && ![$inst isFixed]} {
+        lappend changed [$inst getBBox]
+      }
+    }
+  }
+  set locked {}
+  set movable 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || ![string match CORE* [[$inst getMaster] getType]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    foreach area $changed {
+      if {[$box xMax] >= [$area xMin] - $margin && [$box xMin] <= [$area xMax] + $margin &&
+          [$box yMax] >= [$area yMin] - $margin && [$box yMin] <= [$area yMax] + $margin} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      incr movable
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "ECO: [llength $changed] changed cells, $movable cells free to move within $distance um of them"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Legalize and route the cells and nets that the repair changed
 proc place_and_route {before incremental reports} {
   set block [ord::get_db_block]
@@ -238,7 +298,10 @@ proc place_and_route {before incremental reports} {
   # cell move took the wires off 2,501 nets, and their global route did not
   # finish.
   set incremental_placement [expr {[info exists ::env(ECO_KEEP_PLACED)] && $::env(ECO_KEEP_PLACED) eq "1"}]
-  if {$incremental_placement} {
+  set room [expr {[info exists ::env(ECO_ROOM)] && $::env(ECO_ROOM) ne "" ? $::env(ECO_ROOM) : 0}]
+  if {$incremental_placement && $room > 0} {
+    make_room $room
+  } elseif {$incremental_placement} {
     detailed_placement -incremental
   } else {
     detailed_placement
@@ -402,6 +465,7 @@ while {1} {
       dict set before [$net getName] [net_pins $net]
     }
   }
+  set ::cells_before [cell_places]
   if {$incremental} {
     global_route -start_incremental
   }
