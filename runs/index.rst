@@ -723,6 +723,26 @@ with the tree.
      - 0
      - 735,993 um\ :sup:`2` of cells
      - signoff-build-11: release 1.1 signed off, every step passing
+   * - signoff-build-12, round 2
+     - ``hxe_top``
+     - second closing round, extracted, before the third round's change
+     - -0.685 (round's extraction)
+     - -6.81
+     - +0.065 (fast, round's extraction)
+     - 0
+     - not run
+     - not read
+     - signoff-build-12: the top laid out again for the core reset behind the AXI port
+   * - signoff-build-12
+     - ``hxe_top``
+     - GDS after the third closing round, SIGNOFF PASS, all 24 steps
+     - +0.147 (sign-off)
+     - 0
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0
+     - 733,818 um\ :sup:`2` of cells
+     - signoff-build-12: the top laid out again for the core reset behind the AXI port
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
