@@ -142,8 +142,11 @@ flat hold path (+0.038 ns) runs from ``pix_valid`` to
 Not run in this build: a ``make signoff`` from an empty folder. The lane's
 databases come from signoff-build-11, and the top's closing rounds ran in
 three parts (rounds 1 and 2 in the first run, round 3 on its own, the checks
-in the second run). ``make test-handoff-views`` was not run on this
-hand-off.
+in the second run). ``make test-handoff-views`` at ``0e52a01`` on this
+hand-off failed as expected on all 10 altered copies. Because the unaltered
+hand-off also fails one comparison, a copy's failure shows its own fault only
+where its findings name it (the copy without the input-port endpoints gave
+507 findings against the one of the unaltered hand-off).
 
 The top's figures in ``runs/signoff.csv`` were renewed from this build with
 ``signoff run signoff/hxe_top.toml --record`` into a folder of its own:
