@@ -21,7 +21,8 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 
 LANE_RESULTS = $(BUILD)/results/ihp-sg13g2/hxe_lane/base
 TOP_RESULTS = $(BUILD)/results/ihp-sg13g2/hxe_top/base
-TOP_FINAL = $(BUILD)/results/ihp-sg13g2/hxe_top/eco3
+TOP_ECO3 = $(BUILD)/results/ihp-sg13g2/hxe_top/eco3
+TOP_FINAL = $(BUILD)/results/ihp-sg13g2/hxe_top/eco4
 LANE_FINAL = $(BUILD)/results/ihp-sg13g2/hxe_lane/eco2
 LANE_PLACED = $(LANE_RESULTS)/3_place.odb
 LANE_SDC = constraints/hxe_lane_func.sdc constraints/hxe_lane_shift.sdc

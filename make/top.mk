@@ -77,9 +77,28 @@ TOP_ECO3_ROOM = 20
 $(ANTENNA)/hxe_top_eco2.lyrdb: $(TOP_ECO2)/6_final.gds $(STRICT_DECK)
 	$(call strict_antenna,hxe_top,$(TOP_ECO2)/6_final.gds,$@)
 
-$(TOP_FINAL)/6_final.gds: $(ANTENNA)/hxe_top_eco2.lyrdb
+$(TOP_ECO3)/6_final.gds: $(ANTENNA)/hxe_top_eco2.lyrdb
 	$(call eco_round,hxe_top,eco2,eco3,$(TOP_ECO3_MARGINS),ECO_ANTENNA_REPORT=$(ANTENNA)/hxe_top_eco2.lyrdb \
 	  ECO_CLOCK_TCL= ECO_ACCEPT="$(TOP_ECO2_ACCEPT)" ECO_PASSES=3 ECO_ROOM=$(TOP_ECO3_ROOM))
+
+# The fourth round repairs setup against the kit's cell Liberty as well as
+# the platform's, which sign-off reads. The chip team times the hand-off
+# with the kit's revision, whose larger input capacitances cost the longest
+# paths 3 to 4% of their delay. signoff-build-12's third round met +0.147 ns
+# at sign-off and -0.198 ns with the kit's revision (multiplies of the
+# refinement unit, 7 endpoints). The margins hold at every corner, so the
+# round leaves sign-off's figures met and changes only the paths that miss
+# in the kit's revision.
+TOP_ECO4_MARGINS = slew 20 setup 0.1 hold 0.055 hold_setup 0.1
+TOP_ECO4_ACCEPT = setup 0.0 hold 0.055
+TOP_KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Its first repair leaves buffers in place too, because removing one on the
+# third round's routed nets stopped the global router (GRT-0703, a route
+# that does not reach the pin, on signoff-build-12's database).
+$(TOP_FINAL)/6_final.gds: $(TOP_ECO3)/6_final.gds
+	$(call eco_round,hxe_top,eco3,eco4,$(TOP_ECO4_MARGINS),ECO_KIT_LIB=$(TOP_KIT_LIB) \
+	  ECO_REPAIR_ARGS=-skip_buffer_removal ECO_CLOCK_TCL= ECO_ACCEPT="$(TOP_ECO4_ACCEPT)" ECO_PASSES=3 \
+	  ECO_ROOM=$(TOP_ECO3_ROOM))
 
 # Hand-off views of the routed top, one corner a session
 # The constraints are copied without the input driving cell, which the timing

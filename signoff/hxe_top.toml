@@ -5,11 +5,11 @@ design = "design.json"
 # tool gets three times its usual time.
 patience = 3
 
-# The routed top is judged after its third closing round (variant eco3),
-# which only adds antenna diodes. Each round reads the parasitics of the
-# database before it (variants base, eco and eco2).
+# The routed top is judged after its fourth closing round (variant eco4).
+# Each round reads the parasitics of the database before it (variants base,
+# eco, eco2 and eco3).
 [vars]
-variant = "eco3"
+variant = "eco4"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/hxe_top/base/1_2_yosys.v"

@@ -7,7 +7,12 @@ set reports $::env(ECO_REPORTS)
 # Read both corners, the routed block and sign-off's extracted parasitics
 # Sign-off extracts at maximum RC for the slow corner, which the flow's own
 # estimate does not, so this round repairs against its parasitics.
-define_corners slow fast
+set corners {slow fast}
+set kit_lib [expr {[info exists ::env(ECO_KIT_LIB)] ? $::env(ECO_KIT_LIB) : ""}]
+if {$kit_lib ne ""} {
+  lappend corners kit
+}
+define_corners {*}$corners
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach lib $::env(ECO_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -15,6 +20,18 @@ foreach lib $::env(ECO_SLOW_LIBS) {
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach lib $::env(ECO_FAST_LIBS) {
   read_liberty -corner fast $lib
+}
+
+# Add the kit's slow cell Liberty as a third corner, where the round asks for it
+# The kit's revision puts larger input capacitances on most cells than the
+# platform's, which sign-off reads, and long paths lose 3 to 4% of their
+# delay in it. The corner takes the slow corner's parasitics.
+if {$kit_lib ne ""} {
+  read_liberty -corner kit $kit_lib
+  foreach lib $::env(ECO_SLOW_LIBS) {
+    read_liberty -corner kit $lib
+  }
+  puts "ECO: corner kit from $kit_lib"
 }
 read_db $::env(ECO_IN)
 
@@ -108,7 +125,22 @@ if {[info exists ::env(ECO_ANTENNA_REPORT)] && $::env(ECO_ANTENNA_REPORT) ne ""}
 estimate_parasitics -placement
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+if {"kit" in $corners} {
+  read_spef -corner kit $parasitics/slow_1p08V_125C.spef
+}
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Worst setup slack of each slow corner, with the test ports held
+proc corner_setup {corners test_ports} {
+  set_case_analysis 0 $test_ports
+  set slacks {}
+  foreach corner [lsearch -all -inline -not $corners fast] {
+    set paths [find_timing_paths -scenes $corner -path_delay max -group_path_count 1 -sort_by_slack]
+    lappend slacks $corner [format %.3f [get_property [lindex $paths 0] slack]]
+  }
+  unset_case_analysis $test_ports
+  return $slacks
+}
 
 # Report the misses before the round, setup with the test ports held
 puts "ECO: before"
@@ -118,6 +150,7 @@ report_worst_slack -max
 report_tns
 unset_case_analysis $test_ports
 report_worst_slack -min
+puts "ECO: setup by corner [corner_setup $corners $test_ports]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Buffer every switching port that meets logic directly, where the round asks for it
@@ -234,8 +267,10 @@ repair_design -slew_margin [dict get $margins slew] -cap_margin [dict get $margi
 # with them free
 # Free, test_mode reaches the lanes' resets through the synchronizers' bypass
 # at the core clock, a path that no mode times, and top-eco-8 chased it.
+# A level can narrow the first repair too (ECO_REPAIR_ARGS).
+set first_args [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
 set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100
+repair_timing -setup -setup_margin [dict get $margins setup] -repair_tns 100 {*}$first_args
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin [dict get $margins hold] -setup_margin [dict get $margins hold_setup]
 
@@ -417,6 +452,9 @@ proc extract_round {reports pass cuts} {
     puts -nonewline $output $text
     close $output
     read_spef -corner $corner $file
+    if {$corner eq "slow" && $::kit_lib ne ""} {
+      read_spef -corner kit $file
+    }
   }
 }
 
@@ -455,6 +493,7 @@ while {1} {
   puts [format "ECO: pass %d extracted, %d changed nets with %.0f fF of wire against %.0f fF estimated, setup %.3f ns (functional), hold %.3f ns" \
     $pass [llength $rerouted] $extracted $estimated $setup $hold]
   report_tns
+  puts "ECO: pass $pass setup by corner [corner_setup $corners $test_ports]"
   if {($setup >= [dict get $accept setup] && $hold >= [dict get $accept hold]) || $pass >= $passes} {
     break
   }
@@ -493,5 +532,6 @@ set_case_analysis 0 $test_ports
 report_worst_slack -max
 unset_case_analysis $test_ports
 report_worst_slack -min
+puts "ECO: setup by corner [corner_setup $corners $test_ports]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $::env(ECO_OUT)
