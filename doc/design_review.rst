@@ -498,7 +498,7 @@ or to sign-off and has not been run yet.
        RTL before the fix it fails on "AXI ready high while the core domain
        is in reset", and with that check taken out of a copy on "AR
        handshake at C+4, after the engine's reset edge C+3". An arm that
-       takes effect after a reset of one or two cycles is not tested.
+       takes effect after a reset of three cycles or less is not tested.
    * - R14
      - Cosine and sine computed a frame ahead are late for a scan's first
        frame. At N = 16 without blanking, the arm loads the shadows at one

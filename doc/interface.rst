@@ -731,12 +731,12 @@ resource or cycle.
        engine enters reset just after C + 3, so no handshake comes after
        that until the release. Each accepted transfer completes with its
        usual response. The arm of a write whose later handshake is at
-       ``aclk`` edge H reaches the engine at ``clk`` edge H + 3. An arm that
-       reaches it by C + 3 is cancelled by the reset, and one that reaches
-       it in reset is lost, so after a reset of more than two cycles the
-       engine is idle. Only after a reset so short that the engine works
-       again at H + 3 (E + 4 at or before H + 3) does such an arm take
-       effect after the release.
+       ``aclk`` edge H is offered to the engine at ``clk`` edges H + 3 and
+       H + 4, and the engine takes it at the first of them at which it
+       works. An arm taken by C + 3 is cancelled by the reset, and one
+       offered only while the engine is in reset is lost, so after a reset
+       of more than three cycles the engine is idle. An arm takes effect
+       after the release only when E is at or before H.
    * - A core reset after AW is accepted and before W is
      - ``s_axi_wready`` stays low during the reset. W is accepted after the
        reset, and the write completes normally.
@@ -775,8 +775,11 @@ behind it is in reset.
    * - AXI port
      - ``awready``, ``wready`` and ``arready`` are low after the first
        ``aclk`` edge after C + 1 and can rise again at the second ``aclk``
-       edge after E + 4 (see Where requests meet). Accepted transfers
-       complete and their responses are held until taken.
+       edge after E + 4 (see Where requests meet). After a reset of three
+       cycles or less (E at or before C + 3) they can also rise at the
+       ``aclk`` edges from E + 2 to C + 5, so a transfer can be accepted
+       from E + 4. Accepted transfers complete and their responses are held
+       until taken.
      - Every ready and valid output is low, and transfers in progress are
        abandoned. A write that would take effect at or after the ``aclk``
        edge at which the reset reaches the register file is lost, an arm or
@@ -800,10 +803,10 @@ pins show the reset released.
 
 * After ``rst_n`` rises, the engine is idle. Beats up to edge E + 3 are
   ignored, ``res_valid`` stays low and the AXI ready outputs rise at the
-  second ``aclk`` edge after E + 4. An AXI access presented in that first cycle is
-  accepted then and completes normally. An arm written then takes effect at
-  once. The counters read 0, and the register file reads the values written
-  before the reset.
+  second ``aclk`` edge after E + 4, or earlier after a short reset (see the
+  table). An AXI access presented in that first cycle is accepted then and
+  completes normally. An arm written then takes effect at once. The counters
+  read 0, and the register file reads the values written before the reset.
 * After ``aresetn`` rises, the AXI ready outputs rise once the synchronized
   reset has released. An access presented in that first cycle is accepted
   then and completes normally. Every register reads its reset value except

@@ -739,14 +739,16 @@ AXI port takes the synchronized reset two edges earlier, at its ready
 registers. The ready outputs leave those registers at an ``aclk`` edge and
 are sampled by the master at the next one, so a ready raised before the
 port has seen the reset is taken at edge C + 3 at the latest, at either
-phase of ``aclk``, and no AW, W or AR handshake comes after the engine has
-entered reset. The port then accepts nothing until the release has crossed
-back through ``core_up``, an ``aclk`` register of the core's ``core_alive``.
-It completes every transfer that it has accepted and holds the response
-until it is taken. A core reset cancels an arm whose write is accepted
-before the engine enters reset, as it cancels a pending arm. The interface
-specification gives the edges of the ready outputs in its Resets table and
-the cases at the boundary in its table Where requests meet.
+phase of ``aclk``, and no AW, W or AR handshake comes while the engine is in
+reset. After a reset of more than three cycles the port then accepts nothing
+until the release has crossed back through ``core_up``, an ``aclk`` register
+of the core's ``core_alive``. It completes every transfer that it has
+accepted and holds the response until it is taken. Unless the reset is so
+short that the arm reaches the engine after the release, a core reset cancels
+an arm whose write is accepted before the engine enters reset, as it cancels
+a pending arm. The interface specification gives the edges of the ready
+outputs in its Resets table and the cases at the boundary in its table Where
+requests meet.
 
 An overrun is stretched over two ``clk`` cycles on its way to the ``aclk``
 register file, and one that has not reached it when the engine enters reset
