@@ -786,9 +786,12 @@ module hxe_top_tb;
   end
 
   // The ready outputs are low from the first aclk edge after C + 1 until the second aclk edge after E + 4,
-  // so they are checked at the aclk edges from C + 4 to E + 8
+  // so they are checked at the aclk edges from C + 4 to E + 8. After a reset of three cycles or less they can
+  // also rise at E + 2 to C + 5, and may then be high at E + 4 to C + 7, where rst_n was captured low only in
+  // core_pins[6:4].
   assert property (@(posedge aclk) disable iff (!checks_on)
-                   core_pins[8:3] != 6'b111111 |-> !(s_axi_awready || s_axi_wready || s_axi_arready))
+                   core_pins[8:3] != 6'b111111 && !(core_pins[8:7] == 2'b11 && core_pins[3])
+                   |-> !(s_axi_awready || s_axi_wready || s_axi_arready))
     else fail("AXI ready high while the core domain is in reset");
 
   assert property (@(posedge aclk) disable iff (!checks_on)
