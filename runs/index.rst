@@ -735,7 +735,7 @@ with the tree.
      - signoff-build-12: the top laid out again for the core reset behind the AXI port
    * - signoff-build-12
      - ``hxe_top``
-     - GDS after the third closing round, SIGNOFF PASS, all 24 steps
+     - GDS after the third closing round, SIGNOFF PASS, 23 of 24 steps (``check-handoff`` failed)
      - +0.147 (sign-off)
      - 0
      - +0.065 (fast, sign-off)
@@ -743,6 +743,16 @@ with the tree.
      - 0
      - 733,818 um\ :sup:`2` of cells
      - signoff-build-12: the top laid out again for the core reset behind the AXI port
+   * - signoff-build-12, round 4
+     - ``hxe_top``
+     - GDS after the fourth closing round on signoff-build-12's third, SIGNOFF PASS, HANDOFF CHECK PASS
+     - +0.233 (sign-off); +0.014 with the kit's cell Liberty
+     - 0
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0
+     - 734,010 um\ :sup:`2` of cells
+     - signoff-build-13: the top closed against the kit's cell Liberty
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
