@@ -80,5 +80,6 @@ the read-back on that database::
    HANDOFF CHECK PASS: manifest, gds, netlists, pins, timing, sdc
 
 Flat timing gave +0.203 ns of setup at slow (the lane's own worst path) and
-+0.040 ns of hold at fast, and the crossing skew and its 145 hold cells were
-as in signoff-build-12.
++0.040 ns of hold at fast, the crossing skew and its 145 hold cells were as
+in signoff-build-12, and the strict antenna deck reported no gate on the
+round's GDS (``make antenna-top``).
