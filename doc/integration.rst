@@ -45,6 +45,16 @@ crossing skew is 0.134 ns at slow and 0.038 ns at fast, the IR drop 0.31%
 (0.87% with the lane's), and the worst electromigration ratio 0.436 on
 Metal1. ``make check-handoff`` passed on release 1.1's hand-off.
 
+The present layout, signoff-build-13, has not been released. It keeps
+release 1.1's die, pins, pin order, supply pins and lane views, and changes
+the top's netlist for the core reset timing that the interface
+specification gives in its Resets table. The top's hand-off views come from
+its fourth closing round (variant ``eco4``), which repairs setup against the
+kit's cell Liberty as well as the platform's. In signoff-build-13 the top's
+setup slack is +0.233 ns at slow and its hold slack +0.065 ns at fast,
+and with the kit's revision 0.1.4 of the cell Liberty its setup is
++0.014 ns.
+
 Hand-off
 ========
 
@@ -783,11 +793,13 @@ Limits
 ======
 
 The block is signed off with revision 0.1.3 of the cell Liberty. If you time
-it with the kit's revision 0.1.4, the top's functional setup WNS at slow is
-negative (-0.148 ns against sign-off's +0.104 ns), and the hold WNS at fast
-is 0.018 ns for the top and 0.011 ns for the lane against sign-off's 0.065 and
-0.040 ns (table in Reading the views back). Time the block with revision
-0.1.3, as in the OpenROAD flow's platform.
+release 1.0 or 1.1 with the kit's revision 0.1.4, the top's functional setup
+WNS at slow is negative (-0.148 ns against sign-off's +0.104 ns in release
+1.0), and the hold WNS at fast is 0.018 ns for the top and 0.011 ns for the
+lane against sign-off's 0.065 and 0.040 ns (table in Reading the views
+back). Time those releases with revision 0.1.3, as in the OpenROAD flow's
+platform. The layout of signoff-build-13 meets setup with either revision
+(+0.014 ns at the top and +0.044 ns in the lane with 0.1.4).
 
 The top's Liberty reads better than sign-off at every port group compared, by
 up to 0.28 ns at slow and 0.14 ns at fast (``make check-handoff`` in
@@ -829,6 +841,9 @@ Open items
        engine specification, section Clock trees
    * - Cell Liberty revision
      - Sign-off and the flow read revision 0.1.3 of the cell Liberty, the
-       kit holds 0.1.4. With 0.1.4 the top's functional setup at slow is
-       -0.148 ns and hold at fast is +0.018 ns (top) and +0.011 ns (lane).
-     - signoff-build-8, ``make check-handoff`` (section Limits)
+       kit holds 0.1.4. With 0.1.4 release 1.0's top has a functional setup
+       of -0.148 ns at slow and hold at fast of +0.018 ns (top) and
+       +0.011 ns (lane). signoff-build-13's top, repaired against both,
+       has +0.014 ns of setup and +0.027 ns of hold at fast.
+     - signoff-build-8 and signoff-build-13, ``make check-handoff``
+       (section Limits)

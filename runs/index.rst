@@ -753,6 +753,16 @@ with the tree.
      - 0
      - 734,010 um\ :sup:`2` of cells
      - signoff-build-13: the top closed against the kit's cell Liberty
+   * - signoff-build-13
+     - ``hxe_top``
+     - GDS after the fourth closing round, SIGNOFF PASS, all 24 steps from an empty folder
+     - +0.233 (sign-off); +0.014 with the kit's cell Liberty
+     - 0
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0
+     - 734,010 um\ :sup:`2` of cells
+     - signoff-build-13: the top closed against the kit's cell Liberty
 
 The lane runs from lane-cts-1 on start from the placed database of
 lane-place-2, at 4 to 8 threads, and give the flow's slack over the slow and
@@ -762,12 +772,13 @@ fast corners with propagated clocks.
 The picture of lane-place-2 is ``hxe_lane_placed.png`` (``make
 picture-lane``), that of the routed lane of signoff-build-2, the same layout as in
 signoff-build-5, is ``hxe_lane_routed.png`` (``make picture-lane-routed``),
-and that of the routed top of signoff-build-5 is ``hxe_top_routed.png``
-(``make picture-top``); signoff-build-7 has the same layouts. The layout and
-timing figures
-in ``signoff.csv`` were renewed at both levels with ``signoff run --only
+and that of the routed top of signoff-build-13 is ``hxe_top_routed.png``
+(``make picture-top`` on the trial's fourth-round database, which equals
+signoff-build-13's byte for byte). The top's layout and timing figures in
+``signoff.csv`` come from ``signoff run --only
 size,parasitics,placement,routing,power,slack --record`` on
-signoff-build-7's databases, and came out unchanged.
+signoff-build-13, and the lane's from the same command on signoff-build-7,
+whose lane is the same layout.
 The earlier top runs used the lane views and thread counts that their
 records name. top-route-9 and its rounds ran at 11 threads on the views of
 lane-eco-7. The hand-off collected from lane-eco-7 and top-eco-7 and its

@@ -83,3 +83,61 @@ Flat timing gave +0.203 ns of setup at slow (the lane's own worst path) and
 +0.040 ns of hold at fast, the crossing skew and its 145 hold cells were as
 in signoff-build-12, and the strict antenna deck reported no gate on the
 round's GDS (``make antenna-top``).
+
+The build from an empty folder
+------------------------------
+
+``make signoff`` of ``7fb8a42`` (the round above, the corrected reset
+statements and the testbench window for resets of three cycles or less) ran
+in a clean clone into an empty build folder, with the lane at 8 threads and
+the top at 11. It took 5 hours 0 minutes, and every step passed::
+
+   lane-handoff         pass    80 min 12 s
+   signoff-lane         pass    21 min 50 s
+   route-top            pass    36 min 43 s
+   eco-top              pass   130 min 13 s
+   signoff-top          pass    12 min 17 s
+   antenna-top          pass    17 min 31 s
+   check-handoff        pass     2 min 19 s
+   SIGNOFF BUILD PASS: 24 steps
+
+   SIGNOFF PASS hxe_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hxe_top: 31 passed; not applicable: frozen, rebuilt, faults
+   HANDOFF CHECK PASS: manifest, gds, netlists, pins, timing, sdc
+
+The build repeated the earlier databases byte for byte (SHA-1): the lane's
+routed database, netlist, abstract and Liberty views equal signoff-build-11's
+(the GDS files differ by checksum and were not compared further), and the
+top's routed database and the databases of closing rounds 1 to 4 equal
+signoff-build-12's and the trial's. Round 4's ``ECO:`` lines are the
+trial's.
+
+=============================  ====================  ====================
+Figure                         signoff-build-12      signoff-build-13
+=============================  ====================  ====================
+Top setup, sign-off            +0.147 ns             +0.233 ns
+Top setup, kit's Liberty       -0.199 ns             +0.014 ns
+Top hold at fast, sign-off     +0.065 ns             +0.065 ns
+Top hold at fast, kit's        +0.025 ns             +0.027 ns
+Top cell area                  733,818 um2           734,010 um2
+Top power                      291.65 mW             291.65 mW
+Flat timing, setup and hold    +0.147 / +0.038 ns    +0.203 / +0.040 ns
+Clock pin slew, top            70.7 ps               71.4 ps
+``make check-handoff``         FAIL                  PASS
+Steps of ``make signoff``      23 of 24              24 of 24
+=============================  ====================  ====================
+
+Flat timing is now bound by the lane's own worst path (+0.203 ns, as in the
+lane's sign-off). The other figures equal signoff-build-12's: crossing skew
+at slow -0.036 to +0.094 ns (``aclk`` to ``clk``, 434 pairs) and -0.107 to
+-0.030 ns (217 pairs), at fast -0.001 to +0.068 ns and -0.073 to -0.026 ns,
+145 hold cells on the crossings, IR drop 0.324% at the top and 0.879% with
+the lane's, worst electromigration ratio 0.470 on the top's Metal1, no gate
+in the strict antenna deck at either level, 9 scan chains shifting, 0
+references to the withdrawn macro in 98 inputs, coverage 98.6% and 96.6%,
+and mutants 28 of 30 and 16 of 20.
+
+Not run: ``make test-handoff-views`` on this hand-off, and any hold or
+setup analysis with the kit's Liberty beyond ``make check-handoff``. No
+test holds ``rst_n`` low for three cycles or less, so the testbench window
+for such a reset is exercised by no committed run.
