@@ -1814,7 +1814,7 @@ module hxe_top_tb;
       configure(config_one);
       make_surfaces(16, 10, 1.0, 5.0);
       ready_percent = 100;
-      arm(0);
+      arm(1);
       for (int f = 0; f < 10; f++) queue_frame(f, 16, 1);
 
       // reset the AXI domain with a read outstanding
@@ -1850,7 +1850,8 @@ module hxe_top_tb;
       check_register(FILTER, "FILTER after aresetn");
       check_register(CONTROL, "CONTROL after aresetn");
 
-      // the scan finishes with the configuration it was armed with
+      // the scan finishes with the configuration it was armed with, and no scan follows it,
+      // because the reset ended continuous mode
       wait_stream();
       wait_drained("axi_reset scan");
       check_counters();
@@ -2129,6 +2130,13 @@ module hxe_top_tb;
       reg_write(BEATS, 32'd8);
       for (logic [11:0] address = BEATS; address <= FILTER; address += 4) check_register(address, "after a refused write");
       check_register(STATUS, "STATUS config error");
+
+      // only a STATUS write of bit 5 in byte 0 clears the config error
+      reg_write_strobe(STATUS, 32'h20, 4'b1110);
+      check_register(STATUS, "STATUS config error after a STATUS write without byte 0");
+      reg_write(STATUS, 32'h18);
+      reg_write(PHASE_STEP, 32'h00000020);
+      check_register(STATUS, "STATUS config error after writes of bit 5 elsewhere");
       reg_write(STATUS, 32'h20);
       check_register(STATUS, "STATUS config error cleared");
 
