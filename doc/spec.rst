@@ -1238,3 +1238,33 @@ frame of a scan uses that phase, and its demodulated sample is 0 under the
 first-frame rule, so the results do not change. The lane checker of the
 second testbench fails on it in both of its runs, at the first beat of the
 scan, where each lane receives the cosine and sine of the stepped phase.
+
+Faults outside the draw
+-----------------------
+
+The two faults of the register file below lie outside sign-off's draw. Each
+fails the top testbench at the top's ports in the run given, and each of the
+two checks in its row fails on it alone. This was seen on a copy of the RTL
+with the fault made, run with sign-off's bench options.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Fault
+     - Run
+     - Checks that fail
+   * - The clear of ``STATUS.config_error`` reads
+       ``accepted & select_status & write_strobe[0] | write_data[5]``, so
+       any write data with bit 5 set clears it
+     - ``registers``
+     - After a refused write, ``STATUS`` must still show ``config_error``
+       after a ``STATUS`` write of bit 5 with byte 0's strobe clear, and
+       after a ``STATUS`` write of ``0x18`` followed by a ``PHASE_STEP``
+       write of ``0x20``.
+   * - ``continuous`` has no reset value
+     - ``axi_reset``
+     - The run arms a continuous scan and asserts ``aresetn`` during it.
+       ``CONTROL`` must read 0 in the first access after the release, and
+       ``STATUS`` must show the engine idle once the scan has drained,
+       because the reset ended continuous mode.
